@@ -1,0 +1,136 @@
+Tunduru-L1D integration notes
+=============================
+
+Tunduru-L1D is delivered as one flat hard block, ``tunduru_l1d``, the 32 KB vector L1 data cache of a compute unit. Its outline is a 3:2 rectangle of about 246 x 164 um, with the request and return ports on the west edge, the L2 and probe links on the east edge, and AHB-Lite, clocks, resets and test on the south edge. The ports and registers are specified in the document "Tunduru-L1D interface", and the design in "Tunduru-L1D specification".
+
+This is the first version of these notes. The block has not yet been synthesized, placed or signed off, and no figure below has been measured.
+
+Clocks
+------
+
+========  ========  ======================================================
+Port      Period    Notes
+========  ========  ======================================================
+``clk``   0.943 ns  Core clock, 1.06 GHz. Also the shift clock (10 ns) in scan test.
+``hclk``  2.5 ns    Fabric clock, 400 MHz, asynchronous to ``clk``. Also 10 ns in scan test.
+========  ========  ======================================================
+
+The block needs no phase relation between the two clocks. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 28 ps of setup and 10 ps of hold uncertainty and 5% OCV. The macros are derated by 10% because their timing views are typical only.
+
+Resets and their sequencing
+---------------------------
+
+``rst_n`` resets the core and ``hresetn`` the register slave. Both are asynchronous and active low, and each is synchronized inside the block. You must hold each low for at least 4 cycles of its clock while that clock runs.
+
+Power-on
+   Assert both resets together, with both clocks running, for at least 4 ``hclk`` cycles. You may release them in either order. Until ``rst_n`` is released every port is closed, except that the probe port opens as soon as either reset is released.
+
+Core reset alone
+   You may assert ``rst_n`` at any time. The cache empties and abandons its pending misses, and every accepted request that has not been answered gets no response. The probe port keeps working and acknowledges every probe as a miss, so the directory is never left waiting. ``l2req_valid`` is withdrawn without a transfer, and the L2 side must accept this. L2 must still deliver every fill beat owed for a miss it accepted before the reset. The block accepts and discards those beats and does not reuse their indices until they have arrived.
+
+Fabric reset alone
+   You may assert ``hresetn`` at any time. The registers return to their reset values and the cache keeps running. A command written just before the reset may be lost.
+
+Keep ``test_mode`` and ``scan_en`` low in functional use.
+
+Port budgets
+------------
+
+Each budget is the external delay at the port, counted from the mean clock arrival at the block's port registers. The block keeps the registers on port paths within 47 ps (5% of the period) or 30 ps of that mean arrival. The drivers and loads below are the ones that the block is timed with.
+
+=================================  =====  ========  =================  ========
+Ports                              Edge   Budget    Driver             Load
+=================================  =====  ========  =================  ========
+``req_*``, ``rsp_*``               west   380 ps    BUFx4_ASAP7_75t_R  4 fF
+``l2req_*``, ``l2fill_*``          east   520 ps    BUFx4_ASAP7_75t_R  8 fF
+``probe_*``                        east   520 ps    BUFx4_ASAP7_75t_R  8 fF
+``ahb_*``                          south  1.25 ns   BUFx4_ASAP7_75t_R  4 fF
+Clocks, resets, test               south            BUFx4_ASAP7_75t_R  4 fF
+=================================  =====  ========  =================  ========
+
+Every valid input ends on a flop near its pin and never on a clock gate, so a valid may arrive late in the cycle. A port that has been idle takes its first transfer one cycle after the valid rises.
+
+Pins and layers
+---------------
+
+================================  =============================  ======  =======
+Pins                              Place                          Layers  Count
+================================  =============================  ======  =======
+``rsp_*``                         west edge, northern 84 um      M4, M6  522
+``req_*``                         west edge, southern 74 um      M4, M6  629
+``l2fill_*``                      east edge, northern 84 um      M4, M6  521
+``l2req_*``, ``probe_*``          east edge, southern 74 um      M4, M6  673
+AHB-Lite, clocks, resets, test    south edge, near the middle    M5      124
+================================  =============================  ======  =======
+
+The block routes signals on M1 to M7. On M7 it leaves a third of the signal tracks free for the compute unit's buses, as routing blockages in the bands between its M7 power straps, which run north and south at a 12 um pitch over the whole width. Each band is about 3.7 um wide and lies midway between two strap pairs. You may route north-south buses over the block in those bands. M8 and M9 carry the block's power grid, which expects VDD and VSS bumps at a 50 um pitch for each rail. The block's IR analysis assumes each rail's bumps on a 50 um grid starting 25 um from the lower-left die corner, with the other rail offset by 25 um in both directions. If the top level aligns its bumps differently, the IR analysis must be run again.
+
+The block's static IR drop is limited to 3% per rail at 1.25 times full-load power. Your own grid above the block adds its drop to this, so the chip's IR budget must be shared between the two levels.
+
+Power
+-----
+
+No power figure has been measured yet. The routed figures below will come from the testbench's workload, quarter-load and idle runs on the routed netlist.
+
+===================================  ============  ==========================
+Case                                 Target        Measured
+===================================  ============  ==========================
+Full load, standard cells            none          not yet measured
+Quarter load, standard cells         40% of full   not yet measured
+Idle, standard cells                 15% of full   not yet measured
+Flops behind clock gates             90%           not yet measured
+SRAM macros enabled at idle          none          not yet measured
+SLVT cells                           25%           not yet measured
+===================================  ============  ==========================
+
+Full load is a probe every 16th cycle and a request in each of the other cycles, with one load in eight missing. At idle, with both clocks running, every unit's clock gate is closed and no macro is clocked. For the IR analysis each enabled data macro is taken at 8 mW and each tag and merged-load macro at 3 mW, which are estimates from the typical-only views.
+
+Scan test
+---------
+
+The block has 16 scan chains, stitched after synthesis by location. Fifteen hold ``clk`` flops and one holds the ``hclk`` flops of the register slave.
+
+================  ====================================================
+Port              Use
+================  ====================================================
+``test_mode``     Hold at 1 for the whole test. The reset synchronizers are bypassed, so ``rst_n`` and ``hresetn`` reset their domains directly.
+``scan_en``       1 to shift, 0 to capture. Every clock gate passes the clock while it is 1.
+``scan_in``       Chain inputs, 16 bits
+``scan_out``      Chain outputs, 16 bits
+================  ====================================================
+
+Shift runs at 10 ns on both ``clk`` and ``hclk``. The chain lengths are known only after scan insertion.
+
+Using MBIST from software
+-------------------------
+
+MBIST tests all 13 macros at speed in about 2,600 ``clk`` cycles. The cache stops taking requests for the run and is empty after it, so start it only when the compute unit can wait.
+
+1. Write 0x5 to ``CTRL`` (offset 0x004). Bit 0 starts the run and bit 2 keeps the counters running.
+2. Poll ``STATUS`` (offset 0x008) until ``MBIST_DONE`` (bit 1) is 1. The run first waits until every outstanding request has been answered and every fill has arrived, so L2 must keep serving the block.
+3. Read ``MBIST_PASS`` (bit 2). If it is 0, bits 28:16 show which macros failed, and ``MBIST_FAIL_ADDR`` (offset 0x00C) gives the first failing row and macro.
+
+Probes are acknowledged throughout. A core reset aborts the run.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout and the installed tools.
+
+=============  ========================================
+View           Content
+=============  ========================================
+GDS            Layout of the block
+LEF            Abstract with pins, blockages and the M7 reservation
+Liberty        Timing model, one for each corner (SS and FF)
+Netlist        Verilog netlist after routing, with scan
+SPEF           Extracted parasitics, one for each corner
+SDC            Constraints, one for each mode (``func``, ``shift``, ``mbist``)
+=============  ========================================
+
+The Liberty model rests on the typical-only macro views, so its timing is an estimate.
+
+Not yet measured
+----------------
+
+Nothing in these notes has been measured yet. The outline is recomputed from the first synthesis and fixed at RTL freeze, so the die size, the cell count and the utilization may change until then. Timing, power, IR drop, the SLVT share, the clock-gated share and the scan chain lengths will be given here once the block has been routed and signed off.

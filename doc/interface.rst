@@ -1,0 +1,622 @@
+Tunduru-L1D interface
+=====================
+
+This document gives everything that can be seen at the ports and registers of ``tunduru_l1d``. The organization, pipeline and hazard rules behind it are in the document "Tunduru-L1D specification". Edge 0 is the rising ``clk`` edge at which a transfer happens, and cycle n lies between edge n-1 and edge n.
+
+Ports
+-----
+
+Budgets are the external delays, counted from the mean clock arrival, that the block must meet at the port. Byte i of a half line is bits 8i+7 to 8i of a data bus, and bit i of a mask belongs to byte i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 7 8 53
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 0.943 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     -
+     - Fabric clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     -
+     - Fabric reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - clk
+     - 380 ps
+     - Request valid
+   * - ``req_ready``
+     - out
+     - 1
+     - clk
+     - 380 ps
+     - Request ready
+   * - ``req_write``
+     - in
+     - 1
+     - clk
+     - 380 ps
+     - 1 for a store, 0 for a load
+   * - ``req_addr``
+     - in
+     - 47:6
+     - clk
+     - 380 ps
+     - Half-line address
+   * - ``req_id``
+     - in
+     - 7:0
+     - clk
+     - 380 ps
+     - Request id, returned with the response
+   * - ``req_wdata``
+     - in
+     - 511:0
+     - clk
+     - 380 ps
+     - Store data
+   * - ``req_wmask``
+     - in
+     - 63:0
+     - clk
+     - 380 ps
+     - Store byte enables, ignored for a load
+   * - ``rsp_valid``
+     - out
+     - 1
+     - clk
+     - 380 ps
+     - Response valid, at most one per cycle, no ready
+   * - ``rsp_id``
+     - out
+     - 7:0
+     - clk
+     - 380 ps
+     - Id of the request answered
+   * - ``rsp_store``
+     - out
+     - 1
+     - clk
+     - 380 ps
+     - 1 for a store acknowledgement, 0 for load data
+   * - ``rsp_data``
+     - out
+     - 511:0
+     - clk
+     - 380 ps
+     - Load data, undefined with ``rsp_store``
+   * - ``l2req_valid``
+     - out
+     - 1
+     - clk
+     - 520 ps
+     - L2 request valid
+   * - ``l2req_ready``
+     - in
+     - 1
+     - clk
+     - 520 ps
+     - L2 request ready
+   * - ``l2req_write``
+     - out
+     - 1
+     - clk
+     - 520 ps
+     - 0 for a miss (line read), 1 for a write-through store
+   * - ``l2req_addr``
+     - out
+     - 47:6
+     - clk
+     - 520 ps
+     - Miss: line address, with bit 6 the half of the missing load as a hint. Store: half-line address.
+   * - ``l2req_id``
+     - out
+     - 5:0
+     - clk
+     - 520 ps
+     - Miss: pending-miss index. Store: 0.
+   * - ``l2req_wdata``
+     - out
+     - 511:0
+     - clk
+     - 520 ps
+     - Store data, undefined for a miss
+   * - ``l2req_wmask``
+     - out
+     - 63:0
+     - clk
+     - 520 ps
+     - Store byte enables, undefined for a miss
+   * - ``l2fill_valid``
+     - in
+     - 1
+     - clk
+     - 520 ps
+     - Fill beat valid
+   * - ``l2fill_ready``
+     - out
+     - 1
+     - clk
+     - 520 ps
+     - Fill beat ready
+   * - ``l2fill_id``
+     - in
+     - 5:0
+     - clk
+     - 520 ps
+     - Pending-miss index of the miss answered
+   * - ``l2fill_half``
+     - in
+     - 1
+     - clk
+     - 520 ps
+     - Half of the line that this beat carries
+   * - ``l2fill_data``
+     - in
+     - 511:0
+     - clk
+     - 520 ps
+     - Fill data
+   * - ``probe_valid``
+     - in
+     - 1
+     - clk
+     - 520 ps
+     - Probe valid
+   * - ``probe_ready``
+     - out
+     - 1
+     - clk
+     - 520 ps
+     - Probe ready
+   * - ``probe_addr``
+     - in
+     - 47:7
+     - clk
+     - 520 ps
+     - Line address to invalidate
+   * - ``probe_ack_valid``
+     - out
+     - 1
+     - clk
+     - 520 ps
+     - Acknowledgement valid
+   * - ``probe_ack_ready``
+     - in
+     - 1
+     - clk
+     - 520 ps
+     - Acknowledgement ready
+   * - ``probe_ack_hit``
+     - out
+     - 1
+     - clk
+     - 520 ps
+     - 1 if the line was valid at the probe's tag lookup and has been invalidated. 0 otherwise, including a match with a pending miss and every probe answered during a core reset or an MBIST run.
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - 1.25 ns
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 11:0
+     - hclk
+     - 1.25 ns
+     - Byte address. Bits 11:2 select the register.
+   * - ``ahb_htrans``
+     - in
+     - 1:0
+     - hclk
+     - 1.25 ns
+     - Transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - 1.25 ns
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 2:0
+     - hclk
+     - 1.25 ns
+     - Must be 2 (32-bit word)
+   * - ``ahb_hwdata``
+     - in
+     - 31:0
+     - hclk
+     - 1.25 ns
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - 1.25 ns
+     - Bus ready
+   * - ``ahb_hrdata``
+     - out
+     - 31:0
+     - hclk
+     - 1.25 ns
+     - Read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - 1.25 ns
+     - Always 1 (no wait states)
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - 1.25 ns
+     - Always 0 (OKAY)
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - 1 in scan test. Bypasses the reset synchronizers.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - 1 while scan chains shift. Test enable of every clock gate.
+   * - ``scan_in``
+     - in
+     - 15:0
+     - shift
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 15:0
+     - shift
+     -
+     - Scan chain outputs, tied to 0 before scan insertion
+
+Handshakes
+----------
+
+A transfer happens at a rising ``clk`` edge at which valid and ready are both high. A sender holds valid and its payload stable until the transfer. The one exception is a core reset, at which the block withdraws ``l2req_valid`` without a transfer (see `Resets`_). Every ready of the block depends on registered state only and never combinationally on the valid of its own port. The return port has no ready, and the compute unit must take every response.
+
+Wake from idle
+~~~~~~~~~~~~~~
+
+``req_ready``, ``probe_ready`` and ``l2fill_ready`` are low while their unit is idle with its clock gate closed. A free-running wake flop samples the valid at every edge, and a valid seen at edge k opens the gate for cycle k+1. The first transfer after idle therefore happens at edge k+1, one cycle later than on an awake port, and later transfers follow back to back.
+
+``req_ready`` is high in cycle k+1 exactly when all of the following hold after edge k:
+
+- the core is out of reset and no MBIST drain, run or release is in progress,
+- the request queue holds fewer than four entries, and
+- the request queue holds an entry, or ``req_valid`` was high at edge k.
+
+``probe_ready`` follows the same rule with the two-entry probe queue, and is low only while the probe unit is in power-on reset. ``l2fill_ready`` is low while the core is in reset and while the fill buffer cannot take a beat, and follows the same wake rule.
+
+Requests and responses
+----------------------
+
+Every accepted load gets exactly one response with ``rsp_store`` = 0 and its id. Every accepted store gets exactly one acknowledgement with ``rsp_store`` = 1 and its id. The order of responses between different ids is free. The compute unit must never have two outstanding requests with the same id.
+
+Requests commit in acceptance order. A request that cannot commit is retried and holds back the requests behind it.
+
+A store is acknowledged only after L2 has accepted its write-through. A store never writes the data macros. A store that hits invalidates the line, and a store that matches a pending miss stops that miss's line from being installed.
+
+Data rules
+~~~~~~~~~~
+
+For the whole half line, the data of a load equals the L2 contents at one instant between the load's acceptance and its response, and it includes every store to that half line accepted before the load.
+
+The bench's L2 model must behave as L2 does. It applies write-throughs in the order it accepts them. It answers a miss with the line as it stands after every request to that line that it accepted before the miss, and before any it accepted after the miss. It returns exactly two beats for each miss (half 0 and half 1), in either order, possibly interleaved with beats of other misses, all after it accepted the miss.
+
+Ordering
+~~~~~~~~
+
+- Misses and write-throughs leave on the L2 request port in commit order, so write-throughs leave in acceptance order.
+- Probe acknowledgements leave in probe order, exactly one for each probe.
+- After a probe's acknowledgement, no load accepted after it returns data that the line held before the probe, unless L2 still holds that data. The directory updates L2 only after the acknowledgement.
+- A load hit that committed before a probe may return its data after the probe's acknowledgement.
+
+Latency
+~~~~~~~
+
+The figures below assume an awake port, ``l2req_ready`` and ``probe_ack_ready`` high and no contention unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Latency
+   * - Load hit
+     - ``rsp_valid`` high in cycle 6 after acceptance at edge 0
+   * - Hit stream without probes
+     - One 64-byte response every cycle (67.8 GB/s)
+   * - Probe
+     - Acknowledgement transfers no later than edge 5
+   * - Miss request
+     - ``l2req_valid`` high in cycle 4 at the earliest
+   * - Store acknowledgement
+     - ``rsp_valid`` in cycle 6 at the earliest, after the L2 handshake at edge 4
+   * - Replay of a merged load
+     - ``rsp_valid`` in cycle f+6 at the earliest, for a beat accepted at edge f
+   * - Fill beat write, replay, store acknowledgement under load
+     - Served no later than 24 cycles after it became ready, plus one cycle for each replay ahead of it. Issue stops for any of them that has waited 16 cycles.
+
+A fill beat is ready when it reaches the fill registers, a replay when its half has been written, and a store acknowledgement when L2 has accepted the write-through. Replays go ahead of store acknowledgements. While issue is stopped no new load can merge, so the replays ahead of an acknowledgement are at most ``PMT_ENTRIES`` x R (128).
+
+Outcomes where requests meet
+----------------------------
+
+One line
+~~~~~~~~
+
+The table gives the outcome of each request on one line for the state in which T finds the line. Combined with the ordering rules it gives the outcome of every order of loads, stores, probes and fills on that line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - State in T
+     - Load
+     - Store
+     - Probe
+   * - Not present
+     - Miss. Allocates an open entry and sends a line read.
+     - Write-through only, no allocation.
+     - Acknowledged with hit 0.
+   * - Valid
+     - Hit.
+     - Valid bit cleared, write-through.
+     - Valid bit cleared, acknowledged with hit 1.
+   * - Pending, open
+     - Merges and is answered by replay.
+     - Entry marked no-install, write-through.
+     - Entry marked no-install, hit 0.
+   * - Pending, closed
+     - Rejected. Hits after the install.
+     - Entry marked no-install, write-through.
+     - Entry marked no-install, hit 0.
+   * - Pending, no-install
+     - Rejected until the entry is freed, then misses again.
+     - Write-through.
+     - Hit 0.
+
+An entry closes when its first beat is written to the data macros. When both beats are written and every merged load has been answered, the line becomes valid, unless the entry is marked no-install, and the entry is freed.
+
+The orders below start with the line not present. L is a load that misses, S a store, P a probe and F the fill that answers L, both beats and the install or its omission. F cannot come before L. Where F is split by S or P, the entry is closed after its first beat, and the outcome is the same as S or P before F.
+
+=========  ============================================================================  ============
+Order      Outcome                                                                       Line after
+=========  ============================================================================  ============
+L S P F    L gets data from before S. P is acknowledged with hit 0.                       not present
+L S F P    L gets data from before S. P hit 0.                                           not present
+L P S F    L gets the data L2 held at the miss. P hit 0.                                 not present
+L P F S    As above. S is a write-through only.                                          not present
+L F S P    L gets the fill data and the line is installed. S invalidates it. P hit 0.    not present
+L F P S    The line is installed. P invalidates it with hit 1. S write-through only.     not present
+S L P F    S leaves first, so L gets data including S. P hit 0.                          not present
+S L F P    L gets data including S, and the line is installed. P hit 1.                  not present
+S P L F    P hit 0. L gets data including S, and the line is installed.                  valid
+P L S F    P hit 0. L gets data from before S.                                           not present
+P L F S    P hit 0. The line is installed, then S invalidates it.                        not present
+P S L F    P hit 0. L gets data including S, and the line is installed.                  valid
+=========  ============================================================================  ============
+
+With the line valid and no fill, a load hits, a store invalidates it and a probe invalidates it with hit 1. The first of a store and a probe to reach T invalidates the line, and the probe after a store is acknowledged with hit 0.
+
+A second load to the pending line L merges while the entry is open and is answered from the same fill. After S or P it is rejected until the entry is freed, and then it misses and gets data that includes S.
+
+Cycles in which requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Probe and request both waiting for I
+     - The probe issues first. The request issues in the next free slot.
+   * - Store or probe one cycle behind a miss to its line
+     - The new entry is marked no-install. The fill answers only the miss and loads merged before.
+   * - Load one cycle behind a miss to its line
+     - Merges, or is rejected if the entry has no free row.
+   * - Load one cycle behind a store hit or probe to its line
+     - Misses. Its line read leaves after the write-through.
+   * - Load hit one cycle ahead of a store to its line
+     - Returns data from before the store, and the store then invalidates the line.
+   * - Install while a store or probe to the line is in T
+     - The install waits one cycle and is dropped if the entry was marked.
+   * - First beat of an entry while a load to its line is in T
+     - The write waits one cycle and the load merges.
+   * - Replay would start while a load to its line is in T or D
+     - The replay waits, and the load is answered.
+   * - Beat for half h while the op in D reads half h
+     - The beat waits for a cycle in which half h is free.
+   * - Replay and store acknowledgement for one empty slot
+     - The replay goes first.
+   * - L2 request queue with one free place, miss in D, store in T
+     - The store is rejected and retried.
+
+Two misses to one set
+~~~~~~~~~~~~~~~~~~~~~
+
+Two misses to different lines of one set take different victim ways, even on consecutive cycles. A miss takes the lowest invalid way that is not reserved, and otherwise a round-robin choice among the unreserved ways. While all four ways of a set are reserved by pending misses, a further miss to that set is rejected and retried. Two misses to the same line never allocate two entries, because the second merges or is rejected.
+
+Two misses that find one free entry are taken one at a time. The second is rejected and retried until an entry is freed. An index also stays unallocated while a fill beat is still owed to it from before a core reset.
+
+Fills
+~~~~~
+
+Fill beats are taken one at a time in acceptance order. Beats of different entries can be interleaved in any order, for example A0, B1, A1, B0. Each entry closes at its own first write and installs after its own second write and its last replay. The order of the resulting responses is free. A beat whose index has no valid entry is accepted and discarded. L2 must never send more than two beats for one miss.
+
+Merged-load rows full
+~~~~~~~~~~~~~~~~~~~~~
+
+Each entry has R rows for merged loads (4 at 32 entries, 2 at 48), and the missing load takes the first. A load that would merge onto an entry with no free row is rejected and retried. It hits once the line is installed, or misses again if the entry was marked no-install. The requests behind it wait.
+
+MBIST
+-----
+
+Software starts MBIST by writing ``CTRL.MBIST_START``. The ports then behave as follows:
+
+1. ``req_ready`` falls a few ``clk`` cycles after the AHB write, once the start has crossed. Accepted requests keep issuing and are answered as usual, misses and write-throughs leave on the L2 request port, and fills are accepted.
+2. When everything has drained, issue closes and every valid bit is cleared. The drain waits for L2 to accept every request and return every fill.
+3. During the March, ``req_ready`` stays low, ``rsp_valid`` and ``l2req_valid`` stay low, and probes are accepted and acknowledged with hit 0. Owed fill beats from before a core reset are accepted and discarded.
+4. ``req_ready`` may rise two cycles after ``select_q`` falls, and the first request then follows the wake rule. The cache is empty, so the first load misses.
+
+``STATUS.MBIST_BUSY`` is high from the write of the start until ``req_ready`` may rise again. A start written while a run is busy is ignored. A core reset aborts a run and clears its status. A start that reaches the core while it is in reset is dropped, so you should check ``STATUS.CORE_RESET`` first.
+
+Resets
+------
+
+Each reset must be held low for at least 4 cycles of its clock with that clock running. Internal resets assert and release on a clock edge of their own domain, two or three edges after the port changes.
+
+Core reset alone (``rst_n``)
+   ``req_ready``, ``rsp_valid`` and ``l2fill_ready`` are low while the core is in reset, and ``l2req_valid`` falls without a transfer. Accepted requests that were not answered get no response. A store that was not acknowledged may or may not have reached L2. Every valid bit is cleared and every pending miss is abandoned. The probe port keeps working, and every probe waiting or accepted during the reset is acknowledged with hit 0, except that an acknowledgement already presented on the port keeps its value. After the reset, beats owed to misses sent before it are accepted and discarded, and the indices they belong to are not reused until both of their beats have arrived. The AHB registers keep their values, the counters are cleared and ``STATUS.CORE_RESET`` reads 1 during the reset.
+
+Fabric reset alone (``hresetn``)
+   The registers return to their reset values and the cache keeps running. The slave ignores the bus during the reset and drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. After the reset the slave sends a clear to the counters and sets ``COUNT_ENABLE`` to 1, so the counters restart from 0. A command (``MBIST_START`` or ``COUNT_CLEAR``) written in the last few ``hclk`` cycles before the reset is either performed once or lost, and no command is performed twice. A running MBIST and its results are not affected.
+
+Power-on
+   Both resets are low together for at least 4 ``hclk`` cycles. Every port is closed, ``probe_ready`` included, and the probe unit and the fill-owed flags are reset as well.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request, probe or fill beat whose valid is already high when ``rst_n`` rises is accepted at the fourth or fifth ``clk`` edge after the rise. Two or three edges go to the synchronizer and one to the wake flop. After power-on, the probe port opens when the earlier of ``rst_n`` and ``hresetn`` is released, with the same latency counted in ``clk`` edges. The first load after a core reset misses, because the cache is empty. A fill beat accepted right after a core reset has no valid entry and is discarded.
+
+An AHB transfer in the first ``hclk`` cycle after a fabric reset is served with no wait state. A write takes effect as usual. A read of ``STATUS``, ``MBIST_FAIL_ADDR`` or a counter returns 0 until the first snapshot has crossed, which takes at most 12 ``hclk`` cycles after the reset is released.
+
+Registers
+---------
+
+The registers are 32-bit words on the AHB-Lite slave, selected by ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, writes to them and to read-only registers are ignored, and every transfer completes without wait states with ``ahb_hresp`` = 0.
+
+=======  ===================  ======  ======================
+Offset   Name                 Access  Reset value
+=======  ===================  ======  ======================
+0x000    ``ID``               RO      0x4C3144 followed by ``PMT_ENTRIES`` (0x4C314420 at 32)
+0x004    ``CTRL``             RW      0x0000_0004
+0x008    ``STATUS``           RO      0x0000_0000
+0x00C    ``MBIST_FAIL_ADDR``  RO      0x0000_0000
+0x010    ``HIT_COUNT``        RO      0x0000_0000
+0x014    ``MISS_COUNT``       RO      0x0000_0000
+0x018    ``STORE_COUNT``      RO      0x0000_0000
+0x01C    ``PROBE_COUNT``      RO      0x0000_0000
+=======  ===================  ======  ======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 60
+
+   * - Field
+     - Bits
+     - Access
+     - Meaning
+   * - ``ID.CODE``
+     - 31:8
+     - RO
+     - 0x4C3144
+   * - ``ID.ENTRIES``
+     - 7:0
+     - RO
+     - ``PMT_ENTRIES``
+   * - ``CTRL.MBIST_START``
+     - 0
+     - W1, reads 0
+     - Writing 1 starts an MBIST run.
+   * - ``CTRL.COUNT_CLEAR``
+     - 1
+     - W1, reads 0
+     - Writing 1 clears all four counters.
+   * - ``CTRL.COUNT_ENABLE``
+     - 2
+     - RW, reset 1
+     - The counters count while this is 1.
+   * - ``STATUS.MBIST_BUSY``
+     - 0
+     - RO
+     - A run is draining or running.
+   * - ``STATUS.MBIST_DONE``
+     - 1
+     - RO
+     - A run has finished. Held until the next start or a core reset.
+   * - ``STATUS.MBIST_PASS``
+     - 2
+     - RO
+     - The last finished run found no failure.
+   * - ``STATUS.CORE_RESET``
+     - 3
+     - RO
+     - The core is in reset.
+   * - ``STATUS.MBIST_FAIL``
+     - 28:16
+     - RO
+     - Bit 16+i is set if macro i failed in the last run. Cleared at a start.
+   * - ``MBIST_FAIL_ADDR.ROW``
+     - 7:0
+     - RO
+     - First failing row of the last run
+   * - ``MBIST_FAIL_ADDR.MACRO``
+     - 11:8
+     - RO
+     - Macro of the first failure, the lowest index if several fail in one cycle
+   * - ``MBIST_FAIL_ADDR.VALID``
+     - 31
+     - RO
+     - The two fields above hold a failure. Cleared at a start.
+   * - ``HIT_COUNT``
+     - 31:0
+     - RO
+     - Loads that hit in T
+   * - ``MISS_COUNT``
+     - 31:0
+     - RO
+     - Loads that allocated a pending-miss entry
+   * - ``STORE_COUNT``
+     - 31:0
+     - RO
+     - Stores committed in T
+   * - ``PROBE_COUNT``
+     - 31:0
+     - RO
+     - Probes acknowledged while the core is out of reset
+
+Macro index i is 2b+h for the data macro of bank b and half h (0 to 7), 8 to 11 for tag ways 0 to 3, and 12 for the merged-load macro.
+
+The counters are 32 bits wide, wrap, and count on ``clk``. A merge and a rejected request are counted nowhere. A core reset clears the counters and the MBIST results. A fabric reset clears the counters but not the MBIST results.
+
+Status and counters reach the ``hclk`` side through a snapshot that is refreshed continuously, so a read returns a value at most 10 ``hclk`` cycles old. A start is shown as ``MBIST_BUSY`` from the write on, with ``MBIST_DONE`` and ``MBIST_PASS`` at 0, until a snapshot taken after the start has arrived. ``MBIST_START`` and ``COUNT_CLEAR`` reach the core a few ``clk`` cycles after the write. A second write of the same command before the first has been taken is merged with it.
+
+AHB-Lite transfers
+~~~~~~~~~~~~~~~~~~
+
+A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at an ``hclk`` edge. Write data is taken in the following data phase, and read data is driven in it. IDLE and BUSY transfers are ignored. Only 32-bit accesses (``ahb_hsize`` = 2) to word addresses are supported. An access of another size, or with ``ahb_haddr[1:0]`` not 0, reads 0 and its write is ignored. A write to ``CTRL`` must keep bit 2 set to leave the counters running, so software starts MBIST by writing 0x5.

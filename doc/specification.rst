@@ -1,0 +1,388 @@
+Tunduru-L1D specification
+=========================
+
+Tunduru-L1D is the vector L1 data cache of one compute unit. It holds 32 KB in four ways of 64 sets, with 128-byte lines and 48-bit physical addresses. The cache is write-through with no write allocate, and a store that hits invalidates its line. Lines are held shared and are tracked by the system directory, whose probes invalidate them. The block is implemented flat in ASAP7 at 1.06 GHz (0.943 ns), with about 50,000 cells and 13 SRAM macros. Most of the 228 compute units of the chip are idle or lightly loaded, so the block is built for low idle and partial-load power.
+
+The design has one level. Its top module is ``tunduru_l1d``, and it has one parameter, ``PMT_ENTRIES``, the number of pending-miss entries (32 by default, legal from 16 to 48). The ports and registers are specified in the document "Tunduru-L1D interface".
+
+Organization
+------------
+
+You address the cache with 64-byte half lines. A request always covers one aligned half line, and the physical address divides as follows.
+
+=================  ======  ===========================================
+Field              Bits    Use
+=================  ======  ===========================================
+Tag                47:13   35 bits, compared in all four ways
+Set                12:7    64 sets
+Half               6       Which 64-byte half of the 128-byte line
+Byte offset        5:0     Byte within the half line (not on the ports)
+=================  ======  ===========================================
+
+Valid bits (64 sets by 4 ways) are kept in flops, not in the tag macros. A reset, a probe or a store hit clears a valid bit in one cycle without a tag write. The tag macros are written only when a miss allocates a way.
+
+Memories
+--------
+
+The block contains 13 macros of three kinds from the ASAP7 kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 7 41
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Contents
+   * - Tag
+     - ``fakeregfile_64x64``, two-clock 1R1W
+     - 8.36 x 28
+     - 4
+     - One way each. Row = set. Bits 34:0 hold tag ``addr[47:13]``, the other bits are 0.
+   * - Data
+     - ``fakeram_256x128``, 1RW
+     - 16.72 x 84
+     - 8
+     - Bank b (0 to 3) holds bytes 16b to 16b+15 of each half line, in two macros, one for each half. Row = {set, way}.
+   * - Merged loads
+     - ``fakeregfile_128x64``, 1R1W
+     - 8.36 x 33.6
+     - 1
+     - The loads waiting on each pending miss. Row = {entry, slot}, holding {half, id} in bits 8:0.
+
+Each pending-miss entry owns R rows of the merged-load macro, where R is the largest power of two not above 128/``PMT_ENTRIES``. R is 4 at 32 entries and 2 at 48, and entry e owns rows eR to eR+R-1.
+
+A load hit reads one macro in each bank, the macro of its half, so it enables exactly four data macros besides the four tag macros. Every macro sits in a wrapper with its MBIST multiplexers and its own clock gate, whose enable is the access of that cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Module
+     - Function
+   * - Request queue
+     - ``l1d_reqq``
+     - Four entries of load or store (address, id, 512-bit data, 64-bit byte mask). An entry is held until the tag stage commits it.
+   * - Tag pipeline
+     - ``l1d_tagpipe``
+     - Issue arbitration, tag read, four-way compare, valid bits, decision and victim choice.
+   * - Pending-miss table
+     - ``l1d_pmt``
+     - ``PMT_ENTRIES`` entries with the line address CAM in flops, victim way and state. Owns the merged-load macro.
+   * - Data banks
+     - ``l1d_bank`` (4)
+     - Two data macros, a fill write register and an output register for reads and replays.
+   * - Return unit
+     - ``l1d_ret``
+     - Return register at the west edge, one response per cycle.
+   * - Fill unit
+     - ``l1d_fill``
+     - Fill beat buffer, data macro write scheduling, replay of merged loads and install.
+   * - L2 request queue
+     - ``l1d_l2q``
+     - Four entries. Misses and write-through stores in one FIFO, in commit order.
+   * - Probe unit
+     - ``l1d_probe``
+     - Probe queue of two entries. Acknowledgements leave in probe order.
+   * - Registers
+     - ``l1d_csr``
+     - AHB-Lite slave on ``hclk`` with control, status and event counters.
+   * - MBIST
+     - ``l1d_mbist``
+     - March C- controller on ``clk`` for all 13 macros, started from ``l1d_csr``.
+   * - Wrappers
+     - ``l1d_sram_data``, ``l1d_sram_tag``, ``l1d_sram_list``, ``l1d_clock_gate``, ``l1d_sync``
+     - SRAM wrappers, the clock gate cell and the two-stage synchronizer.
+
+Pipeline
+--------
+
+Edge 0 is the rising ``clk`` edge at which a request or probe is accepted, and cycle n lies between edge n-1 and edge n. Every op passes the stages below in order.
+
+=====  =====  ==================================================================
+Stage  Cycle  Work
+=====  =====  ==================================================================
+I      1      Arbitration gives the slot to a waiting probe first, then to the request queue head. The set index addresses the four tag macros.
+T      2      Tag data out, four-way compare with the valid bits, CAM compare against every pending entry, free-entry and reserved-way checks. The decision is registered at edge 2. T is the commit point.
+D      3      Load hit addresses the four data macros of its half. A miss writes its entry, clears the victim's valid bit, writes the tag, writes its first merged-load row and enters the L2 request queue. A store enters the L2 request queue. A probe clears a valid bit or marks an entry and registers its acknowledgement.
+R      4      Data macro outputs are captured in each bank's output register.
+X      5      Bank outputs reach the return register at the west edge.
+=====  =====  ==================================================================
+
+The table below gives the earliest cycle of each event when nothing contends. Rows for fill beats and replays count from edge f, at which a fill beat is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Operation
+     - Events
+   * - Load hit
+     - Accepted at edge 0. Tag read at edge 1, hit registered at edge 2, data macros read at edge 3, bank output registers at edge 4, return register at edge 5. ``rsp_valid`` is high in cycle 6.
+   * - Load miss
+     - Accepted at edge 0, miss registered at edge 2. At edge 3 the entry, tag, victim valid bit and first merged-load row are written and the miss enters the L2 request queue. ``l2req_valid`` is high in cycle 4, and the request can transfer at edge 4.
+   * - Store
+     - Accepted at edge 0, committed at edge 2. At edge 3 a hit clears the valid bit, a pending match marks the entry no-install, and the write-through enters the L2 request queue. If L2 takes it at edge 4, the acknowledgement uses the return slot that the store itself left empty and ``rsp_valid`` (with ``rsp_store``) is high in cycle 6.
+   * - Probe
+     - Accepted at edge 0, wins I in cycle 1, compared in cycle 2. At edge 3 the valid bit is cleared or the pending entry is marked, and the result is registered. The acknowledgement reaches the east output register at edge 4, ``probe_ack_valid`` is high in cycle 5, and it transfers at edge 5 if ``probe_ack_ready`` is high.
+   * - Fill beat
+     - Accepted into the fill buffer at edge f. Copied into the fill registers of the four banks at edge f+1. Written into the four macros of its half at edge f+2. The first write of an entry closes it to merges.
+   * - Replay
+     - The entry's first merged-load row for that half is read at edge f+3. The load's data moves from the fill registers to the bank output registers at edge f+4 and to the return register at edge f+5, and ``rsp_valid`` is high in cycle f+6. Further replays follow one for each empty return slot.
+   * - Install
+     - When both beats are written and every merged load has been answered, the valid bit is set (unless the entry is marked no-install) and the entry leaves the CAM at the same edge.
+
+A load hit returns 6 cycles after acceptance and a probe is acknowledged 5 cycles after acceptance when nothing contends. A stream of hits with no probes returns 64 bytes every cycle (67.8 GB/s at 0.943 ns). Each probe takes one issue slot from requests.
+
+Rejects
+~~~~~~~
+
+A request that T cannot commit is rejected. T drops it, squashes the request in I (a probe in I is never squashed), and the request queue issues the rejected request again once the blocking condition has changed. A request is rejected in T when:
+
+- it needs a pending-miss entry and none is free,
+- it is a load that would merge and its entry has no free merged-load row,
+- the L2 request queue has no room for it,
+- all four ways of its set are reserved by pending misses, or
+- it is a load that matches a closed entry or an entry marked no-install.
+
+Fill beats, replays and store acknowledgements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fill beats do not use issue slots. A beat for half h is written in a D cycle in which the op in D does not read half h. The fill registers hold the beat until its write is done and every load of that half has been replayed, and the next beat waits in the fill buffer until then.
+
+A return slot is empty when the op in D is a miss, a merge, a store, a probe, a reject or a bubble. One arbiter gives each empty slot to one replay or one store acknowledgement, and replays go first. A store acknowledgement waits until L2 has accepted the store's write-through.
+
+Fill beats, replays and store acknowledgements wait for free cycles and never stall issue on their own. Only while one of them has waited 16 cycles or more does the request queue stop issuing, one cycle at a time, until it has been served.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A miss takes the lowest invalid way that no pending entry of the set has reserved. If every unreserved way is valid, a round-robin pointer chooses among the unreserved ways. A way stays reserved while a pending entry of its set holds it, and a miss to a set with all four ways reserved is rejected. The victim's valid bit is cleared at allocation, so the old line is gone from that edge on.
+
+Hazard rules
+------------
+
+Valid bits in flops, tags written at allocation and installs outside the issue slots leave the pipeline with the hazards below. The RTL must close each of them, and the pipeline model (see `Protocol models`_) checks them.
+
+1. A T lookup in the cycle in which D clears a valid bit of the same set (probe, store hit or victim) sees the bit as cleared.
+2. Every T check sees the pending-miss table as the op in D will leave it. The D op's line address is compared like one more CAM entry, its allocation and merge are taken off the free-entry and free-row counts, and its marks apply. A store or probe one cycle behind a miss to its line therefore marks the new entry no-install, and a second miss to that line merges or is rejected.
+3. Two misses to one set on consecutive cycles never take the same victim way, and two misses on consecutive cycles never both take the last free entry.
+4. No T lookup sees a line as neither valid nor pending. An entry leaves the CAM at the same edge at which its valid bit is set.
+5. An install waits one cycle while a probe or store to that line is in T, and is dropped if that op marks the entry no-install.
+6. Replay of an entry does not start while a load to its line is in T or D, so a load that merges is always answered.
+7. A store or probe that matches a pending entry marks it no-install. Later loads to that line are rejected until the entry is freed, and then they miss again behind the store or probe.
+8. An entry closes to merges when its first fill beat is written to the data macros, whether or not any load waits for that half. That first write does not take place in a cycle in which the op in T is a load to the entry's line. A load that matches a closed entry is rejected and hits once the line is installed.
+9. The L2 request queue check in T counts the enqueue of the op in D (miss or store) as already taken.
+10. A reject squashes only a request in I. A probe stays in the probe queue until its acknowledgement handshake completes.
+
+Coherence and ordering
+----------------------
+
+Misses and write-through stores share one L2 request link and leave in T commit order, which for stores is acceptance order. L2 serves requests to one line in the order it receives them. A fill for a miss sent before a store to its line therefore carries data from before the store, and it answers only the loads that merged before the store. Because the store marked the entry no-install, that fill is not installed.
+
+A probe that matches a pending entry marks it no-install, so its fill answers only the loads that were already waiting. A probe's acknowledgement leaves after the valid bit has been cleared. A load hit that committed in T before a probe returns its data even if the acknowledgement leaves first. The directory updates L2 memory only after the acknowledgement, so no load accepted after the acknowledgement returns data older than L2 holds.
+
+A store is acknowledged on the return port (``rsp_store``) only after L2 has accepted its write-through, so an acknowledged store is never lost.
+
+Clocks
+------
+
+===========  ========  ==========  ==============================================
+Clock        Port      Period      Domain
+===========  ========  ==========  ==============================================
+Core         ``clk``   0.943 ns    Everything except the AHB side of ``l1d_csr``
+Fabric       ``hclk``  2.5 ns      AHB side of ``l1d_csr``, asynchronous to ``clk``
+Scan shift   both      10 ns       Every scan flop, in mode ``shift``
+===========  ========  ==========  ==============================================
+
+Clock uncertainty is 28 ps for setup and 10 ps for hold. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV on cells and 10% on the macros, whose views are typical only. Control crosses from ``hclk`` to ``clk`` by a toggle request and acknowledge handshake through ``l1d_sync``. Status and counters cross back through a snapshot register and the same kind of handshake, refreshed continuously.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous, active-low inputs. Each is synchronized into its own domain by a two-stage ``l1d_sync`` of plain flops without asynchronous clear, so the internal resets (``core_reset``, ``fabric_reset``) assert and release on a clock edge. Every other flop has a synchronous reset. Each reset must be held low for at least 4 cycles of its clock with the clock running. Every clock gate's enable, root or inferred, is forced on while its domain is in reset, so the synchronous reset reaches every gated flop. The per-SRAM clock gates are not forced, because no flop sits behind them.
+
+Two parts of the core domain use ``por_reset`` only, which is ``core_reset`` while the synchronized ``hresetn`` is also low: the probe unit and the fill-owed flags.
+
+Core reset alone
+   The cache is emptied (every valid bit cleared). The request queue, the pipeline, owed responses, pending store acknowledgements and unsent L2 requests are dropped, and the pending-miss table is cleared. ``req_ready`` and ``l2fill_ready`` are low during the reset. The probe unit keeps running and acknowledges every waiting or new probe as a miss. A running MBIST is aborted.
+
+Fill-owed flags
+   Each pending-miss index has two flags, one for each half. Both are set when L2 accepts the miss request and each is cleared when its beat is accepted. After a core reset, beats still owed for misses sent before it are accepted and discarded, and an index is allocated only when its entry is free and both of its flags are clear. A beat whose index has no valid entry is discarded without a write or a replay.
+
+Fabric reset alone
+   The registers of ``l1d_csr`` return to their reset values and the cache keeps running. The counters count in the core domain, and the slave clears them by a command sent across after the reset, so they too read 0. The MBIST state is kept. The handshakes between the domains recover without acting twice, although a command written just before the reset may be lost.
+
+Power-on
+   Both resets are asserted together and overlap for at least 4 ``hclk`` cycles. This also resets the probe unit and the fill-owed flags.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Modes
+-----
+
+The block is timed in three modes. Each holds the constants below by case analysis.
+
+==========  ==========================  ===============================================================
+Mode        Clocks                      Case analysis
+==========  ==========================  ===============================================================
+``func``    clk 0.943 ns, hclk 2.5 ns   ``test_mode`` = 0, ``scan_en`` = 0. The MBIST select register ``select_q`` is not held, so its changes and the March paths are timed as single-cycle paths.
+``shift``   clk 10 ns, hclk 10 ns       ``test_mode`` = 1, ``scan_en`` = 1
+``mbist``   clk 0.943 ns, hclk 2.5 ns   ``test_mode`` = 0, ``scan_en`` = 0, ``select_q`` = 1
+==========  ==========================  ===============================================================
+
+Power
+-----
+
+Every unit has its own root clock gate, an ICG whose test enable is tied to ``scan_en``. Root enables come from registered state only. The gate of the request queue opens when it holds an entry, or when a free-running wake flop saw ``req_valid`` at the previous edge. The probe and fill gates work the same way with ``probe_valid`` and ``l2fill_valid``. This costs one cycle when a unit wakes from idle, and it keeps the late valids away from the clock gate enables. Wide registers with enables get their own gates at synthesis.
+
+Each SRAM clock pin has its own gate, enabled only by an access in that cycle, so no macro is enabled or clocked at idle. A load hit enables four data macros and the four tag macros. A probe enables the four tag macros only.
+
+Flops are RVT and logic is LVT. SLVT cells are used only where timing repair needs them.
+
+Full load is a probe every 16th cycle and a request in each of the other cycles, with one load in eight missing. Quarter load applies requests at a quarter of that rate with the same miss ratio and the same probe rate. Idle has both clocks running and no traffic. The targets are:
+
+=====================================================  ===============
+Target                                                 Limit
+=====================================================  ===============
+Standard-cell power at idle                            15% of full load
+Standard-cell power at quarter load                    40% of full load
+Flops behind clock gates                               at least 90%
+SRAM macros enabled at idle                            none
+SLVT cells                                             at most 25%
+Static IR drop per rail at 1.25 times full-load power  3%
+=====================================================  ===============
+
+Static drop is linear in current, so the IR limit is the same as 2.4% at full-load power (15 mV at 0.63 V). The IR analysis takes 8 mW on each of the eight data macros and 3 mW on each tag and merged-load macro, which are estimates from the typical-only macro views. A stream to one half keeps the same four data macros enabled, and a fill write to the other half can enable the other four in the same cycle, so only all eight enabled bounds every full-load pattern.
+
+Test
+----
+
+Scan
+~~~~
+
+After synthesis the project's scan script swaps flops for SDFH cells and stitches 16 chains by location, 15 on ``clk`` and one on ``hclk``. A chain never mixes clock domains and never ends on the first stage of a synchronizer. With ``test_mode`` high the reset synchronizers are bypassed, so the internal reset follows ``rst_n`` or ``hresetn`` directly, and every clock gate passes the clock while ``scan_en`` is high. The RTL ties ``scan_out`` to 0 and the scan script connects it.
+
+MBIST
+~~~~~
+
+``l1d_mbist`` runs March C- on all 13 macros in parallel at speed on ``clk``, through the multiplexers in the SRAM wrappers. The elements are {up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0} with all-zero and all-one data, and each macro is walked over its own depth (256, 64 or 128 rows). The run takes about 2,600 ``clk`` cycles, set by the 256-row data macros.
+
+A run proceeds as follows:
+
+1. Software writes ``CTRL.MBIST_START``, and the request crosses to ``clk``.
+2. ``l1d_mbist`` raises ``mbist_drain_request``, and ``req_ready`` falls. The request queue keeps issuing.
+3. The core waits until the request queue, every pipeline stage, the pending-miss table, the fill buffer, the replays, the pending store acknowledgements and the L2 request queue are empty. Probes are served as usual.
+4. The core closes issue, clears every valid bit and raises ``core_drained``.
+5. ``select_q`` rises and switches the wrapper multiplexers, and the March runs. Probes are acknowledged as misses while ``select_q`` is high.
+6. ``select_q`` falls at the end, and ``req_ready`` may rise two cycles later (``mbist_release``).
+
+Pass or fail for each macro and the first failing row and macro are readable over AHB. The cache is empty when the run ends. A core reset aborts a run.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle, wider than tall, at 52% utilization. Utilization counts standard cells other than fill and tap cells, plus macros, over the core area. The macros take
+
+   8 x 16.72 x 84 + 4 x 8.36 x 28 + 8.36 x 33.6 = 11,236 + 936 + 281 = 12,453 um2.
+
+With about 7,000 um2 of cells planned, the core area is (12,453 + 7,000) / 0.52 = 37,410 um2. At 3:2 the height is the square root of 37,410 / 1.5, which is 158 um, and the width is 237 um. The core of 237 x 158 um (37,446 um2) gives 51.9% utilization. The core is inset by 4.5 um on the west and east sides and by 3 um on the north and south sides, so the die of 246 x 164 um is also 3:2. The outline is recomputed from the first synthesis and fixed at RTL freeze.
+
+Macro row
+~~~~~~~~~
+
+The eight data macros stand in one row flush with the north core edge, 84 um tall, bank 0 westmost. Each bank is a pair whose west macro is mirrored (MY), so that the pins of both macros, which are on M4 on one side, face a shared vertical channel that holds the bank logic. Macros are placed in R0 or MY only. Across the 237 um width the row is laid out as below.
+
+=====================================  =================  ==============
+Item                                   Width (um)         Count
+=====================================  =================  ==============
+Data macros                            16.72              8
+Bank channels                          12                 4
+Gaps between banks                     11.75              3
+West end (return register)             10                 1
+East end (fill buffer)                 10                 1
+Total                                  237                
+=====================================  =================  ==============
+
+Every macro has a 2 um placement halo. A channel leaves 8 um of placeable width, about 670 um2, against about 200 um2 of bank logic (a fill register, an output register and the MBIST multiplexers), which leaves room for the 538 macro pins that enter it. The return register sits in the west end of the row, level with the return pins, and the fill buffer sits in the east end, level with the fill pins.
+
+Logic band
+~~~~~~~~~~
+
+Below the row a band 158 - 84 = 74 um tall holds the pipeline. From west to east it holds the request queue, the tag macros as two facing pairs around the tag stage, the CAM with the merged-load macro, and the fill unit, L2 request queue and probe unit. Ways 0 and 1 are stacked and mirrored west of the tag stage and ways 2 and 3 are stacked east of it, so all four pin sides face the compare logic. The stack is 2 x 28 = 56 um tall. The register slave and the MBIST controller sit at the middle of the south edge.
+
+The band has 237 x 74 = 17,538 um2, of which the tag and merged-load macros take 1,217 um2. About 5,800 um2 of the 7,000 um2 of cells are placed there, which is a local density near 36%. The block is limited by wires and pins rather than cell area.
+
+Pins
+~~~~
+
+Request and return pins are on the west edge, facing the address unit. The L2 and probe links are on the east edge. AHB-Lite, clocks, resets and test pins are on the south edge. West and east pins use M4 (48 nm pitch) and M6 (64 nm pitch). With one pin on every second track, an edge carries 1 / 0.096 + 1 / 0.128 = 18.2 pins per um.
+
+================================  ==========  =========  ========  ===========  =========
+Pin group                         Edge        Span (um)  Pins      Capacity     Use
+================================  ==========  =========  ========  ===========  =========
+Return (``rsp_*``)                west north  84         522       1,531        34%
+Request (``req_*``)               west south  74         629       1,349        47%
+Fill (``l2fill_*``)               east north  84         521       1,531        34%
+L2 request and probe              east south  74         673       1,349        50%
+AHB-Lite, clocks, resets, test    south       237        124       2,468 (M5)   5%
+================================  ==========  =========  ========  ===========  =========
+
+The south pins use M5. West and east pins are placed between the M6 power straps, which take a share of the M6 tracks but keep the worst span below 60%.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M1 to M7. The macros block M1 to M4, so over the macro row the return and fill buses run east and west on M6 only. Return bits run west from each bank's channel and fill bits run west from the east end, and at every macro position the two buses together carry 512 bits, which is 39% of the 1,312 M6 tracks across the 84 um row. In the band the buses use M4 and M6. Store data crosses the band from west to east with one register stage midway.
+
+M7 carries VDD and VSS straps at a fixed 12 um pitch across the whole width, so every part of the die has a path from M8 down to M6. A pitch holds 187 M7 tracks. The strap pair takes about 12 of them, which leaves 175 signal tracks. A third of those, 58 tracks or 3.7 um, is blocked as one band midway between strap pairs for the compute unit's buses, and 117 are left for the block. Over the 237 um core this reserves about 1,150 of the 3,450 M7 signal tracks.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow the cell rows. M5 straps run north and south, and more densely over the macro row, where they pick up the macros' M4 power bars. M6 straps run east and west, M7 straps as above, and wide M8 and M9 straps carry power from the bumps. Each rail has bumps at a 50 um pitch. The IR analysis places each rail's bumps on a 50 um grid starting 25 um from the lower-left die corner, with the other rail offset by 25 um in both directions, which puts 15 VDD and 12 VSS bumps over the die. Each bump feeds the grid at several points under its pad, and those points are the analysis's sources.
+
+Timing budget
+-------------
+
+Figures that use the macros' clock to output (218 ps), setup (50 ps) or hold (50 ps) come from typical-only views with a 10% derate and are estimates. The standard cells carry a 5% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Path
+     - Budget
+   * - Tag stage (T)
+     - 943 - 28 uncertainty - 240 macro clock to output leaves 675 ps. Less about 25 ps of flop setup that is 650 ps, or about 620 ps of logic before the 5% derate, for the compare, the valid bypass, the CAM and the decision. The registered line address is copied for the tag comparators and for each half of the CAM to split the fanout. Estimate.
+   * - Data macro address (D)
+     - From the D register to eight macros: 943 - 28 - 55 setup = 860 ps, less the register's clock to output. Estimate.
+   * - Transport (X)
+     - Bank output register to the return register, up to about 200 um of M6, in one cycle.
+   * - Return output
+     - 943 - 28 - 380 = 535 ps allowed inside. About 60 ps is planned after the return register, which sits at the west edge.
+   * - Request input
+     - 535 ps from the pins into the request queue and the wake flop.
+   * - L2 and probe links
+     - 943 - 28 - 520 = 395 ps inside, from the east output registers to the pins and from the pins into the fill buffer, the probe queue and the wake flops.
+   * - Valid inputs
+     - ``req_valid``, ``probe_valid`` and ``l2fill_valid`` end on flops near their pins, never on a clock gate enable.
+   * - AHB-Lite
+     - 2,500 - 28 - 1,250 = 1,222 ps inside, each way.
+   * - Macro hold
+     - About 55 ps at each macro input at every corner, mended by hold buffers near the macro pins. Estimate.
+
+Port budgets are counted from the mean clock arrival, so the registers at the ports must be clocked within 47 ps (5% of the period) or 30 ps of the mean arrival.
+
+Protocol models
+---------------
+
+The message protocol and the pipeline are model-checked in Murphi before the pipeline, pending-miss table and probe RTL is written. The message model covers the messages between the cache, L2 and the directory. The pipeline model follows the pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both check ownership, data, order and deadlock, and ``make model`` runs them. What they found, what their writer decided and what each leaves out are set down in the document "Protocol models".

@@ -1,0 +1,168 @@
+// Request queue
+module l1d_reqq (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         core_reset,
+
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic         req_write,
+  input  logic [47:6]  req_addr,
+  input  logic [7:0]   req_id,
+  input  logic [511:0] req_wdata,
+  input  logic [63:0]  req_wmask,
+
+  input  logic         mbist_drain_request,
+  input  logic         mbist_active,
+  input  logic         mbist_release,
+
+  output logic         issue_valid,
+  output logic         issue_write,
+  output logic [47:6]  issue_address,
+  output logic [7:0]   issue_id,
+  output logic [1:0]   issue_entry,
+  input  logic         issue_grant,
+  input  logic         commit,
+  input  logic         reject,
+  input  logic         release_event,
+
+  input  logic [1:0]   store_entry,
+  output logic [511:0] store_data,
+  output logic [63:0]  store_mask,
+
+  output logic         empty
+);
+
+  logic         gated_clk;
+  logic         wake_q;
+  logic         mbist_hold_q;
+  logic         gate_enable;
+  logic         mbist_block;
+  logic         accept;
+  logic         full;
+
+  logic         write_q [4];
+  logic [47:6]  address_q [4];
+  logic [7:0]   id_q [4];
+  logic [511:0] data_q [4];
+  logic [63:0]  mask_q [4];
+
+  logic [1:0]   head_q;
+  logic [1:0]   tail_q;
+  logic [2:0]   count_q;
+  logic [1:0]   issue_q;
+  logic         retry_wait_q;
+  logic         event_delay1_q;
+  logic         event_delay2_q;
+
+  logic [1:0]   cursor;
+  logic [2:0]   outstanding;
+  logic         recent_event;
+  logic         waiting;
+  logic [2:0]   count_next;
+
+  // Sample the valid on the free-running clock to open the gate
+  always_ff @(posedge clk) begin
+    wake_q <= req_valid;
+  end
+
+  // Keep the port closed from the drain request until the release
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      mbist_hold_q <= 1'b0;
+    end else if (mbist_drain_request || mbist_active) begin
+      mbist_hold_q <= 1'b1;
+    end else if (mbist_release) begin
+      mbist_hold_q <= 1'b0;
+    end
+  end
+
+  assign gate_enable = core_reset || (count_q != 3'd0) || wake_q;
+
+  l1d_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Accept
+  assign full = (count_q == 3'd4);
+  assign mbist_block = mbist_drain_request || mbist_active || mbist_hold_q;
+  assign req_ready = !core_reset && ((count_q != 3'd0) || wake_q) && !full && !mbist_block;
+  assign accept = req_valid && req_ready;
+
+  // Load the tail entry in every cycle with room, so that neither the valid
+  // nor the ready output drives the wide enable
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!full && (tail_q == 2'(i))) begin
+        write_q[i] <= req_write;
+        address_q[i] <= req_addr;
+        id_q[i] <= req_id;
+        data_q[i] <= req_wdata;
+        mask_q[i] <= req_wmask;
+      end
+    end
+  end
+
+  // Rewind to the head after a reject
+  assign cursor = reject ? head_q : issue_q;
+  assign outstanding = {1'b0, cursor - head_q};
+
+  // Hold a rejected request until the pending-miss table or the L2 queue
+  // changes. Events up to two edges before the reject were not yet visible
+  // to the tag stage that rejected it, so they release it at once.
+  assign recent_event = release_event || event_delay1_q || event_delay2_q;
+  assign waiting = retry_wait_q ? !release_event : (reject && !recent_event);
+
+  // Offer the next request
+  assign issue_valid = !core_reset && !waiting && (count_q != outstanding);
+  assign issue_write = write_q[cursor];
+  assign issue_address = address_q[cursor];
+  assign issue_id = id_q[cursor];
+  assign issue_entry = cursor;
+
+  // Count
+  always_comb begin
+    count_next = count_q;
+    if (accept) begin
+      count_next = count_next + 3'd1;
+    end
+    if (commit) begin
+      count_next = count_next - 3'd1;
+    end
+  end
+
+  // Pointers
+  always_ff @(posedge gated_clk) begin
+    if (core_reset) begin
+      head_q <= 2'd0;
+      tail_q <= 2'd0;
+      count_q <= 3'd0;
+      issue_q <= 2'd0;
+      retry_wait_q <= 1'b0;
+      event_delay1_q <= 1'b0;
+      event_delay2_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        tail_q <= tail_q + 2'd1;
+      end
+      if (commit) begin
+        head_q <= head_q + 2'd1;
+      end
+      count_q <= count_next;
+      issue_q <= cursor + {1'b0, issue_grant};
+      retry_wait_q <= waiting;
+      event_delay1_q <= release_event;
+      event_delay2_q <= event_delay1_q;
+    end
+  end
+
+  // Store data of the committing entry
+  assign store_data = data_q[store_entry];
+  assign store_mask = mask_q[store_entry];
+
+  assign empty = (count_q == 3'd0);
+
+endmodule

@@ -1,0 +1,2230 @@
+// Tunduru-L1D top-level testbench
+
+`timescale 1ns/1ps
+
+module tb_tunduru_l1d;
+  import tunduru_l1d_model_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_FAIL_ADDR = 12'h00C;
+  localparam logic [11:0] REG_HIT = 12'h010;
+  localparam logic [11:0] REG_MISS = 12'h014;
+  localparam logic [11:0] REG_STORE = 12'h018;
+  localparam logic [11:0] REG_PROBE = 12'h01C;
+  localparam logic [31:0] ID_VALUE = {24'h4C3144, 8'(PMT_ENTRIES)};
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0004;
+  localparam int MAX_ERRORS = 20;
+
+  typedef struct {
+    bit      write;
+    half_t   address;
+    beat_t   wdata;
+    mask_t   wmask;
+    longint  not_before;
+  } request_stimulus_t;
+
+  typedef struct {
+    line_t   line;
+    longint  not_before;
+  } probe_stimulus_t;
+
+  typedef struct {
+    longint  at;
+    half_t   address;
+    beat_t   data;
+    longint  probed_at;
+  } directory_write_t;
+
+  typedef struct {
+    int      first_half;
+    int      first_delay;
+    int      second_delay;
+  } fill_plan_t;
+
+  // Run options
+  string   test_name = "workload";
+  int      seed = 1;
+  real     period_ns = 0.943;
+  real     hclk_period_ns = 2.5;
+  real     clk_low_ns = 0.4715;
+  real     clk_high_ns = 0.4715;
+  longint  edge_limit = 60000;
+  longint  trace_from = -1;
+  longint  trace_to = -1;
+
+  // Ports
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          hclk = 1'b0;
+  logic          hresetn = 1'b0;
+  logic          req_valid = 1'b0;
+  wire           req_ready;
+  logic          req_write = 1'b0;
+  logic [47:6]   req_addr = '0;
+  logic [7:0]    req_id = '0;
+  logic [511:0]  req_wdata = '0;
+  logic [63:0]   req_wmask = '0;
+  wire           rsp_valid;
+  wire  [7:0]    rsp_id;
+  wire           rsp_store;
+  wire  [511:0]  rsp_data;
+  wire           l2req_valid;
+  logic          l2req_ready = 1'b0;
+  wire           l2req_write;
+  wire  [47:6]   l2req_addr;
+  wire  [5:0]    l2req_id;
+  wire  [511:0]  l2req_wdata;
+  wire  [63:0]   l2req_wmask;
+  logic          l2fill_valid = 1'b0;
+  wire           l2fill_ready;
+  logic [5:0]    l2fill_id = '0;
+  logic          l2fill_half = 1'b0;
+  logic [511:0]  l2fill_data = '0;
+  logic          probe_valid = 1'b0;
+  wire           probe_ready;
+  logic [47:7]   probe_addr = '0;
+  wire           probe_ack_valid;
+  logic          probe_ack_ready = 1'b0;
+  wire           probe_ack_hit;
+  logic          ahb_hsel = 1'b0;
+  logic [11:0]   ahb_haddr = '0;
+  logic [1:0]    ahb_htrans = '0;
+  logic          ahb_hwrite = 1'b0;
+  logic [2:0]    ahb_hsize = 3'd2;
+  logic [31:0]   ahb_hwdata = '0;
+  wire           ahb_hready;
+  wire  [31:0]   ahb_hrdata;
+  wire           ahb_hreadyout;
+  wire           ahb_hresp;
+  logic          test_mode = 1'b0;
+  logic          scan_en = 1'b0;
+  logic [15:0]   scan_in = '0;
+  wire  [15:0]   scan_out;
+
+  // Single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  tunduru_l1d dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_id          (req_id),
+    .req_wdata       (req_wdata),
+    .req_wmask       (req_wmask),
+    .rsp_valid       (rsp_valid),
+    .rsp_id          (rsp_id),
+    .rsp_store       (rsp_store),
+    .rsp_data        (rsp_data),
+    .l2req_valid     (l2req_valid),
+    .l2req_ready     (l2req_ready),
+    .l2req_write     (l2req_write),
+    .l2req_addr      (l2req_addr),
+    .l2req_id        (l2req_id),
+    .l2req_wdata     (l2req_wdata),
+    .l2req_wmask     (l2req_wmask),
+    .l2fill_valid    (l2fill_valid),
+    .l2fill_ready    (l2fill_ready),
+    .l2fill_id       (l2fill_id),
+    .l2fill_half     (l2fill_half),
+    .l2fill_data     (l2fill_data),
+    .probe_valid     (probe_valid),
+    .probe_ready     (probe_ready),
+    .probe_addr      (probe_addr),
+    .probe_ack_valid (probe_ack_valid),
+    .probe_ack_ready (probe_ack_ready),
+    .probe_ack_hit   (probe_ack_hit),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Bench state
+  Model    model;
+  Rng      rng;
+  longint  edge_count = 0;
+  longint  hclk_edges = 0;
+  bit      started = 1'b0;
+  bit      checking = 1'b0;
+  int      error_count = 0;
+
+  // Compute unit
+  request_stimulus_t request_queue[$];
+  bit      id_busy[256];
+  int      next_id = 0;
+  bit      req_fire = 1'b0;
+  bit      hold_requests = 1'b0;
+  bit      junk_payload = 1'b0;
+
+  // Directory
+  probe_stimulus_t probe_queue[$];
+  directory_write_t directory_queue[$];
+  bit      probe_fire = 1'b0;
+  int      ack_ready_percent = 100;
+  bit      ack_hold = 1'b0;
+  int      directory_percent = 50;
+  int      directory_delay_max = 4;
+
+  // L2
+  Fill     fills[$];
+  Fill     presented_fill = null;
+  fill_plan_t fill_plans[$];
+  bit      fill_fire = 1'b0;
+  bit      fill_hold = 1'b0;
+  bit      l2_hold = 1'b0;
+  int      l2_ready_percent = 100;
+  int      fill_delay_min = 6;
+  int      fill_delay_max = 14;
+  int      fill_gap_max = 3;
+  int      fill_order = 2;
+  bit      fill_pick_random = 1'b0;
+  longint  last_beat_edge = -1000;
+  longint  fill_waiting_since = 0;
+
+  // Monitor history
+  logic          previous_l2req_valid = 1'b0;
+  logic          previous_l2req_fire = 1'b0;
+  logic          previous_l2req_write = 1'b0;
+  logic [47:6]   previous_l2req_addr = '0;
+  logic [5:0]    previous_l2req_id = '0;
+  logic [511:0]  previous_l2req_wdata = '0;
+  logic [63:0]   previous_l2req_wmask = '0;
+  logic          previous_ack_valid = 1'b0;
+  logic          previous_ack_fire = 1'b0;
+  logic          previous_ack_hit = 1'b0;
+  int            core_low_edges = 0;
+  int            power_on_low_edges = 0;
+  bit            mbist_window = 1'b0;
+  bit            check_wake = 1'b0;
+  longint        req_valid_since = -1;
+  longint        probe_valid_since = -1;
+  longint        fill_valid_since = -1;
+  bit            req_from_idle = 1'b0;
+  bit            probe_from_idle = 1'b0;
+  bit            fill_from_idle = 1'b0;
+  longint        last_req_activity = 0;
+  longint        last_probe_activity = 0;
+  longint        last_fill_activity = 0;
+  int            wake_checks = 0;
+  logic          previous_req_valid = 1'b0;
+  logic          previous_probe_valid = 1'b0;
+  longint        core_release_edge = 0;
+  longint        power_on_edge = 0;
+  longint        release_edge = 0;
+  bit            request_due = 1'b0;
+  bit            fill_due = 1'b0;
+  bit            probe_due = 1'b0;
+  int            ack_rise_low_edges = 0;
+
+  // Totals that no counter clear touches
+  longint  total_requests = 0;
+  longint  total_loads = 0;
+  longint  total_stores = 0;
+  longint  total_probes = 0;
+  longint  total_responses = 0;
+  longint  total_misses = 0;
+  longint  total_write_throughs = 0;
+  longint  total_beats = 0;
+  longint  total_acks = 0;
+  longint  total_acks_hit = 0;
+  longint  response_edges[$];
+
+  // Traffic generator
+  int      traffic_mode = 0;
+  longint  traffic_cycle = 0;
+  int      quarter_accumulator = 0;
+  longint  offered_requests = 0;
+  longint  offered_probes = 0;
+  longint  traffic_misses_base = 0;
+  longint  traffic_loads = 0;
+  int      hot_probe_percent = 25;
+  int      load_store_percent = 25;
+  longint  cold_loads = 0;
+  longint  hot_misses = 0;
+  int      random_request_percent = 70;
+  int      random_store_percent = 30;
+  int      random_probe_percent = 8;
+  line_t   hot_lines[$];
+  line_t   store_lines[$];
+  line_t   pool_lines[$];
+  longint  fresh_tag = 0;
+
+  // Progress
+  longint  next_report = 1000;
+
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    // Split the period into whole picoseconds so that it is kept exactly
+    clk_low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_high_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_low_ns;
+    started = 1'b1;
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.31;
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = 1'b1;
+      #(hclk_period_ns / 2.0) hclk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  always @(posedge hclk)
+    hclk_edges <= hclk_edges + 1;
+
+  // Reporting
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS)
+      $display("BENCH FAIL edge %0d (%0.3f ns): %s", edge_count + 1, $realtime, message);
+    if (error_count == MAX_ERRORS)
+      $display("BENCH FAIL: further failures are not printed");
+  endfunction
+
+  function automatic void drain_model_errors();
+    while (model.errors.size() > 0)
+      fail(model.errors.pop_front());
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%s edge %0d] %s", test_name, edge_count, message);
+  endfunction
+
+  // Addresses
+
+  function automatic line_t make_line(longint tag, int set_index);
+    logic [34:0] tag_bits;
+    tag_bits = 35'(mix64(longint'(seed) * 64'd1000003 + 64'(tag)));
+    return {tag_bits, 6'(set_index)};
+  endfunction
+
+  function automatic half_t half_of(line_t line, int half);
+    return {line, 1'(half)};
+  endfunction
+
+  function automatic line_t new_line(int set_index);
+    fresh_tag++;
+    return make_line(fresh_tag, set_index);
+  endfunction
+
+  // Stimulus queues
+
+  function automatic void insert_request(request_stimulus_t s);
+    int position;
+    position = request_queue.size();
+    while (position > 0 && request_queue[position - 1].not_before > s.not_before)
+      position--;
+    request_queue.insert(position, s);
+  endfunction
+
+  function automatic void push_load(half_t address, longint not_before = 0);
+    request_stimulus_t s;
+    s.write = 1'b0;
+    s.address = address;
+    s.wdata = rng.beat();
+    s.wmask = '0;
+    s.not_before = not_before;
+    insert_request(s);
+  endfunction
+
+  function automatic void push_store(half_t address, longint not_before = 0);
+    request_stimulus_t s;
+    s.write = 1'b1;
+    s.address = address;
+    s.wdata = rng.beat();
+    s.wmask = rng.mask();
+    s.not_before = not_before;
+    insert_request(s);
+  endfunction
+
+  function automatic void push_probe(line_t line, longint not_before = 0);
+    probe_stimulus_t s;
+    int position;
+    s.line = line;
+    s.not_before = not_before;
+    position = probe_queue.size();
+    while (position > 0 && probe_queue[position - 1].not_before > s.not_before)
+      position--;
+    probe_queue.insert(position, s);
+  endfunction
+
+  function automatic void push_plan(int first_half, int first_delay, int second_delay);
+    fill_plan_t plan;
+    plan.first_half = first_half;
+    plan.first_delay = first_delay;
+    plan.second_delay = second_delay;
+    fill_plans.push_back(plan);
+  endfunction
+
+  function automatic int allocate_id();
+    for (int i = 0; i < 256; i++) begin
+      int id;
+      id = (next_id + i) % 256;
+      if (!id_busy[id]) begin
+        next_id = (id + 1) % 256;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Traffic generator
+
+  function automatic void generate_load_or_store();
+    if (rng.chance(load_store_percent)) begin
+      line_t line;
+      line = store_lines[rng.below(store_lines.size())];
+      push_store(half_of(line, rng.below(2)));
+    end else begin
+      traffic_loads++;
+      // Hold the miss ratio at one load in eight: cold lines live in sets 32 to 63, hot lines in sets 0 to 31
+      if ((cold_loads + hot_misses - traffic_misses_base) * 8 < traffic_loads) begin
+        push_load(half_of(new_line(32 + rng.below(32)), rng.below(2)));
+        cold_loads++;
+      end else
+        push_load(half_of(hot_lines[rng.below(hot_lines.size())], rng.below(2)));
+    end
+    offered_requests++;
+  endfunction
+
+  function automatic void generate_probe();
+    line_t line;
+    if (rng.chance(hot_probe_percent))
+      line = hot_lines[rng.below(hot_lines.size())];
+    else
+      line = store_lines[rng.below(store_lines.size())];
+    push_probe(line);
+    offered_probes++;
+  endfunction
+
+  function automatic void generate_traffic();
+    case (traffic_mode)
+      // Full load: a probe every 16th cycle and a request in every other
+      1: begin
+        if (traffic_cycle % 16 == 0)
+          generate_probe();
+        else
+          generate_load_or_store();
+      end
+      // Quarter load: same probes, a quarter of the requests, evenly spread
+      2: begin
+        if (traffic_cycle % 16 == 0)
+          generate_probe();
+        quarter_accumulator += 15;
+        if (quarter_accumulator >= 64) begin
+          quarter_accumulator -= 64;
+          generate_load_or_store();
+        end
+      end
+      // Random traffic over a small pool of lines
+      3: begin
+        if (request_queue.size() < 4 && rng.chance(random_request_percent)) begin
+          line_t line;
+          line = pool_lines[rng.below(pool_lines.size())];
+          if (rng.chance(random_store_percent))
+            push_store(half_of(line, rng.below(2)));
+          else
+            push_load(half_of(line, rng.below(2)));
+          offered_requests++;
+        end
+        if (probe_queue.size() < 2 && rng.chance(random_probe_percent)) begin
+          push_probe(pool_lines[rng.below(pool_lines.size())]);
+          offered_probes++;
+        end
+      end
+      default: ;
+    endcase
+    if (traffic_mode != 0)
+      traffic_cycle++;
+  endfunction
+
+  // Drivers, at the falling edge for the next rising edge
+
+  task automatic drive();
+    longint next_edge;
+    next_edge = edge_count + 1;
+
+    generate_traffic();
+
+    // Request port
+    if (req_fire) begin
+      req_valid = 1'b0;
+      req_fire = 1'b0;
+    end
+    if (!req_valid && !hold_requests && request_queue.size() > 0 && request_queue[0].not_before <= next_edge) begin
+      int id;
+      id = allocate_id();
+      if (id >= 0) begin
+        request_stimulus_t s;
+        s = request_queue.pop_front();
+        id_busy[id] = 1'b1;
+        req_valid = 1'b1;
+        req_write = s.write;
+        req_addr = s.address;
+        req_id = 8'(id);
+        req_wdata = s.wdata;
+        req_wmask = s.write ? s.wmask : rng.mask();
+      end
+    end
+    if (!req_valid && junk_payload) begin
+      req_write = rng.chance(50);
+      req_addr = 42'(rng.next());
+      req_id = 8'(rng.next());
+      req_wdata = rng.beat();
+      req_wmask = rng.mask();
+    end
+
+    // Probe port
+    if (probe_fire) begin
+      probe_valid = 1'b0;
+      probe_fire = 1'b0;
+    end
+    if (!probe_valid && probe_queue.size() > 0 && probe_queue[0].not_before <= next_edge) begin
+      probe_stimulus_t s;
+      s = probe_queue.pop_front();
+      probe_valid = 1'b1;
+      probe_addr = s.line;
+    end
+    if (!probe_valid && junk_payload)
+      probe_addr = 41'(rng.next());
+
+    // Acknowledgement and L2 request readies
+    probe_ack_ready = !ack_hold && rng.chance(ack_ready_percent);
+    l2req_ready = checking && !l2_hold && rng.chance(l2_ready_percent);
+
+    // Fill port
+    if (fill_fire) begin
+      l2fill_valid = 1'b0;
+      fill_fire = 1'b0;
+      presented_fill = null;
+    end
+    if (!l2fill_valid && !fill_hold)
+      choose_beat(next_edge);
+    if (!l2fill_valid && junk_payload) begin
+      l2fill_id = 6'(rng.next());
+      l2fill_half = rng.chance(50);
+      l2fill_data = rng.beat();
+    end
+  endtask
+
+  task automatic choose_beat(longint next_edge);
+    Fill chosen;
+    int chosen_half;
+    int ready_count;
+    chosen = null;
+    chosen_half = 0;
+    ready_count = 0;
+    foreach (fills[i])
+      for (int h = 0; h < 2; h++)
+        if (!fills[i].sent[h] && fills[i].ready[h] <= next_edge) begin
+          ready_count++;
+          if (chosen == null || (fill_pick_random ? rng.below(ready_count) == 0 : fills[i].ready[h] < chosen.ready[chosen_half])) begin
+            chosen = fills[i];
+            chosen_half = h;
+          end
+        end
+    if (chosen != null) begin
+      presented_fill = chosen;
+      l2fill_valid = 1'b1;
+      l2fill_id = chosen.id;
+      l2fill_half = 1'(chosen_half);
+      l2fill_data = chosen.data[chosen_half];
+      fill_waiting_since = next_edge;
+    end
+  endtask
+
+  // L2 side: a miss gets two beats of the line as it is now
+
+  function automatic void start_fill(longint t, logic [5:0] id, half_t address);
+    Fill f;
+    int first_half;
+    int first_delay;
+    int second_delay;
+    f = new();
+    f.id = id;
+    f.line = line_of(address);
+    f.data[0] = model.current(half_of(f.line, 0));
+    f.data[1] = model.current(half_of(f.line, 1));
+    f.accepted = t;
+    if (fill_plans.size() > 0) begin
+      fill_plan_t plan;
+      plan = fill_plans.pop_front();
+      first_half = plan.first_half;
+      first_delay = plan.first_delay;
+      second_delay = plan.second_delay;
+    end else begin
+      case (fill_order)
+        0: first_half = 0;
+        1: first_half = 1;
+        3: first_half = int'(address[6]);
+        default: first_half = rng.below(2);
+      endcase
+      first_delay = rng.between(fill_delay_min, fill_delay_max);
+      second_delay = first_delay + rng.between(0, fill_gap_max);
+    end
+    f.ready[first_half] = t + first_delay;
+    f.ready[1 - first_half] = t + second_delay;
+    f.sent[0] = 1'b0;
+    f.sent[1] = 1'b0;
+    fills.push_back(f);
+  endfunction
+
+  function automatic void schedule_directory_write(longint t, line_t line, longint probed_at);
+    if (rng.chance(directory_percent)) begin
+      longint at;
+      at = t + rng.between(1, directory_delay_max);
+      for (int h = 0; h < 2; h++)
+        if (h == 0 || rng.chance(50)) begin
+          directory_write_t w;
+          int position;
+          w.at = at;
+          w.address = half_of(line, h);
+          w.data = rng.beat();
+          w.probed_at = probed_at;
+          position = directory_queue.size();
+          while (position > 0 && directory_queue[position - 1].at > at)
+            position--;
+          directory_queue.insert(position, w);
+        end
+    end
+  endfunction
+
+  function automatic bit fills_quiet(longint t);
+    return fills.size() == 0 && !l2fill_valid && t - last_beat_edge >= 24;
+  endfunction
+
+  // Monitor, sampled after the falling-edge drive; every event belongs to the next rising edge
+
+  task automatic monitor();
+    longint t;
+    bit request_fires;
+    bit probe_fires;
+    bit l2req_fires;
+    bit fill_fires;
+    bit ack_fires;
+    t = edge_count + 1;
+
+    // Power-on: outputs quiet once both resets have acted
+    if (!checking) begin
+      if (!rst_n && !hresetn) begin
+        power_on_low_edges++;
+        if (power_on_low_edges >= 8 && (rsp_valid || l2req_valid || req_ready || l2fill_ready || probe_ready || probe_ack_valid))
+          fail($sformatf("power-on reset: ports not closed (rsp_valid %0b l2req_valid %0b req_ready %0b l2fill_ready %0b probe_ready %0b probe_ack_valid %0b)",
+                         rsp_valid, l2req_valid, req_ready, l2fill_ready, probe_ready, probe_ack_valid));
+      end
+      return;
+    end
+
+    request_fires = req_valid && req_ready;
+    probe_fires = probe_valid && probe_ready;
+    l2req_fires = l2req_valid && l2req_ready;
+    fill_fires = l2fill_valid && l2fill_ready;
+    ack_fires = probe_ack_valid && probe_ack_ready;
+
+    // Core reset alone
+    if (!rst_n) begin
+      core_low_edges++;
+      if (core_low_edges >= 6 && (rsp_valid || l2req_valid || req_ready || l2fill_ready))
+        fail($sformatf("core reset: a port is active while the core is in reset (rsp_valid %0b l2req_valid %0b req_ready %0b l2fill_ready %0b)",
+                       rsp_valid, l2req_valid, req_ready, l2fill_ready));
+      if (core_low_edges == 6)
+        model.cache_cleared();
+    end else if (core_low_edges > 0) begin
+      core_low_edges = 0;
+      model.core_reset_done();
+      for (int i = 0; i < 256; i++)
+        id_busy[i] = 1'b0;
+      if (req_valid && !req_fire)
+        id_busy[req_id] = 1'b1;
+    end
+
+    // First transfers after a reset, at the third or fourth edge after the release
+    check_first_access("request", request_due, request_fires, t);
+    check_first_access("fill beat", fill_due, fill_fires, t);
+    check_first_access("probe", probe_due, probe_fires, t);
+
+    // Readies follow the wake rule, from the state after the previous edge
+    if (core_low_edges == 0 && t >= core_release_edge + 6 && !mbist_window) begin
+      if (!previous_req_valid && model.outstanding_count() == 0 && req_ready)
+        fail("req_ready high with the request queue empty and req_valid low at the previous edge");
+      if (previous_req_valid && model.outstanding_count() <= 3 && !req_ready)
+        fail($sformatf("req_ready low although req_valid was high at the previous edge and at most %0d requests are owed", model.outstanding_count()));
+    end
+    if (t >= power_on_edge + 6) begin
+      bit expected_ready;
+      expected_ready = model.probes.size() < 2 && (model.probes.size() > 0 || previous_probe_valid);
+      if (probe_ready !== expected_ready)
+        fail($sformatf("probe_ready %0b with %0d probes held and probe_valid %0b at the previous edge, expected %0b",
+                       probe_ready, model.probes.size(), previous_probe_valid, expected_ready));
+    end
+    previous_req_valid = req_valid;
+    previous_probe_valid = probe_valid;
+
+    // Probes waiting or accepted during a core reset are acknowledged with hit 0
+    if (probe_ack_valid && (!previous_ack_valid || previous_ack_fire))
+      ack_rise_low_edges = core_low_edges;
+    if (ack_fires && probe_ack_hit && ack_rise_low_edges >= 6)
+      fail("probe acknowledgement presented during a core reset with hit 1");
+
+    // Output protocol: valid held until ready, payload stable
+    if (previous_l2req_valid && !previous_l2req_fire && rst_n && core_low_edges == 0) begin
+      if (!l2req_valid)
+        fail("l2req_valid fell before l2req_ready");
+      else if (l2req_write !== previous_l2req_write || l2req_addr !== previous_l2req_addr || l2req_id !== previous_l2req_id ||
+               (l2req_write && (l2req_wmask !== previous_l2req_wmask || l2req_wdata !== previous_l2req_wdata)))
+        fail("l2req payload changed while waiting for l2req_ready");
+    end
+    if (previous_ack_valid && !previous_ack_fire) begin
+      if (!probe_ack_valid)
+        fail("probe_ack_valid fell before probe_ack_ready");
+      else if (probe_ack_hit !== previous_ack_hit)
+        fail("probe_ack_hit changed while waiting for probe_ack_ready");
+    end
+    if (probe_ack_valid && model.probes.size() == 0 && !probe_fires)
+      fail("probe_ack_valid with no probe waiting");
+    previous_l2req_valid = l2req_valid;
+    previous_l2req_fire = l2req_fires;
+    previous_l2req_write = l2req_write;
+    previous_l2req_addr = l2req_addr;
+    previous_l2req_id = l2req_id;
+    previous_l2req_wdata = l2req_wdata;
+    previous_l2req_wmask = l2req_wmask;
+    previous_ack_valid = probe_ack_valid;
+    previous_ack_fire = ack_fires;
+    previous_ack_hit = probe_ack_hit;
+
+    // Wake from idle: the first transfer completes one cycle after valid
+    if (check_wake) begin
+      check_wake_port("request", req_valid, req_ready, req_valid_since, req_from_idle, last_req_activity, t);
+      check_wake_port("probe", probe_valid, probe_ready, probe_valid_since, probe_from_idle, last_probe_activity, t);
+      check_wake_port("fill", l2fill_valid, l2fill_ready, fill_valid_since, fill_from_idle, last_fill_activity, t);
+    end
+    if (req_valid || model.outstanding_count() > 0)
+      last_req_activity = t;
+    if (probe_valid || model.probes.size() > 0 || probe_ack_valid)
+      last_probe_activity = t;
+    if (l2fill_valid || model.outstanding_count() > 0)
+      last_fill_activity = t;
+
+    // Print every transfer in the traced window
+    if (t >= trace_from && t <= trace_to)
+      $display("trace %0d: req %0b/%0b %s %h id %0d | rsp %0b id %0d store %0b | l2req %0b/%0b w%0b %h id %0d | fill %0b/%0b id %0d h%0b | probe %0b/%0b %h | ack %0b/%0b hit %0b",
+               t, req_valid, req_ready, req_write ? "st" : "ld", req_addr, req_id, rsp_valid, rsp_id, rsp_store,
+               l2req_valid, l2req_ready, l2req_write, l2req_addr, l2req_id, l2fill_valid, l2fill_ready, l2fill_id, l2fill_half,
+               probe_valid, probe_ready, probe_addr, probe_ack_valid, probe_ack_ready, probe_ack_hit);
+
+    // Directory writes due at this edge, ahead of the L2 request. A line read by the cache since the
+    // probe may be installed again, and the directory would have to probe it again, so the write is dropped.
+    while (directory_queue.size() > 0 && directory_queue[0].at <= t) begin
+      directory_write_t w;
+      line_t line;
+      w = directory_queue.pop_front();
+      line = line_of(w.address);
+      if (!(model.last_miss.exists(line) && model.last_miss[line] >= w.probed_at))
+        model.directory_write(t, w.address, w.data);
+    end
+
+    // Probe accepted
+    if (probe_fires) begin
+      model.accept_probe(t, probe_addr, ack_ready_percent == 100 && !ack_hold && model.idle_for_hit() &&
+                         core_low_edges == 0 && !mbist_window && fills_quiet(t) && !l2req_valid);
+      probe_fire = 1'b1;
+      total_probes++;
+    end
+
+    // Request accepted
+    if (request_fires) begin
+      model.accept_request(t, req_write, req_addr, req_id, req_wdata, req_wmask,
+                           core_low_edges == 0 && !mbist_window && fills_quiet(t) && !l2req_valid);
+      req_fire = 1'b1;
+      total_requests++;
+      if (req_write)
+        total_stores++;
+      else
+        total_loads++;
+    end
+
+    // Response
+    if (rsp_valid) begin
+      bit owed;
+      owed = model.outstanding.exists(int'(rsp_id));
+      model.response(t, rsp_id, rsp_store, rsp_data);
+      if (owed)
+        id_busy[rsp_id] = 1'b0;
+      total_responses++;
+      response_edges.push_back(t);
+      if (response_edges.size() > 4096)
+        void'(response_edges.pop_front());
+    end
+
+    // L2 request accepted
+    if (l2req_fires) begin
+      if (model.l2_request(t, l2req_write, l2req_addr, l2req_id, l2req_wdata, l2req_wmask)) begin
+        start_fill(t, l2req_id, l2req_addr);
+        total_misses++;
+        if (l2req_addr[12:7] < 6'd32)
+          hot_misses++;
+      end else begin
+        total_write_throughs++;
+      end
+    end
+
+    // Fill beat accepted
+    if (fill_fires) begin
+      model.fill_beat(t, l2fill_id);
+      if (presented_fill != null) begin
+        presented_fill.sent[l2fill_half] = 1'b1;
+        if (presented_fill.sent[0] && presented_fill.sent[1])
+          foreach (fills[i])
+            if (fills[i] == presented_fill) begin
+              fills.delete(i);
+              break;
+            end
+      end
+      fill_fire = 1'b1;
+      last_beat_edge = t;
+      total_beats++;
+    end else if (l2fill_valid && core_low_edges == 0 && t - fill_waiting_since > 400) begin
+      fail($sformatf("fill beat id %0d half %0d offered since edge %0d is not accepted", l2fill_id, l2fill_half, fill_waiting_since));
+      fill_waiting_since = t;
+    end
+
+    // Probe acknowledged
+    if (ack_fires) begin
+      Probe p;
+      p = model.probe_acknowledge(t, probe_ack_hit);
+      if (p != null)
+        schedule_directory_write(t, p.line, p.accepted);
+      total_acks++;
+      if (probe_ack_hit)
+        total_acks_hit++;
+    end
+
+    // Hangs
+    if (t % 256 == 0) begin
+      foreach (model.outstanding[id])
+        if (t - model.outstanding[id].accepted > 5000) begin
+          fail($sformatf("request id %0d address %h accepted at edge %0d is still not answered", id,
+                         model.outstanding[id].address, model.outstanding[id].accepted));
+          break;
+        end
+      if (model.probes.size() > 0 && t - model.probes[0].accepted > 3000)
+        fail($sformatf("probe to line %h accepted at edge %0d is still not acknowledged", model.probes[0].line, model.probes[0].accepted));
+    end
+    if (t > edge_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d edges", edge_limit));
+      finish_run();
+    end
+    if (t >= next_report) begin
+      note($sformatf("requests %0d probes %0d responses %0d misses %0d write-throughs %0d beats %0d acks %0d",
+                     total_requests, total_probes, total_responses, total_misses, total_write_throughs, total_beats, total_acks));
+      next_report += 1000;
+    end
+    drain_model_errors();
+    if (error_count >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  task automatic check_first_access(string name, ref bit due, input bit fires, longint t);
+    if (!due)
+      return;
+    if (fires) begin
+      if (t != release_edge + 3 && t != release_edge + 4)
+        fail($sformatf("%s waiting at the reset release accepted at edge %0d, not the third or fourth edge after it (%0d or %0d)",
+                       name, t, release_edge + 3, release_edge + 4));
+      due = 1'b0;
+    end else if (t > release_edge + 4) begin
+      fail($sformatf("%s waiting at the reset release not accepted by the fourth edge after it (%0d)", name, release_edge + 4));
+      due = 1'b0;
+    end
+  endtask
+
+  task automatic check_wake_port(string name, logic valid, logic ready, ref longint valid_since, ref bit from_idle,
+                                 input longint last_activity, longint t);
+    if (!valid) begin
+      valid_since = -1;
+      from_idle = 1'b0;
+      if (t - last_activity > 32 && ready)
+        fail($sformatf("%s ready is high after %0d idle cycles, with the unit's clock gate expected closed", name, t - last_activity));
+      return;
+    end
+    if (valid_since < 0) begin
+      valid_since = t;
+      from_idle = t - last_activity > 32;
+      if (from_idle) begin
+        wake_checks++;
+        if (ready)
+          fail($sformatf("%s port idle for %0d cycles accepts at the first edge of valid; the wake flop should cost one cycle", name, t - last_activity));
+      end
+    end else if (from_idle && valid_since == t - 1 && !ready) begin
+      fail($sformatf("%s port does not accept one cycle after valid rose from idle", name));
+    end
+  endtask
+
+  initial begin
+    model = new();
+    wait (started);
+    forever begin
+      @(negedge clk);
+      drive();
+      #0.010;
+      monitor();
+    end
+  end
+
+  // Sequencer helpers
+
+  task automatic wait_edges(int count);
+    repeat (count) begin
+      @(negedge clk);
+      #0.020;
+    end
+  endtask
+
+  function automatic bit bench_idle();
+    return request_queue.size() == 0 && !req_valid && probe_queue.size() == 0 && !probe_valid &&
+           model.outstanding_count() == 0 && model.probes.size() == 0 && fills.size() == 0 && !l2fill_valid &&
+           model.write_throughs.size() == 0 && directory_queue.size() == 0 && !l2req_valid;
+  endfunction
+
+  // Wait until nothing is owed either way, then let installs finish
+  task automatic wait_idle(int extra = 24, int limit = 20000);
+    longint deadline;
+    do begin
+      deadline = edge_count + limit;
+      while (!bench_idle()) begin
+        if (edge_count > deadline) begin
+          fail($sformatf("traffic does not drain: %0d requests and %0d probes owed, %0d fills open, %0d write-throughs due, l2req_valid %0b",
+                         model.outstanding_count(), model.probes.size(), fills.size(), model.write_throughs.size(), l2req_valid));
+          finish_run();
+        end
+        wait_edges(1);
+      end
+      wait_edges(extra);
+    end while (!bench_idle());
+    model.settle();
+  endtask
+
+  task automatic wait_until_misses(longint count, int limit = 2000);
+    longint deadline;
+    deadline = edge_count + limit;
+    while (total_misses < count) begin
+      if (edge_count > deadline) begin
+        fail($sformatf("expected %0d misses by now, L2 has seen %0d", count, total_misses));
+        return;
+      end
+      wait_edges(1);
+    end
+  endtask
+
+  // AHB-Lite master, one transfer at a time
+
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    longint deadline;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    deadline = hclk_edges + 200;
+    #0.010;
+    while (!ahb_hready) begin
+      if (hclk_edges > deadline) begin
+        fail("AHB: hready stays low in the address phase");
+        break;
+      end
+      @(negedge hclk);
+      #0.010;
+    end
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    if (write)
+      ahb_hwdata = wdata;
+    #0.010;
+    while (!ahb_hreadyout) begin
+      if (hclk_edges > deadline) begin
+        fail("AHB: hreadyout stays low in the data phase");
+        break;
+      end
+      @(negedge hclk);
+      #0.010;
+    end
+    rdata = ahb_hrdata;
+    if (ahb_hresp !== 1'b0)
+      fail($sformatf("AHB: hresp %b on a transfer to %h", ahb_hresp, address));
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    ahb_transfer(1'b1, address, data, ignored);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, '0, data);
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("register %s (%h) reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Let the snapshot crossing catch up with the core
+  task automatic settle_registers();
+    wait_edges(64);
+  endtask
+
+  task automatic clear_counters();
+    wait_idle();
+    ahb_write(REG_CTRL, 32'h0000_0006);
+    settle_registers();
+    model.clear_counts();
+    ahb_expect(REG_HIT, 0, "HIT_COUNT after clear");
+    ahb_expect(REG_MISS, 0, "MISS_COUNT after clear");
+    ahb_expect(REG_STORE, 0, "STORE_COUNT after clear");
+    ahb_expect(REG_PROBE, 0, "PROBE_COUNT after clear");
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after clear");
+  endtask
+
+  // Counters against what the bench saw since the last clear
+  task automatic check_counters(string when);
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] stores;
+    logic [31:0] probes;
+    wait_idle();
+    settle_registers();
+    ahb_read(REG_HIT, hits);
+    ahb_read(REG_MISS, misses);
+    ahb_read(REG_STORE, stores);
+    ahb_read(REG_PROBE, probes);
+    note($sformatf("counters %s: hits %0d (bench bounds %0d..%0d) misses %0d/%0d stores %0d/%0d probes %0d/%0d", when,
+                   hits, model.hits_least(), model.hits_most(), misses, model.misses_sent, stores, model.stores_sent,
+                   probes, model.probes_answered));
+    if (longint'(misses) != model.misses_sent)
+      fail($sformatf("MISS_COUNT %0d %s, the bench saw %0d misses", misses, when, model.misses_sent));
+    if (longint'(stores) != model.stores_sent)
+      fail($sformatf("STORE_COUNT %0d %s, the bench saw %0d write-throughs", stores, when, model.stores_sent));
+    if (longint'(probes) != model.probes_answered)
+      fail($sformatf("PROBE_COUNT %0d %s, the bench saw %0d acknowledgements", probes, when, model.probes_answered));
+    if (longint'(hits) < model.hits_least() || longint'(hits) > model.hits_most())
+      fail($sformatf("HIT_COUNT %0d %s, outside %0d..%0d from %0d loads, %0d misses and %0d loads that could merge",
+                     hits, when, model.hits_least(), model.hits_most(), model.loads_answered, model.misses_sent, model.ambiguous_loads));
+  endtask
+
+  // Resets
+
+  task automatic power_on(bit first_access);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait (started);
+    if (first_access) begin
+      push_load(half_of(new_line(1), 0));
+      push_probe(new_line(2));
+    end
+    repeat (16) @(negedge clk);
+    #0.020;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    release_edge = edge_count;
+    core_release_edge = edge_count + 1;
+    power_on_edge = edge_count + 1;
+    request_due = req_valid;
+    probe_due = probe_valid;
+    checking = 1'b1;
+    note("power-on reset released");
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    #0.020;
+    rst_n = 1'b0;
+    note($sformatf("core reset asserted for %0d cycles", cycles));
+    repeat (cycles) @(negedge clk);
+    #0.020;
+    rst_n = 1'b1;
+    release_edge = edge_count;
+    core_release_edge = edge_count + 1;
+    request_due = req_valid;
+    fill_due = l2fill_valid;
+    note("core reset released");
+  endtask
+
+  // End of run
+
+  task automatic finish_run();
+    drain_model_errors();
+    $display("FIGURE cycles %0d", edge_count);
+    note($sformatf("totals: requests %0d (loads %0d, stores %0d), responses %0d, misses %0d, write-throughs %0d, beats %0d, probes %0d, acks %0d (hit %0d), on-time hits %0d of %0d, probes timed %0d, certain probe hits %0d, probes that could not hit %0d, wake checks %0d",
+                   total_requests, total_loads, total_stores, total_responses, total_misses, total_write_throughs,
+                   total_beats, total_probes, total_acks, total_acks_hit, model.hits_on_time, model.expected_hits,
+                   model.probes_timed, model.probes_expected_hit, model.probes_could_not_hit, wake_checks));
+    if (error_count == 0 && !bench_idle())
+      fail("run ended with traffic still owed");
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures in test %s seed %0d", error_count, test_name, seed);
+    end
+    $finish;
+  endtask
+
+  // Tests
+
+  // Load runs: full load and quarter load
+
+  task automatic make_pools();
+    hot_lines.delete();
+    store_lines.delete();
+    for (int s = 0; s < 32; s++)
+      for (int way = 0; way < 4; way++)
+        hot_lines.push_back(new_line(s));
+    for (int i = 0; i < 64; i++)
+      store_lines.push_back(new_line(32 + i % 32));
+  endtask
+
+  task automatic run_load(int mode);
+    longint start_edge;
+    longint window;
+    longint base_requests;
+    longint base_probes;
+    longint base_loads;
+    longint base_misses;
+    real offered_request_rate;
+    real achieved_request_rate;
+    real offered_probe_rate;
+    real achieved_probe_rate;
+    real miss_ratio;
+
+    make_pools();
+    fill_delay_min = 10;
+    fill_delay_max = 16;
+    fill_gap_max = 2;
+    directory_percent = 50;
+    hot_probe_percent = mode == 1 ? 25 : 10;
+
+    // Warm the hot lines
+    note("warming 128 lines");
+    foreach (hot_lines[i])
+      push_load(half_of(hot_lines[i], i % 2));
+    wait_idle();
+    clear_counters();
+
+    // Steady traffic
+    note(mode == 1 ? "full load: a probe every 16th cycle, a request in every other cycle"
+                   : "quarter load: a probe every 16th cycle, a quarter of the requests");
+    base_requests = total_requests;
+    base_probes = total_probes;
+    base_loads = total_loads;
+    base_misses = total_misses;
+    traffic_misses_base = hot_misses;
+    cold_loads = 0;
+    traffic_loads = 0;
+    offered_requests = 0;
+    offered_probes = 0;
+    traffic_cycle = 0;
+    quarter_accumulator = 0;
+    traffic_mode = mode;
+    start_edge = edge_count;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_edges(3000);
+    window = edge_count - start_edge;
+    traffic_mode = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+
+    offered_request_rate = real'(offered_requests) / real'(window);
+    achieved_request_rate = real'(total_requests - base_requests) / real'(window);
+    offered_probe_rate = real'(offered_probes) / real'(window);
+    achieved_probe_rate = real'(total_probes - base_probes) / real'(window);
+    miss_ratio = real'(total_misses - base_misses) / real'(total_loads - base_loads);
+    note($sformatf("requests per cycle: offered %0.4f achieved %0.4f; probes per cycle: offered %0.4f achieved %0.4f; misses per load %0.3f over %0d cycles",
+                   offered_request_rate, achieved_request_rate, offered_probe_rate, achieved_probe_rate, miss_ratio, window));
+    if (achieved_request_rate < 0.98 * offered_request_rate)
+      fail($sformatf("request rate %0.4f is below 98%% of the offered %0.4f", achieved_request_rate, offered_request_rate));
+    if (total_probes - base_probes < offered_probes - 1)
+      fail($sformatf("%0d probes accepted of %0d offered", total_probes - base_probes, offered_probes));
+    wait_idle();
+    check_counters("after the load");
+  endtask
+
+  // Idle, then every port still answers
+
+  task automatic run_idle();
+    line_t line;
+    note("idle: clocks running, no traffic");
+    check_wake = 1'b1;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_edges(400);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+
+    note("first transfers after idle");
+    fill_delay_min = 40;
+    fill_delay_max = 40;
+    fill_gap_max = 0;
+    line = new_line(5);
+    push_load(half_of(line, 0));
+    wait_idle(40);
+    push_probe(line);
+    wait_idle(40);
+    push_store(half_of(line, 1));
+    wait_idle(40);
+    push_load(half_of(line, 1));
+    wait_idle(40);
+    push_load(half_of(line, 0));
+    wait_idle(40);
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    check_counters("after idle");
+    if (wake_checks < 4)
+      fail($sformatf("only %0d transfers after idle were checked", wake_checks));
+    check_wake = 1'b0;
+  endtask
+
+  // Back-to-back hits
+
+  task automatic run_stream();
+    line_t lines[$];
+    longint first;
+    longint last;
+    longint base_responses;
+    longint base_expected;
+    longint base_on_time;
+    int count;
+    real gbps;
+
+    clear_counters();
+    note("warming one line in each set");
+    for (int s = 0; s < 64; s++) begin
+      lines.push_back(new_line(s));
+      push_load(half_of(lines[s], s % 2));
+    end
+    wait_idle();
+
+    count = 1024;
+    note($sformatf("%0d back-to-back hits", count));
+    base_responses = total_responses;
+    base_expected = model.expected_hits;
+    base_on_time = model.hits_on_time;
+    hold_requests = 1'b1;
+    for (int i = 0; i < count; i++)
+      push_load(half_of(lines[rng.below(64)], rng.below(2)));
+    wait_edges(2);
+    hold_requests = 1'b0;
+    wait_idle();
+
+    first = response_edges[response_edges.size() - count];
+    last = response_edges[response_edges.size() - 1];
+    gbps = 64.0 * real'(count) / (real'(last - first + 1) * period_ns);
+    note($sformatf("%0d responses from edge %0d to edge %0d, %0d of %0d expected hits on time",
+                   total_responses - base_responses, first, last, model.hits_on_time - base_on_time, model.expected_hits - base_expected));
+    if (model.expected_hits - base_expected != count)
+      fail($sformatf("only %0d of %0d stream loads met the conditions for an uncontended hit", model.expected_hits - base_expected, count));
+    if (last - first + 1 != count)
+      fail($sformatf("%0d hits took %0d cycles", count, last - first + 1));
+    $display("FIGURE hit_return_gbps %0.1f", gbps);
+    check_counters("after the stream");
+  endtask
+
+  // Races on one line
+
+  task automatic race_orders();
+    int cases;
+    cases = 0;
+    note("races: load, store, probe and fill on one line in every order");
+    for (int initially_valid = 0; initially_valid < 2; initially_valid++)
+      for (int store_offset = -2; store_offset <= 4; store_offset++)
+        for (int probe_offset = -2; probe_offset <= 4; probe_offset++)
+          for (int slow = 0; slow < 2; slow++) begin
+            line_t line;
+            longint t0;
+            if (store_offset == -2 && probe_offset == -2)
+              continue;
+            line = new_line(cases % 64);
+            cases++;
+            if (initially_valid == 1) begin
+              push_load(half_of(line, rng.below(2)));
+              wait_idle();
+            end
+            fill_plans.delete();
+            push_plan(rng.below(2), slow == 1 ? 7 : 1, slow == 1 ? 11 : 1);
+            t0 = edge_count + 4;
+            push_load(half_of(line, rng.below(2)), t0);
+            if (store_offset != -2)
+              push_store(half_of(line, rng.below(2)), t0 + store_offset);
+            if (probe_offset != -2)
+              push_probe(line, t0 + probe_offset);
+            wait_idle(8);
+            fill_plans.delete();
+            push_load(half_of(line, 0));
+            push_load(half_of(line, 1));
+            wait_idle(8);
+          end
+    note($sformatf("%0d order cases", cases));
+  endtask
+
+  task automatic race_merge_timing();
+    int cases;
+    cases = 0;
+    note("races: a second load to a missing line at every cycle up to and past its fill beats");
+    for (int second_half = 0; second_half < 2; second_half++)
+      for (int gap = 0; gap < 4; gap += 3)
+        for (int offset = 1; offset <= 14; offset++) begin
+          line_t line;
+          longint t0;
+          line = new_line(cases % 64);
+          cases++;
+          fill_plans.delete();
+          push_plan((offset + gap) % 2, 4, 4 + gap);
+          t0 = edge_count + 4;
+          push_load(half_of(line, 0), t0);
+          push_load(half_of(line, second_half), t0 + offset);
+          wait_idle(8);
+        end
+    note($sformatf("%0d merge timing cases", cases));
+  endtask
+
+  task automatic race_install_timing();
+    int cases;
+    cases = 0;
+    note("races: a store or probe to a line around the time its fill installs");
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 4; offset <= 16; offset++) begin
+        line_t line;
+        longint t0;
+        line = new_line(cases % 64);
+        cases++;
+        fill_plans.delete();
+        push_plan(offset % 2, 2, 3);
+        t0 = edge_count + 4;
+        push_load(half_of(line, 0), t0);
+        if (kind == 0)
+          push_store(half_of(line, offset % 2), t0 + offset);
+        else
+          push_probe(line, t0 + offset);
+        wait_idle(8);
+        push_load(half_of(line, 0));
+        push_load(half_of(line, 1));
+        wait_idle(8);
+      end
+    fill_plans.delete();
+  endtask
+
+  task automatic race_two_misses_one_set();
+    note("races: two misses to one set back to back");
+    for (int valid_ways = 0; valid_ways <= 4; valid_ways++)
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        line_t resident[$];
+        line_t first_line;
+        line_t second_line;
+        longint t0;
+        int set_index;
+        set_index = 8 + valid_ways * 2 + spacing;
+        for (int i = 0; i < valid_ways; i++) begin
+          resident.push_back(new_line(set_index));
+          push_load(half_of(resident[i], 0));
+        end
+        wait_idle();
+        first_line = new_line(set_index);
+        second_line = new_line(set_index);
+        t0 = edge_count + 4;
+        push_load(half_of(first_line, 0), t0);
+        push_load(half_of(second_line, 1), t0 + spacing);
+        wait_idle();
+        resident.push_back(first_line);
+        resident.push_back(second_line);
+        foreach (resident[i]) begin
+          push_load(half_of(resident[i], 0));
+          push_load(half_of(resident[i], 1));
+        end
+        wait_idle();
+      end
+  endtask
+
+  task automatic race_last_entry();
+    note("races: two misses with one free entry");
+    for (int variant = 0; variant < 3; variant++) begin
+      longint base;
+      line_t first_line;
+      line_t second_line;
+      longint t0;
+      base = total_misses;
+      fill_hold = 1'b1;
+      for (int i = 0; i < PMT_ENTRIES - 1; i++)
+        push_load(half_of(new_line(i), 0));
+      wait_until_misses(base + PMT_ENTRIES - 1);
+      first_line = new_line(40);
+      case (variant)
+        0: second_line = new_line(41);
+        1: second_line = new_line(40);
+        default: second_line = first_line;
+      endcase
+      t0 = edge_count + 4;
+      push_load(half_of(first_line, 0), t0);
+      push_load(half_of(second_line, 1), t0 + 1);
+      wait_edges(40);
+      if (total_misses != base + PMT_ENTRIES)
+        fail($sformatf("with one free entry and two misses, %0d misses reached L2, expected %0d", total_misses - base, PMT_ENTRIES));
+      fill_hold = 1'b0;
+      wait_idle();
+      if (total_misses != base + PMT_ENTRIES + (variant == 2 ? 0 : 1))
+        fail($sformatf("after the fills, %0d misses reached L2, expected %0d", total_misses - base, PMT_ENTRIES + (variant == 2 ? 0 : 1)));
+    end
+  endtask
+
+  task automatic race_merge_rows_full();
+    note("races: merged-load rows full");
+    for (int count = 5; count <= 8; count++) begin
+      line_t line;
+      longint base;
+      line = new_line(20 + count);
+      base = total_misses;
+      fill_plans.delete();
+      push_plan(count % 2, 20, 23);
+      for (int i = 0; i < count; i++)
+        push_load(half_of(line, (i / 2) % 2));
+      wait_idle();
+      if (total_misses != base + 1)
+        fail($sformatf("%0d loads to one missing line caused %0d misses, expected one", count, total_misses - base));
+      fill_plans.delete();
+    end
+  endtask
+
+  task automatic race_l2_queue_full();
+    line_t valid_line;
+    line_t lines[$];
+    note("races: L2 request queue full with back-to-back stores");
+    valid_line = new_line(3);
+    push_load(half_of(valid_line, 0));
+    wait_idle();
+    for (int i = 0; i < 4; i++)
+      lines.push_back(new_line(4 + i));
+    l2_hold = 1'b1;
+    push_store(half_of(lines[0], 0));
+    push_store(half_of(lines[1], 1));
+    push_store(half_of(lines[0], 0));
+    push_store(half_of(valid_line, 1));
+    push_load(half_of(lines[2], 0));
+    push_store(half_of(lines[2], 0));
+    push_store(half_of(lines[3], 1));
+    push_load(half_of(valid_line, 0));
+    push_store(half_of(lines[0], 0));
+    push_load(half_of(lines[0], 0));
+    wait_edges(40);
+    l2_hold = 1'b0;
+    wait_idle();
+    lines.push_back(valid_line);
+    foreach (lines[i]) begin
+      push_load(half_of(lines[i], 0));
+      push_load(half_of(lines[i], 1));
+    end
+    wait_idle();
+  endtask
+
+  task automatic race_probe_behind_rejected_store();
+    note("races: a probe right behind a rejected store");
+    for (int offset = 0; offset <= 10; offset += 2) begin
+      line_t line;
+      longint t0;
+      line = new_line(50);
+      push_load(half_of(line, 1));
+      wait_idle();
+      l2_hold = 1'b1;
+      t0 = edge_count + 4;
+      for (int i = 0; i < 5; i++)
+        push_store(half_of(new_line(51 + i), 0), t0);
+      push_store(half_of(line, offset % 4 == 0 ? 0 : 1), t0);
+      push_probe(line, t0 + 6 + offset);
+      wait_edges(40);
+      l2_hold = 1'b0;
+      wait_idle();
+      push_load(half_of(line, 0));
+      push_load(half_of(line, 1));
+      wait_idle();
+    end
+  endtask
+
+  task automatic race_load_probe_load();
+    note("races: load, probe, load with a delayed fill");
+    directory_percent = 100;
+    directory_delay_max = 1;
+    for (int offset = 0; offset <= 4; offset++) begin
+      line_t line;
+      longint t0;
+      line = new_line(60);
+      fill_plans.delete();
+      push_plan(offset % 2, 40, 43);
+      t0 = edge_count + 4;
+      push_load(half_of(line, 0), t0);
+      push_probe(line, t0 + offset);
+      wait_edges(6 + offset);
+      while (model.probes.size() > 0 || probe_queue.size() > 0 || probe_valid || directory_queue.size() > 0)
+        wait_edges(1);
+      push_load(half_of(line, 0));
+      push_load(half_of(line, 1));
+      wait_idle();
+    end
+    directory_percent = 50;
+    directory_delay_max = 4;
+    fill_plans.delete();
+  endtask
+
+  task automatic race_full_rate_mix();
+    line_t lines[$];
+    note("races: stores, misses and merged loads at full rate");
+    for (int i = 0; i < 6; i++)
+      lines.push_back(new_line(i < 3 ? 30 : 31));
+    fill_delay_min = 2;
+    fill_delay_max = 10;
+    fill_gap_max = 4;
+    fill_pick_random = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      line_t line;
+      line = lines[rng.below(lines.size())];
+      if (rng.chance(40))
+        push_store(half_of(line, rng.below(2)));
+      else
+        push_load(half_of(line, rng.below(2)));
+      if (i % 37 == 0)
+        push_probe(line, edge_count + 4 + i);
+    end
+    wait_idle();
+    fill_pick_random = 1'b0;
+    fill_delay_min = 6;
+    fill_delay_max = 14;
+    fill_gap_max = 3;
+  endtask
+
+  task automatic race_single_ops();
+    line_t lines[$];
+    note("races: single probes, loads and stores on an idle cache");
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(new_line(24 + i));
+      push_load(half_of(lines[i], i % 2));
+    end
+    wait_idle();
+    foreach (lines[i]) begin
+      // Hit, then a probe that hits, a probe that misses and a load that misses again
+      push_load(half_of(lines[i], 1 - i % 2));
+      wait_idle();
+      push_probe(lines[i]);
+      wait_idle();
+      push_probe(lines[i]);
+      wait_idle();
+      push_load(half_of(lines[i], 0));
+      wait_idle();
+      // Store hit, then a load that misses and a probe that hits the new line
+      push_store(half_of(lines[i], i % 2));
+      wait_idle();
+      push_load(half_of(lines[i], 1));
+      wait_idle();
+      push_load(half_of(lines[i], 0));
+      wait_idle();
+      push_probe(lines[i]);
+      if (i % 2 == 1)
+        push_probe(lines[i]);
+      wait_idle();
+    end
+  endtask
+
+  task automatic run_races();
+    clear_counters();
+    race_single_ops();
+    race_orders();
+    race_merge_timing();
+    race_install_timing();
+    race_two_misses_one_set();
+    race_last_entry();
+    race_merge_rows_full();
+    race_l2_queue_full();
+    race_probe_behind_rejected_store();
+    race_load_probe_load();
+    race_full_rate_mix();
+    check_counters("after the races");
+  endtask
+
+  // Fill link
+
+  task automatic fill_orders();
+    int cases;
+    int delays[6][2] = '{'{1, 1}, '{1, 2}, '{5, 5}, '{5, 30}, '{60, 61}, '{30, 90}};
+    cases = 0;
+    note("fills: beat order both ways, back to back and delayed");
+    for (int first_half = 0; first_half < 2; first_half++)
+      for (int load_half = 0; load_half < 2; load_half++)
+        for (int d = 0; d < 6; d++) begin
+          line_t line;
+          longint t0;
+          line = new_line(cases);
+          cases++;
+          fill_plans.delete();
+          push_plan(first_half, delays[d][0], delays[d][1]);
+          t0 = edge_count + 4;
+          push_load(half_of(line, load_half), t0);
+          push_load(half_of(line, 1 - load_half), t0 + 2);
+          wait_idle(8);
+          push_load(half_of(line, 0));
+          push_load(half_of(line, 1));
+          wait_idle(8);
+        end
+    fill_plans.delete();
+  endtask
+
+  task automatic fill_interleaved();
+    line_t lines[$];
+    longint t0;
+    note("fills: beats of different entries interleaved");
+    t0 = edge_count + 4;
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(new_line(10 + i));
+      push_plan(i % 2, 12 - i, 16 - i);
+      push_load(half_of(lines[i], i % 2), t0);
+    end
+    wait_idle();
+    fill_pick_random = 1'b1;
+    fill_delay_min = 8;
+    fill_delay_max = 8;
+    fill_gap_max = 0;
+    for (int i = 0; i < 8; i++)
+      push_load(half_of(new_line(20 + i), i % 2));
+    wait_idle();
+    fill_pick_random = 1'b0;
+    foreach (lines[i]) begin
+      push_load(half_of(lines[i], 0));
+      push_load(half_of(lines[i], 1));
+    end
+    wait_idle();
+  endtask
+
+  task automatic fill_back_to_back();
+    longint base;
+    note("fills: every beat back to back after a hold");
+    base = total_misses;
+    fill_hold = 1'b1;
+    for (int i = 0; i < 12; i++)
+      push_load(half_of(new_line(30 + i), i % 2));
+    wait_until_misses(base + 12);
+    wait_edges(10);
+    fill_hold = 1'b0;
+    wait_idle();
+  endtask
+
+  task automatic fill_delayed();
+    line_t slow_line;
+    line_t hot[$];
+    note("fills: long delays with hits going on");
+    for (int i = 0; i < 4; i++) begin
+      hot.push_back(new_line(44 + i));
+      push_load(half_of(hot[i], 0));
+    end
+    wait_idle();
+    slow_line = new_line(48);
+    fill_plans.delete();
+    push_plan(1, 150, 300);
+    push_load(half_of(slow_line, 0));
+    for (int i = 0; i < 200; i++)
+      push_load(half_of(hot[i % 4], (i / 4) % 2), edge_count + 10 + i);
+    push_load(half_of(slow_line, 1), edge_count + 100);
+    wait_idle();
+  endtask
+
+  task automatic fill_pmt_full();
+    line_t lines[$];
+    longint base;
+    note("fills: pending-miss table full");
+    base = total_misses;
+    fill_hold = 1'b1;
+    for (int i = 0; i < PMT_ENTRIES + 8; i++) begin
+      lines.push_back(new_line(i));
+      push_load(half_of(lines[i], i % 2));
+    end
+    wait_edges(80);
+    if (total_misses - base != PMT_ENTRIES)
+      fail($sformatf("with fills held, %0d misses reached L2, expected %0d (a full table)", total_misses - base, PMT_ENTRIES));
+    push_probe(lines[3]);
+    wait_edges(20);
+    fill_hold = 1'b0;
+    wait_idle();
+    foreach (lines[i])
+      push_load(half_of(lines[i], 1 - i % 2));
+    wait_idle();
+  endtask
+
+  task automatic fill_ways_reserved();
+    line_t old_lines[$];
+    line_t new_lines[$];
+    longint base;
+    int set_index;
+    note("fills: all ways of a set reserved");
+    set_index = 62;
+    for (int i = 0; i < 2; i++) begin
+      old_lines.push_back(new_line(set_index));
+      push_load(half_of(old_lines[i], 0));
+    end
+    wait_idle();
+    base = total_misses;
+    fill_hold = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      new_lines.push_back(new_line(set_index));
+      push_load(half_of(new_lines[i], i % 2));
+    end
+    push_load(half_of(old_lines[0], 0));
+    wait_edges(60);
+    if (total_misses - base != 4)
+      fail($sformatf("with all four ways of a set reserved, %0d misses reached L2, expected 4", total_misses - base));
+    fill_hold = 1'b0;
+    wait_idle();
+    if (total_misses - base != 6)
+      fail($sformatf("after the fills, %0d misses in the full set, expected 6", total_misses - base));
+    foreach (new_lines[i])
+      push_load(half_of(new_lines[i], 1 - i % 2));
+    wait_idle();
+  endtask
+
+  task automatic run_fills();
+    clear_counters();
+    fill_orders();
+    fill_interleaved();
+    fill_back_to_back();
+    fill_delayed();
+    fill_pmt_full();
+    fill_ways_reserved();
+    check_counters("after the fill cases");
+  endtask
+
+  // Random pools
+
+  task automatic make_random_pool();
+    pool_lines.delete();
+    for (int s = 0; s < 3; s++)
+      for (int way = 0; way < 6; way++)
+        pool_lines.push_back(new_line(s * 21));
+    for (int i = 0; i < 6; i++)
+      pool_lines.push_back(new_line(40 + i));
+    store_lines = pool_lines;
+  endtask
+
+  task automatic random_settings();
+    l2_ready_percent = rng.between(50, 100);
+    ack_ready_percent = rng.between(50, 100);
+    fill_delay_min = rng.between(0, 4);
+    fill_delay_max = rng.between(5, 40);
+    fill_gap_max = rng.between(0, 15);
+    fill_order = rng.below(4);
+    fill_pick_random = rng.chance(50);
+    directory_percent = rng.between(20, 80);
+    directory_delay_max = rng.between(1, 8);
+    random_request_percent = rng.between(40, 95);
+    random_store_percent = rng.between(10, 50);
+    random_probe_percent = rng.between(2, 15);
+  endtask
+
+  // Core reset alone
+
+  task automatic reset_with_first_access(int cycles, bit with_status_read);
+    line_t line;
+    line = new_line(17);
+    fork
+      core_reset(cycles);
+      // Read once the snapshot, at most 10 hclk cycles old, is certainly from inside the reset
+      if (with_status_read) begin
+        logic [31:0] status;
+        wait_edges(34);
+        ahb_read(REG_STATUS, status);
+        if (status[3] !== 1'b1)
+          fail($sformatf("STATUS %h during a core reset, CORE_RESET clear", status));
+      end
+      begin
+        // Make sure a load waits at the port for the first cycle after the reset
+        wait_edges(cycles - 2);
+        if (!req_valid)
+          request_queue.push_front('{write: 1'b0, address: half_of(line, 0), wdata: '0, wmask: '0, not_before: 0});
+        push_probe(line);
+      end
+    join
+    if (!request_due)
+      fail("bench: no request waiting at the core reset release");
+    wait_edges(8);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] status;
+    make_random_pool();
+    fill_delay_min = 5;
+    fill_delay_max = 30;
+    fill_gap_max = 6;
+    random_request_percent = 80;
+    random_store_percent = 30;
+    random_probe_percent = 10;
+
+    note("core reset in mid-traffic");
+    traffic_mode = 3;
+    wait_edges(400);
+    reset_with_first_access(60, 1'b1);
+    wait_edges(300);
+    traffic_mode = 0;
+    wait_idle();
+    settle_registers();
+    ahb_read(REG_STATUS, status);
+    if (status[3] !== 1'b0)
+      fail($sformatf("STATUS %h after the core reset, CORE_RESET still set", status));
+
+    for (int resets = 1; resets <= 2; resets++) begin
+      longint base;
+      note($sformatf("%0d core reset(s) while L2 holds the fills back", resets));
+      base = total_misses;
+      fill_hold = 1'b1;
+      for (int i = 0; i < 10; i++)
+        push_load(half_of(new_line(i), i % 2));
+      push_store(half_of(pool_lines[0], 0));
+      push_probe(pool_lines[1]);
+      wait_until_misses(base + 10);
+      push_store(half_of(pool_lines[2], 1));
+      push_load(half_of(new_line(12), 0));
+      reset_with_first_access(8, 1'b0);
+      if (resets == 2) begin
+        base = total_misses;
+        for (int i = 0; i < 6; i++)
+          push_load(half_of(new_line(20 + i), 0));
+        push_store(half_of(pool_lines[3], 0));
+        wait_until_misses(base + 6);
+        reset_with_first_access(10, 1'b0);
+      end
+      wait_edges(20);
+      fill_hold = 1'b0;
+      wait_idle();
+      if (model.owed_beats() != 0)
+        fail($sformatf("%0d owed beats not accepted after the resets", model.owed_beats()));
+    end
+
+    note("core resets while fills arrive");
+    traffic_mode = 3;
+    for (int i = 0; i < 3; i++) begin
+      wait_edges(150 + rng.below(100));
+      reset_with_first_access(4 + rng.below(6), 1'b0);
+    end
+    wait_edges(200);
+    traffic_mode = 0;
+    wait_idle();
+
+    clear_counters();
+    traffic_mode = 3;
+    wait_edges(300);
+    traffic_mode = 0;
+    check_counters("after the core resets");
+
+    note("a core reset clears the counters");
+    core_reset(6);
+    wait_edges(8);
+    model.clear_counts();
+    settle_registers();
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after a quiet core reset");
+    check_counters("after a quiet core reset");
+  endtask
+
+  // Fabric reset alone
+
+  task automatic run_fabric_reset();
+    logic [31:0] first_read;
+    logic [31:0] later_read;
+    longint requests_before;
+    longint responses_before;
+    make_random_pool();
+    random_request_percent = 70;
+    random_probe_percent = 10;
+    clear_counters();
+
+    note("fabric reset in mid-traffic");
+    traffic_mode = 3;
+    wait_edges(300);
+    ahb_write(REG_CTRL, 32'h0);
+    settle_registers();
+    ahb_read(REG_PROBE, first_read);
+    wait_edges(200);
+    ahb_read(REG_PROBE, later_read);
+    if (first_read !== later_read)
+      fail($sformatf("PROBE_COUNT moved from %0d to %0d with counting disabled", first_read, later_read));
+
+    requests_before = total_requests;
+    responses_before = total_responses;
+    ahb_write(REG_CTRL, 32'h0000_0002);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5) @(negedge hclk);
+    note("fabric reset released at the next hclk edge, with a write of CTRL waiting");
+    fork
+      begin
+        @(negedge hclk);
+        #0.005;
+        hresetn = 1'b1;
+      end
+      ahb_write(REG_CTRL, 32'h0);
+    join
+    ahb_expect(REG_CTRL, 32'h0, "CTRL written in the first cycle after the fabric reset");
+    ahb_expect(REG_ID, ID_VALUE, "ID after the fabric reset");
+    ahb_write(REG_CTRL, CTRL_RESET);
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after the fabric reset");
+    if (total_requests == requests_before || total_responses == responses_before)
+      fail("the cache stopped while the fabric was in reset");
+
+    // Counting enabled again by the reset value
+    settle_registers();
+    ahb_read(REG_PROBE, first_read);
+    wait_edges(300);
+    ahb_read(REG_PROBE, later_read);
+    if (later_read == first_read)
+      fail("PROBE_COUNT does not count after the fabric reset restored COUNT_ENABLE");
+    traffic_mode = 0;
+    wait_idle();
+
+    clear_counters();
+    traffic_mode = 3;
+    wait_edges(300);
+    traffic_mode = 0;
+    check_counters("after the fabric reset");
+  endtask
+
+  // MBIST
+
+  task automatic mbist_run(bit queued);
+    logic [31:0] status;
+    longint deadline;
+    longint quiet_since;
+    bit cleared;
+    line_t line;
+
+    if (queued) begin
+      note("MBIST started with requests queued");
+      l2_hold = 1'b1;
+      for (int i = 0; i < 6; i++)
+        push_store(half_of(pool_lines[i], i % 2));
+      for (int i = 0; i < 4; i++)
+        push_load(half_of(new_line(i), 0));
+      wait_edges(30);
+    end else begin
+      note("MBIST started under traffic and probes");
+    end
+    mbist_window = 1'b1;
+    ahb_write(REG_CTRL, 32'h0000_0005);
+    if (queued) begin
+      wait_edges(40);
+      l2_hold = 1'b0;
+    end
+    wait_edges(30);
+    ahb_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0)
+      fail($sformatf("STATUS %h soon after MBIST_START, expected BUSY set and DONE clear", status));
+
+    // Once the core has drained, MBIST owns the macros and every valid bit is clear
+    cleared = 1'b0;
+    quiet_since = edge_count;
+    deadline = edge_count + 12000;
+    status = '0;
+    while (status[1] !== 1'b1 || status[0] !== 1'b0) begin
+      wait_edges(1);
+      if (model.outstanding_count() != 0 || fills.size() != 0 || model.write_throughs.size() != 0 || l2req_valid)
+        quiet_since = edge_count;
+      if (!cleared && edge_count - quiet_since >= 64) begin
+        cleared = 1'b1;
+        model.cache_cleared();
+        note("core drained for MBIST");
+        line = new_line(33);
+        hold_requests = 1'b1;
+        while (req_valid)
+          wait_edges(1);
+        request_queue.push_front('{write: 1'b0, address: half_of(line, 1), wdata: '0, wmask: '0, not_before: 0});
+        hold_requests = 1'b0;
+      end
+      if (edge_count % 200 == 0)
+        ahb_read(REG_STATUS, status);
+      if (edge_count > deadline) begin
+        fail($sformatf("MBIST not done after 12000 cycles, STATUS %h", status));
+        break;
+      end
+    end
+    if (!cleared)
+      fail("MBIST finished before the bench saw the core drain");
+    note($sformatf("MBIST done, STATUS %h", status));
+    if (status[0] !== 1'b0 || status[2] !== 1'b1 || status[28:16] !== '0)
+      fail($sformatf("STATUS %h after MBIST, expected BUSY clear, PASS set and no failing macro", status));
+    ahb_expect(REG_FAIL_ADDR, 32'h0, "MBIST_FAIL_ADDR after a passing run");
+    wait_edges(20);
+    mbist_window = 1'b0;
+  endtask
+
+  task automatic run_mbist();
+    make_random_pool();
+    random_request_percent = 60;
+    random_store_percent = 30;
+    random_probe_percent = 8;
+    clear_counters();
+    traffic_mode = 3;
+    wait_edges(300);
+    mbist_run(1'b0);
+    wait_edges(300);
+    traffic_mode = 0;
+    wait_idle();
+    mbist_run(1'b1);
+    traffic_mode = 3;
+    wait_edges(200);
+    traffic_mode = 0;
+    check_counters("after MBIST");
+
+    note("a core reset clears the MBIST result");
+    core_reset(6);
+    wait_edges(8);
+    model.clear_counts();
+    settle_registers();
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after a core reset following MBIST");
+  endtask
+
+  // Registers
+
+  task automatic ahb_raw_write(logic select, logic [1:0] transfer, logic [11:0] address, logic [31:0] data);
+    @(negedge hclk);
+    ahb_hsel = select;
+    ahb_htrans = transfer;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    @(negedge hclk);
+  endtask
+
+  // Write then read of one register with the read's address phase in the write's data phase
+  task automatic ahb_write_read(logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = '0;
+    #0.010;
+    read_data = ahb_hrdata;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("AHB: pipelined transfer not completed with zero wait states");
+  endtask
+
+  task automatic ahb_sized_transfer(bit write, logic [2:0] size, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = '0;
+    ahb_hwdata = wdata;
+    #0.010;
+    rdata = ahb_hrdata;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail("AHB: transfer of another size not completed with OKAY and no wait state");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    line_t loaded[$];
+    logic [11:0] read_only[6] = '{REG_ID, REG_STATUS, REG_HIT, REG_MISS, REG_STORE, REG_PROBE};
+    logic [11:0] unmapped[5] = '{12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC};
+
+    note("registers: reset values");
+    wait_edges(20);
+    ahb_expect(REG_ID, ID_VALUE, "ID");
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS");
+    ahb_expect(REG_FAIL_ADDR, 32'h0, "MBIST_FAIL_ADDR");
+    ahb_expect(REG_HIT, 32'h0, "HIT_COUNT");
+    ahb_expect(REG_MISS, 32'h0, "MISS_COUNT");
+    ahb_expect(REG_STORE, 32'h0, "STORE_COUNT");
+    ahb_expect(REG_PROBE, 32'h0, "PROBE_COUNT");
+    foreach (unmapped[i])
+      ahb_expect(unmapped[i], 32'h0, "unmapped");
+
+    note("registers: writes that must be ignored");
+    foreach (read_only[i])
+      ahb_write(read_only[i], 32'hFFFF_FFFF);
+    ahb_write(12'h020, 32'hFFFF_FFFF);
+    ahb_raw_write(1'b0, 2'b10, REG_CTRL, 32'h0);
+    ahb_raw_write(1'b1, 2'b00, REG_CTRL, 32'h0);
+    ahb_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after an unselected or idle write");
+    ahb_expect(12'h020, 32'h0, "unmapped after a write");
+    settle_registers();
+    ahb_expect(REG_HIT, 32'h0, "HIT_COUNT after a write");
+    ahb_expect(REG_PROBE, 32'h0, "PROBE_COUNT after a write");
+    ahb_sized_transfer(1'b0, 3'd1, REG_ID, '0, data);
+    if (data !== 32'h0)
+      fail($sformatf("halfword read of ID returns %h, expected 0", data));
+    ahb_sized_transfer(1'b0, 3'd2, REG_ID + 12'd2, '0, data);
+    if (data !== 32'h0)
+      fail($sformatf("unaligned read of ID returns %h, expected 0", data));
+    ahb_sized_transfer(1'b1, 3'd0, REG_CTRL, 32'h0, data);
+    ahb_sized_transfer(1'b1, 3'd2, REG_CTRL + 12'd1, 32'h0, data);
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after byte and unaligned writes");
+    ahb_write(REG_CTRL, 32'hFFFF_FFF8 | CTRL_RESET);
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after writing reserved bits");
+    ahb_write_read(REG_CTRL, 32'h0, data);
+    if (data !== 32'h0)
+      fail($sformatf("CTRL read right behind a write of 0 returns %h", data));
+    ahb_write_read(REG_CTRL, CTRL_RESET, data);
+    if (data !== CTRL_RESET)
+      fail($sformatf("CTRL read right behind a write of 4 returns %h", data));
+    settle_registers();
+
+    note("registers: counters against known traffic");
+    for (int i = 0; i < 8; i++) begin
+      loaded.push_back(new_line(i * 7));
+      push_load(half_of(loaded[i], i % 2));
+    end
+    wait_idle();
+    foreach (loaded[i])
+      push_load(half_of(loaded[i], 0));
+    wait_idle();
+    foreach (loaded[i])
+      push_load(half_of(loaded[i], 1));
+    for (int i = 0; i < 5; i++)
+      push_store(half_of(new_line(60), i % 2));
+    for (int i = 0; i < 3; i++)
+      push_probe(new_line(61));
+    check_counters("after known traffic");
+    if (model.hits_least() != 16 || model.hits_most() != 16)
+      fail($sformatf("bench traffic gave hit bounds %0d..%0d, expected exactly 16", model.hits_least(), model.hits_most()));
+    ahb_expect(REG_HIT, 32'd16, "HIT_COUNT after 16 hits");
+    ahb_expect(REG_MISS, 32'd8, "MISS_COUNT after 8 misses");
+    ahb_expect(REG_STORE, 32'd5, "STORE_COUNT after 5 stores");
+    ahb_expect(REG_PROBE, 32'd3, "PROBE_COUNT after 3 probes");
+
+    note("registers: counting disabled");
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h0, "CTRL with counting disabled");
+    settle_registers();
+    push_load(half_of(loaded[0], 0));
+    push_load(half_of(new_line(62), 0));
+    push_store(half_of(new_line(62), 1));
+    push_probe(loaded[1]);
+    wait_idle();
+    settle_registers();
+    ahb_expect(REG_HIT, 32'd16, "HIT_COUNT with counting disabled");
+    ahb_expect(REG_MISS, 32'd8, "MISS_COUNT with counting disabled");
+    ahb_expect(REG_STORE, 32'd5, "STORE_COUNT with counting disabled");
+    ahb_expect(REG_PROBE, 32'd3, "PROBE_COUNT with counting disabled");
+
+    note("registers: counting enabled again and cleared");
+    ahb_write(REG_CTRL, CTRL_RESET);
+    clear_counters();
+    for (int i = 2; i < 8; i++)
+      push_load(half_of(loaded[i], 1));
+    push_store(half_of(new_line(63), 0));
+    push_probe(loaded[2]);
+    push_probe(new_line(63));
+    check_counters("after counting again");
+  endtask
+
+  // Mixed random traffic
+
+  task automatic run_random();
+    make_random_pool();
+    random_settings();
+    junk_payload = 1'b1;
+    clear_counters();
+    note($sformatf("random: l2req_ready %0d%%, probe_ack_ready %0d%%, fill delay %0d..%0d gap %0d order %0d, requests %0d%% stores %0d%% probes %0d%%",
+                   l2_ready_percent, ack_ready_percent, fill_delay_min, fill_delay_max, fill_gap_max, fill_order,
+                   random_request_percent, random_store_percent, random_probe_percent));
+    traffic_mode = 3;
+    for (int phase = 0; phase < 10; phase++) begin
+      wait_edges(400);
+      case (rng.below(4))
+        0: begin
+          fill_hold = 1'b1;
+          wait_edges(rng.between(10, 60));
+          fill_hold = 1'b0;
+        end
+        1: begin
+          l2_hold = 1'b1;
+          wait_edges(rng.between(10, 60));
+          l2_hold = 1'b0;
+        end
+        2: begin
+          ack_hold = 1'b1;
+          wait_edges(rng.between(10, 60));
+          ack_hold = 1'b0;
+        end
+        default: random_settings();
+      endcase
+    end
+    traffic_mode = 0;
+    check_counters("after random traffic");
+  endtask
+
+  initial begin
+    rng = new(longint'(seed) * 64'd7919 + 64'd17);
+    wait (started);
+    rng = new(longint'(seed) * 64'd7919 + 64'd17);
+    for (int i = 0; i < 256; i++)
+      id_busy[i] = 1'b0;
+    power_on(test_name == "core_reset" || test_name == "random");
+    case (test_name)
+      "workload":      run_load(1);
+      "quarter":       run_load(2);
+      "idle":          run_idle();
+      "stream":        run_stream();
+      "races":         run_races();
+      "fills":         run_fills();
+      "core_reset":    run_core_reset();
+      "fabric_reset":  run_fabric_reset();
+      "mbist":         run_mbist();
+      "registers":     run_registers();
+      "random":        run_random();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
