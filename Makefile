@@ -52,6 +52,7 @@ check-floorplan-bad:
 	GOOD_ODB=$(RESULTS)/3_place.odb BAD_ODB=build/flow/bad/3_place.odb $(OPENROAD) tests/cases/check_floorplan_bad.tcl
 	! CHECK_ODB=build/flow/bad/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 	! CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/check_floorplan_bad.mk $(OPENROAD) scripts/check_floorplan.tcl
+	! CHECK_ODB=build/flow/bad/missing.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Protocol models
 model:

@@ -7,7 +7,7 @@ export DESIGN_NAME = tunduru_l1d
 export PLATFORM = asap7
 export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/flow/flow.sdc
 
 # SRAM macros, with a typical view only
 MACRO_MASTERS = fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
@@ -40,7 +40,6 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export TARGET_UTILIZATION = 52
-export MACRO_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 
@@ -51,7 +50,6 @@ export BUMP_PITCH = 50
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

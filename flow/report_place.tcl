@@ -1,7 +1,11 @@
 # Tunduru-L1D placement report
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+# Load the placement with the functional mode's own constraints
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc constraints/func.sdc
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/3_place_timing.rpt w]
 

@@ -168,10 +168,12 @@ package tunduru_l1d_model_pkg;
     longint      last_miss[line_t];
     bit          certain[line_t];
     bit          candidate[line_t];
+    bit          time_all_hits;
     bit          set_lines[int][line_t];
 
-    // Misses whose fill beats are owed
+    // Misses whose fill beats are owed, and misses sent for each line
     int          beats_owed[int];
+    int          misses_by_line[line_t];
 
     // Event counts
     longint      loads_accepted;
@@ -195,6 +197,7 @@ package tunduru_l1d_model_pkg;
     function new();
       request_sequence = 0;
       probe_sequence = 0;
+      time_all_hits = 1'b0;
       clear_counts();
     endfunction
 
@@ -354,7 +357,7 @@ package tunduru_l1d_model_pkg;
         if (r.ambiguous)
           ambiguous_loads++;
         loads_waiting[line] = (loads_waiting.exists(line) ? loads_waiting[line] : 0) + 1;
-        r.expect_hit = quiet && is_certain(line) && idle_for_hit();
+        r.expect_hit = quiet && is_certain(line) && (idle_for_hit() || time_all_hits);
         if (r.expect_hit)
           expected_hits++;
         if (!is_certain(line)) begin
@@ -489,6 +492,7 @@ package tunduru_l1d_model_pkg;
           fail($sformatf("miss at edge %0d to %h: bit 6 names a half that no waiting load asked for", t, address));
       end
       beats_owed[int'(id)] = 2;
+      misses_by_line[line] = misses_for(line) + 1;
       last_miss[line] = t;
       raise_possibly_valid(line);
       return 1'b1;
@@ -555,6 +559,18 @@ package tunduru_l1d_model_pkg;
       loads_waiting.delete();
       possibly_valid.delete();
       forget_all();
+    endfunction
+
+    // Power-on also resets the probe unit and the fill-owed flags, and L2 forgets its fills
+    function void power_on_done();
+      core_reset_done();
+      probes.delete();
+      beats_owed.delete();
+      clear_counts();
+    endfunction
+
+    function int misses_for(line_t line);
+      return misses_by_line.exists(line) ? misses_by_line[line] : 0;
     endfunction
 
     function void cache_cleared();

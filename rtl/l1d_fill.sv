@@ -32,7 +32,8 @@ module l1d_fill
   output logic [6:0]             list_read_row,
   input  logic [8:0]             list_read_data,
 
-  output logic [5:0]             next_set,
+  input  logic [5:0]             issue_set,
+  output logic                   issue_to_fill_set,
   input  logic                   t_load_to_set,
   input  logic                   t_store_or_probe_to_set,
   input  logic                   d_load_hit,
@@ -68,6 +69,7 @@ module l1d_fill
 
   // Beat buffer at the east edge
   logic                  buffer_valid_q;
+  logic                  buffer_empty_q;
   logic [5:0]            buffer_id_q;
   logic                  buffer_half_q;
   logic [511:0]          buffer_data_q;
@@ -119,8 +121,9 @@ module l1d_fill
   assign l2fill_ready = !core_reset && !buffer_valid_q && (wake_q || held_q);
   assign accept = l2fill_valid && l2fill_ready;
 
+  // The wide load enable has a flop of its own, apart from the ready output
   always_ff @(posedge gated_clk) begin
-    if (!buffer_valid_q) begin
+    if (buffer_empty_q) begin
       buffer_id_q <= l2fill_id;
       buffer_half_q <= l2fill_half;
       buffer_data_q <= l2fill_data;
@@ -132,22 +135,29 @@ module l1d_fill
   assign discard = buffer_valid_q && !lookup_valid;
   assign transfer = buffer_valid_q && lookup_valid && !held_q;
 
-  assign bank_fill_load = transfer;
+  // Load the banks' fill registers whenever they are free. Only a transfer
+  // makes the contents count.
+  assign bank_fill_load = buffer_valid_q && !held_q;
   assign bank_fill_data = buffer_data_q;
 
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
       buffer_valid_q <= 1'b0;
+      buffer_empty_q <= 1'b1;
     end else if (accept) begin
       buffer_valid_q <= 1'b1;
+      buffer_empty_q <= 1'b0;
     end else if (discard || transfer) begin
       buffer_valid_q <= 1'b0;
+      buffer_empty_q <= 1'b1;
     end
   end
 
-  // Tell the tag pipeline which set the held beat has in the next cycle.
-  // It flags a T-stage op to that set, which covers every op to the line.
-  assign next_set = transfer ? lookup_set : row_q[7:2];
+  // Flag an op in I whose set is that of the held beat or of the beat that
+  // may move up at this edge. The tag pipeline registers the flag for T. A
+  // set covers every op to the line, and the extra cases only delay a fill.
+  assign issue_to_fill_set = (held_q && (issue_set == row_q[7:2]))
+                          || (buffer_valid_q && (issue_set == lookup_set));
 
   // Write the beat into the data macros of its half when the D-stage op
   // does not read that half. The first beat closes the entry to merges, so

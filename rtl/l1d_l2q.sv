@@ -78,10 +78,7 @@ module l1d_l2q
   logic         sendable;
   logic         refill;
   logic         refill_from_push;
-  logic         start_from_push;
-  logic         next_is_store;
   logic         ack_push;
-  logic         head_from_push;
   logic         head_from_backlog;
   logic         push_to_backlog;
   logic [7:0]   push_id;
@@ -122,37 +119,40 @@ module l1d_l2q
   // entry as the L2 id, a store keeps its request id for the acknowledgement.
   assign push = d_allocate || d_store;
   assign push_id = d_store ? d_id : 8'(d_entry);
-  // The backlog is empty whenever the output register is. The source of the
-  // next head is chosen without the ready, which enters only the load enable
-  // because it arrives late from the east pins.
+  // The backlog is empty whenever the output register is. The wide registers
+  // load on registered conditions alone: the head while it is empty or as it
+  // is popped, a free backlog entry while it waits at the write index. The push
+  // and the late ready from the east pins reach only the valid bit and the
+  // pointers.
   assign refill = (backlog_q != 2'd0) || push;
   assign refill_from_push = (backlog_q == 2'd0);
-  assign next_is_store = refill_from_push ? d_store : write_q[read_q];
-  assign start_from_push = push && !head_valid_q;
   assign head_from_backlog = pop && !refill_from_push;
-  assign head_from_push = start_from_push || (pop && refill_from_push && push);
-  assign push_to_backlog = push && !head_from_push;
+  assign push_to_backlog = push && head_valid_q && !(pop && refill_from_push);
 
   // Output register
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
       head_valid_q <= 1'b0;
-      head_write_q <= 1'b0;
-      head_id_q <= 8'd0;
-    end else if (start_from_push || (pop && refill)) begin
-      head_valid_q <= 1'b1;
-      head_write_q <= next_is_store;
-      head_id_q <= refill_from_push ? push_id : id_q[read_q];
+    end else if (!head_valid_q) begin
+      head_valid_q <= push;
     end else if (pop) begin
-      head_valid_q <= 1'b0;
+      head_valid_q <= refill;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (start_from_push || (pop && refill)) begin
-      head_address_q <= refill_from_push ? d_address : address_q[read_q];
+    if (core_reset) begin
+      head_write_q <= 1'b0;
+      head_id_q <= 8'd0;
+    end else if (!head_valid_q || (pop && refill)) begin
+      head_write_q <= refill_from_push ? d_store : write_q[read_q];
+      head_id_q <= refill_from_push ? push_id : id_q[read_q];
     end
-    if (next_is_store && (start_from_push || (pop && refill))) begin
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!head_valid_q || (pop && refill)) begin
+      head_address_q <= refill_from_push ? d_address : address_q[read_q];
       head_data_q <= refill_from_push ? middle_data_q : data_q[read_q];
       head_mask_q <= refill_from_push ? middle_mask_q : mask_q[read_q];
     end
@@ -161,12 +161,10 @@ module l1d_l2q
   // Backlog of up to three requests
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 3; i++) begin
-      if (push_to_backlog && (write_index_q == 2'(i))) begin
+      if (head_valid_q && (backlog_q != 2'd3) && (write_index_q == 2'(i))) begin
         write_q[i] <= d_store;
         address_q[i] <= d_address;
         id_q[i] <= push_id;
-      end
-      if (push_to_backlog && d_store && (write_index_q == 2'(i))) begin
         data_q[i] <= middle_data_q;
         mask_q[i] <= middle_mask_q;
       end

@@ -73,6 +73,7 @@ module l1d_pmt
 
   localparam int SLOTS = list_slots(PMT_ENTRIES);
   localparam int LOW_ENTRIES = PMT_ENTRIES / 2;
+  localparam int LEAVES = 1 << ENTRY_BITS;
 
   logic                   gated_clk;
   logic                   owed_gated_clk;
@@ -100,6 +101,10 @@ module l1d_pmt
 
   // Free entries found one cycle ahead
   logic [PMT_ENTRIES-1:0] usable;
+  logic                   node_first_valid [2 * LEAVES];
+  logic [ENTRY_BITS-1:0]  node_first_index [2 * LEAVES];
+  logic                   node_second_valid [2 * LEAVES];
+  logic [ENTRY_BITS-1:0]  node_second_index [2 * LEAVES];
   logic                   first_valid;
   logic [ENTRY_BITS-1:0]  first_index;
   logic                   second_valid;
@@ -183,20 +188,37 @@ module l1d_pmt
     end
   end
 
+  // Find the two lowest usable entries with a tree of merges
   always_comb begin
-    first_valid = 1'b0;
-    first_index = '0;
-    second_valid = 1'b0;
-    second_index = '0;
-    for (int e = PMT_ENTRIES - 1; e >= 0; e--) begin
-      if (usable[e]) begin
-        second_valid = first_valid;
-        second_index = first_index;
-        first_valid = 1'b1;
-        first_index = ENTRY_BITS'(e);
+    for (int n = 0; n < LEAVES; n++) begin
+      node_first_valid[LEAVES + n] = (n < PMT_ENTRIES) && usable[n];
+      node_first_index[LEAVES + n] = ENTRY_BITS'(n);
+      node_second_valid[LEAVES + n] = 1'b0;
+      node_second_index[LEAVES + n] = '0;
+    end
+    for (int n = LEAVES - 1; n >= 1; n--) begin
+      if (node_first_valid[2 * n]) begin
+        node_first_valid[n] = 1'b1;
+        node_first_index[n] = node_first_index[2 * n];
+        node_second_valid[n] = node_second_valid[2 * n] || node_first_valid[2 * n + 1];
+        node_second_index[n] = node_second_valid[2 * n] ? node_second_index[2 * n] : node_first_index[2 * n + 1];
+      end else begin
+        node_first_valid[n] = node_first_valid[2 * n + 1];
+        node_first_index[n] = node_first_index[2 * n + 1];
+        node_second_valid[n] = node_second_valid[2 * n + 1];
+        node_second_index[n] = node_second_index[2 * n + 1];
       end
     end
+    node_first_valid[0] = 1'b0;
+    node_first_index[0] = '0;
+    node_second_valid[0] = 1'b0;
+    node_second_index[0] = '0;
   end
+
+  assign first_valid = node_first_valid[1];
+  assign first_index = node_first_index[1];
+  assign second_valid = node_second_valid[1];
+  assign second_index = node_second_index[1];
 
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
@@ -264,9 +286,8 @@ module l1d_pmt
 
   assign empty = !(|valid_q);
 
-  // Fill-owed flags. The handshakes are registered near the east pins, and
-  // a fill never arrives before its miss was sent, so the set stays ahead
-  // of the clear.
+  // Register both handshakes before they reach the flags. A fill never
+  // arrives before its miss was sent, so the set still lands before the clear.
   always_ff @(posedge owed_gated_clk) begin
     miss_sent_id_q <= miss_sent_id;
     beat_accepted_id_q <= beat_accepted_id;

@@ -1,26 +1,29 @@
 // Probe unit
 module l1d_probe (
-  input  logic        clk,
-  input  logic        scan_en,
-  input  logic        por_reset,
-  input  logic        core_reset,
-  input  logic        mbist_active,
+  input  logic              clk,
+  input  logic              scan_en,
+  input  logic              por_reset,
+  input  logic              core_reset,
+  input  logic              mbist_active,
 
-  input  logic        probe_valid,
-  output logic        probe_ready,
-  input  logic [47:7] probe_addr,
-  output logic        probe_ack_valid,
-  input  logic        probe_ack_ready,
-  output logic        probe_ack_hit,
+  input  logic              probe_valid,
+  output logic              probe_ready,
+  input  logic [47:7]       probe_addr,
+  output logic              probe_ack_valid,
+  input  logic              probe_ack_ready,
+  output logic              probe_ack_hit,
 
-  output logic        issue_valid,
-  output logic [47:7] issue_address,
-  input  logic        issue_grant,
-  input  logic        result_valid,
-  input  logic        result_hit,
+  output logic              issue_valid,
+  output logic [47:7]       issue_address,
+  input  logic              issue_grant,
+  input  logic              result_valid,
+  input  logic              result_hit,
 
-  output logic        pending,
-  output logic        probe_event
+  output logic [1:0]        open_valid,
+  output logic [1:0][47:7]  open_address,
+
+  output logic              pending,
+  output logic              probe_event
 );
 
   logic        gated_clk;
@@ -76,12 +79,16 @@ module l1d_probe (
   // Issue the oldest probe not yet issued
   assign head_waiting = valid_q[head_q] && !issued_q[head_q] && !done_q[head_q];
   assign issue_index = head_waiting ? head_q : !head_q;
-  assign issue_valid = !flush && valid_q[issue_index] && !issued_q[issue_index] && !done_q[issue_index];
+  assign issue_valid = valid_q[issue_index] && !issued_q[issue_index] && !done_q[issue_index];
   assign issue_address = address_q[issue_index];
 
   // Return the result to the oldest probe in flight
   assign head_in_flight = valid_q[head_q] && issued_q[head_q] && !done_q[head_q];
   assign result_index = head_in_flight ? head_q : !head_q;
+
+  // Probes that have been looked up but not yet acknowledged
+  assign open_valid = {valid_q[1] && issued_q[1], valid_q[0] && issued_q[0]};
+  assign open_address = {address_q[1], address_q[0]};
 
   // Load the tail address in every cycle with room, so that the ready
   // output does not drive the enable

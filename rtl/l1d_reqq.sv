@@ -20,13 +20,11 @@ module l1d_reqq (
   output logic         issue_write,
   output logic [47:6]  issue_address,
   output logic [7:0]   issue_id,
-  output logic [1:0]   issue_entry,
   input  logic         issue_grant,
   input  logic         commit,
   input  logic         reject,
   input  logic         release_event,
 
-  input  logic [1:0]   store_entry,
   output logic [511:0] store_data,
   output logic [63:0]  store_mask,
 
@@ -40,6 +38,7 @@ module l1d_reqq (
   logic         mbist_block;
   logic         accept;
   logic         full;
+  logic         room_q;
 
   logic         write_q [4];
   logic [47:6]  address_q [4];
@@ -54,6 +53,7 @@ module l1d_reqq (
   logic         retry_wait_q;
   logic         event_delay1_q;
   logic         event_delay2_q;
+  logic [1:0]   t_entry_q;
 
   logic [1:0]   cursor;
   logic [2:0]   outstanding;
@@ -93,10 +93,11 @@ module l1d_reqq (
   assign accept = req_valid && req_ready;
 
   // Load the tail entry in every cycle with room, so that neither the valid
-  // nor the ready output drives the wide enable
+  // nor the ready output drives the wide enable. The room flop repeats the
+  // count decode for the enable alone.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (!full && (tail_q == 2'(i))) begin
+      if (room_q && (tail_q == 2'(i))) begin
         write_q[i] <= req_write;
         address_q[i] <= req_addr;
         id_q[i] <= req_id;
@@ -108,7 +109,7 @@ module l1d_reqq (
 
   // Rewind to the head after a reject
   assign cursor = reject ? head_q : issue_q;
-  assign outstanding = {1'b0, cursor - head_q};
+  assign outstanding = {1'b0, issue_q - head_q};
 
   // Hold a rejected request until the pending-miss table or the L2 queue
   // changes. Events up to two edges before the reject were not yet visible
@@ -116,12 +117,12 @@ module l1d_reqq (
   assign recent_event = release_event || event_delay1_q || event_delay2_q;
   assign waiting = retry_wait_q ? !release_event : (reject && !recent_event);
 
-  // Offer the next request
-  assign issue_valid = !core_reset && !waiting && (count_q != outstanding);
-  assign issue_write = write_q[cursor];
-  assign issue_address = address_q[cursor];
-  assign issue_id = id_q[cursor];
-  assign issue_entry = cursor;
+  // Offer the next request, but not in the cycle that a reject arrives, so
+  // that the issue address comes from a registered pointer
+  assign issue_valid = !reject && !retry_wait_q && (count_q != outstanding);
+  assign issue_write = write_q[issue_q];
+  assign issue_address = address_q[issue_q];
+  assign issue_id = id_q[issue_q];
 
   // Count
   always_comb begin
@@ -140,6 +141,7 @@ module l1d_reqq (
       head_q <= 2'd0;
       tail_q <= 2'd0;
       count_q <= 3'd0;
+      room_q <= 1'b1;
       issue_q <= 2'd0;
       retry_wait_q <= 1'b0;
       event_delay1_q <= 1'b0;
@@ -152,6 +154,7 @@ module l1d_reqq (
         head_q <= head_q + 2'd1;
       end
       count_q <= count_next;
+      room_q <= (count_next != 3'd4);
       issue_q <= cursor + {1'b0, issue_grant};
       retry_wait_q <= waiting;
       event_delay1_q <= release_event;
@@ -159,9 +162,16 @@ module l1d_reqq (
     end
   end
 
-  // Store data of the committing entry
-  assign store_data = data_q[store_entry];
-  assign store_mask = mask_q[store_entry];
+  // Store data of the entry in T. The queue keeps its own copy of the
+  // index it issued, so the wide select starts next to the entries.
+  always_ff @(posedge gated_clk) begin
+    if (issue_grant) begin
+      t_entry_q <= issue_q;
+    end
+  end
+
+  assign store_data = data_q[t_entry_q];
+  assign store_mask = mask_q[t_entry_q];
 
   assign empty = (count_q == 3'd0);
 

@@ -14,19 +14,19 @@ module l1d_tagpipe
   input  logic                  request_write,
   input  logic [47:6]           request_address,
   input  logic [7:0]            request_id,
-  input  logic [1:0]            request_entry,
   output logic                  request_grant,
   output logic                  request_commit,
   output logic                  request_reject,
   input  logic                  request_empty,
   output logic                  store_in_t,
-  output logic [1:0]            store_entry,
 
   input  logic                  probe_valid,
   input  logic [47:7]           probe_address,
   output logic                  probe_grant,
   output logic                  probe_result_valid,
   output logic                  probe_result_hit,
+  input  logic [1:0]            probe_open_valid,
+  input  logic [1:0][47:7]      probe_open_address,
   input  logic                  probe_pending,
 
   input  logic                  fill_starving,
@@ -48,7 +48,7 @@ module l1d_tagpipe
   input  logic                  alloc_available,
   input  logic [ENTRY_BITS-1:0] alloc_index,
 
-  input  logic [5:0]            fill_next_set,
+  input  logic                  issue_to_fill_set,
   output logic                  t_load_to_fill_set,
   output logic                  t_store_or_probe_to_fill_set,
 
@@ -98,6 +98,7 @@ module l1d_tagpipe
   // Issue
   logic                  stall;
   logic                  probe_block;
+  logic                  probe_select;
   logic                  issue_probe;
   logic                  issue_request;
   logic                  issue_any;
@@ -115,13 +116,14 @@ module l1d_tagpipe
   (* keep *) logic [47:7] t_cam_high_q;
   logic                  t_half_q;
   logic [7:0]            t_id_q;
-  logic [1:0]            t_entry_q;
   logic [3:0]            t_reserved_q;
   logic                  t_fill_set_q;
   logic [3:0]            t_valid_row_q;
+  logic                  t_same_line_q;
+  logic                  t_same_set_q;
+  logic                  t_probe_open_q;
 
   // T stage
-  logic [5:0]            t_set;
   logic                  d_same_set;
   logic [3:0]            valid_row;
   logic [3:0]            tag_match;
@@ -177,6 +179,7 @@ module l1d_tagpipe
   logic                  quiet;
   logic                  quiet_q;
   logic                  drained_q;
+  logic                  mbist_active_q;
 
   assign d_any = d_load_hit_q || d_allocate_q || d_merge_q || d_store_q || d_probe_q;
 
@@ -198,13 +201,14 @@ module l1d_tagpipe
 
   // Issue: probes first, nothing while a fill, replay or acknowledgement starves
   assign stall = fill_starving || ack_starving;
-  assign probe_block = mbist_active || (mbist_drain_request && (quiet_q || drained_q));
-  assign issue_probe = probe_valid && !probe_block && !stall && !core_reset;
-  assign issue_request = request_valid && !issue_probe && !stall && !core_reset;
+  assign probe_block = mbist_active_q || (mbist_drain_request && (quiet_q || drained_q));
+  assign probe_select = probe_valid && !probe_block;
+  assign issue_probe = probe_select && !stall;
+  assign issue_request = request_valid && !probe_select && !stall;
   assign issue_any = issue_probe || issue_request;
   assign probe_grant = issue_probe;
   assign request_grant = issue_request;
-  assign issue_address = issue_probe ? {probe_address, 1'b0} : request_address;
+  assign issue_address = probe_select ? {probe_address, 1'b0} : request_address;
   assign issue_set = issue_address[12:7];
 
   // Add the way that the D-stage miss reserves at this edge
@@ -295,7 +299,7 @@ module l1d_tagpipe
     .mbist_write_data    (mbist_write_data)
   );
 
-  // T register. A request in I is squashed when T rejects; the request
+  // T register. A request in I is squashed when T rejects, and the request
   // queue rewinds to it on the registered reject.
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
@@ -314,19 +318,22 @@ module l1d_tagpipe
       t_cam_high_q <= issue_address[47:7];
       t_half_q <= issue_address[6];
       t_id_q <= request_id;
-      t_entry_q <= request_entry;
       t_reserved_q <= issue_reserved;
-      t_fill_set_q <= (issue_set == fill_next_set);
+      t_fill_set_q <= issue_to_fill_set;
       t_valid_row_q <= issue_valid_row;
+      t_same_line_q <= (issue_address[47:7] == t_line_q);
+      t_same_set_q <= (issue_set == t_line_q[12:7]);
+      t_probe_open_q <= (probe_open_valid[0] && (issue_address[47:7] == probe_open_address[0]))
+                     || (probe_open_valid[1] && (issue_address[47:7] == probe_open_address[1]));
     end
   end
 
   assign cam_line_low = t_cam_low_q;
   assign cam_line_high = t_cam_high_q;
 
-  // Valid bits of the set, with the D-stage clear applied
-  assign t_set = t_line_q[12:7];
-  assign d_same_set = (d_address_q[12:7] == t_set);
+  // Valid bits of the set, with the D-stage clear applied. The op in D was
+  // in T when this op was in I, so its line was compared then.
+  assign d_same_set = t_same_set_q;
 
   always_comb begin
     valid_row = t_valid_row_q;
@@ -346,13 +353,13 @@ module l1d_tagpipe
   assign hit_way = {way_hit[3] || way_hit[2], way_hit[3] || way_hit[1]};
 
   // Pending entry as the D-stage op leaves it
-  assign d_line_match = (d_address_q[47:7] == t_line_q);
+  assign d_line_match = t_same_line_q;
   assign new_entry_match = d_allocate_q && d_line_match;
   assign pend_any = cam_match_any || new_entry_match;
   assign pend_index = new_entry_match ? d_entry_q : cam_match_index;
   assign pend_blocked = cam_match_closed || cam_match_noinstall || (d_mark_q && d_line_match);
 
-  // Next free row of the entry; it wraps only when the entry is full
+  // Next free row of the entry, which wraps only when the entry is full
   always_comb begin
     if (new_entry_match) begin
       pend_slot = SLOT_BITS'(1);
@@ -403,8 +410,12 @@ module l1d_tagpipe
   assign t_store_or_probe = t_store || t_probe;
 
   assign load_hit = t_load && hit;
-  assign load_merge = t_load && !hit && pend_any && !pend_blocked && !no_row;
-  assign load_miss = t_load && !hit && !pend_any && alloc_available && (|way_open) && l2_ok;
+  // A load to a line whose probe has been looked up but not acknowledged
+  // waits for the acknowledgement. A miss sent in that window could reach L2
+  // before the directory's update, and loads accepted after the
+  // acknowledgement would merge onto its old data.
+  assign load_merge = t_load && !hit && !t_probe_open_q && pend_any && !pend_blocked && !no_row;
+  assign load_miss = t_load && !hit && !t_probe_open_q && !pend_any && alloc_available && (|way_open) && l2_ok;
   assign store_commit = t_store && l2_ok;
   assign reject = (t_load && !load_hit && !load_merge && !load_miss) || (t_store && !l2_ok);
 
@@ -412,7 +423,6 @@ module l1d_tagpipe
   assign t_store_or_probe_to_fill_set = t_store_or_probe && t_fill_set_q;
 
   assign store_in_t = t_store;
-  assign store_entry = t_entry_q;
 
   // D register
   always_ff @(posedge gated_clk) begin
@@ -462,7 +472,7 @@ module l1d_tagpipe
     end
   end
 
-  // Valid bits: cleared by reset, the drain for MBIST and the D stage, set by install
+  // Valid bits, cleared by reset, the drain for MBIST and the D stage, set by install
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 64; s++) begin
       for (int w = 0; w < 4; w++) begin
@@ -477,8 +487,10 @@ module l1d_tagpipe
     end
   end
 
-  // Drain for MBIST. These two flops run on the free clock so that a new
-  // drain request never sees a value left from the previous run.
+  // Drain for MBIST. These flops run on the free clock so that a new drain
+  // request never sees a value left from the previous run. The copy of the
+  // MBIST select keeps its wide fanout out of the issue path, and it lags by
+  // a cycle only when the drain already blocks probes.
   assign quiet = request_empty
               && pmt_empty
               && fill_idle
@@ -491,8 +503,10 @@ module l1d_tagpipe
     if (core_reset) begin
       quiet_q <= 1'b0;
       drained_q <= 1'b0;
+      mbist_active_q <= 1'b0;
     end else begin
       quiet_q <= quiet;
+      mbist_active_q <= mbist_active;
       drained_q <= mbist_drain_request && (drained_q || (quiet && !t_valid_q && !d_any && !issue_any));
     end
   end

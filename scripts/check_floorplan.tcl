@@ -416,15 +416,16 @@ for { set i 1 } { $i < [llength $straps] } { incr i } {
 }
 set even [expr { [llength $pitches] > 2 && [tcl::mathfunc::max {*}$pitches] - [tcl::mathfunc::min {*}$pitches] <= 1 }]
 set full_height 1
+# Straps end at their last via to M6, whose straps are 5.4 um apart
 foreach strap $straps {
-  if { [lindex $strap 2] > [$core yMin] + 2 * $dbu || [lindex $strap 3] < [$core yMax] - 2 * $dbu } {
+  if { [lindex $strap 2] > [$core yMin] + 5.4 * $dbu || [lindex $strap 3] < [$core yMax] - 5.4 * $dbu } {
     set full_height 0
   }
 }
 set spacing [expr { [llength $pitches] ? [um [lindex $pitches 0]] : 0 }]
 judge [expr { $even && $full_height && [lindex $straps 0 0] - [$core xMin] <= 2 * [lindex $pitches 0] \
   && [$core xMax] - [lindex $straps end 1] <= 2 * [lindex $pitches 0] }] \
-  [format "%d M7 straps every %.3f um over the core width, each within 2 um of the core top and bottom" [llength $straps] $spacing]
+  [format "%d M7 straps every %.3f um over the core width, each within 5.4 um of the core top and bottom" [llength $straps] $spacing]
 
 # A third of the M7 tracks between straps reserved over the whole height
 set track_pitch [$m7 getPitch]

@@ -16,6 +16,7 @@ module tb_tunduru_l1d;
   localparam logic [31:0] ID_VALUE = {24'h4C3144, 8'(PMT_ENTRIES)};
   localparam logic [31:0] CTRL_RESET = 32'h0000_0004;
   localparam int MAX_ERRORS = 20;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   typedef struct {
     bit      write;
@@ -34,8 +35,22 @@ module tb_tunduru_l1d;
     longint  at;
     half_t   address;
     beat_t   data;
-    longint  probed_at;
+    bit      last;
   } directory_write_t;
+
+  typedef struct {
+    line_t       line;
+    bit          write;
+    logic [1:0]  halves;
+    int          delay;
+  } directory_plan_t;
+
+  typedef struct {
+    longint      at;
+    bit          write;
+    half_t       address;
+    logic [5:0]  id;
+  } link_event_t;
 
   typedef struct {
     int      first_half;
@@ -50,7 +65,7 @@ module tb_tunduru_l1d;
   real     hclk_period_ns = 2.5;
   real     clk_low_ns = 0.4715;
   real     clk_high_ns = 0.4715;
-  longint  edge_limit = 60000;
+  longint  edge_limit = 100000;
   longint  trace_from = -1;
   longint  trace_to = -1;
 
@@ -162,6 +177,8 @@ module tb_tunduru_l1d;
   longint  edge_count = 0;
   longint  hclk_edges = 0;
   bit      started = 1'b0;
+  bit      run_started = 1'b0;
+  bit      stop_requested = 1'b0;
   bit      checking = 1'b0;
   int      error_count = 0;
 
@@ -181,6 +198,9 @@ module tb_tunduru_l1d;
   bit      ack_hold = 1'b0;
   int      directory_percent = 50;
   int      directory_delay_max = 4;
+  directory_plan_t directory_plans[$];
+  directory_plan_t forced_plans[$];
+  int      held_misses[line_t];
 
   // L2
   Fill     fills[$];
@@ -195,6 +215,8 @@ module tb_tunduru_l1d;
   int      fill_gap_max = 3;
   int      fill_order = 2;
   bit      fill_pick_random = 1'b0;
+  bit      hold_new_fills = 1'b0;
+  bit      held_lines[line_t];
   longint  last_beat_edge = -1000;
   longint  fill_waiting_since = 0;
 
@@ -232,6 +254,12 @@ module tb_tunduru_l1d;
   bit            fill_due = 1'b0;
   bit            probe_due = 1'b0;
   int            ack_rise_low_edges = 0;
+  bit            power_on_active = 1'b0;
+  bit            log_link = 1'b0;
+  link_event_t   link_log[$];
+  bit            log_acceptance = 1'b0;
+  longint        acceptance_log[$];
+  logic          last_ack_hit = 1'b0;
 
   // Totals that no counter clear touches
   longint  total_requests = 0;
@@ -244,6 +272,7 @@ module tb_tunduru_l1d;
   longint  total_beats = 0;
   longint  total_acks = 0;
   longint  total_acks_hit = 0;
+  longint  held_miss_edges = 0;
   longint  response_edges[$];
 
   // Traffic generator
@@ -514,13 +543,16 @@ module tb_tunduru_l1d;
       s = probe_queue.pop_front();
       probe_valid = 1'b1;
       probe_addr = s.line;
+      plan_directory(s.line);
     end
     if (!probe_valid && junk_payload)
       probe_addr = 41'(rng.next());
 
     // Acknowledgement and L2 request readies
     probe_ack_ready = !ack_hold && rng.chance(ack_ready_percent);
-    l2req_ready = checking && !l2_hold && rng.chance(l2_ready_percent);
+    if (miss_held())
+      held_miss_edges++;
+    l2req_ready = checking && !l2_hold && !miss_held() && rng.chance(l2_ready_percent);
 
     // Fill port
     if (fill_fire) begin
@@ -576,6 +608,14 @@ module tb_tunduru_l1d;
     f.data[0] = model.current(half_of(f.line, 0));
     f.data[1] = model.current(half_of(f.line, 1));
     f.accepted = t;
+    if (hold_new_fills || held_lines.exists(f.line)) begin
+      f.ready[0] = NEVER;
+      f.ready[1] = NEVER;
+      f.sent[0] = 1'b0;
+      f.sent[1] = 1'b0;
+      fills.push_back(f);
+      return;
+    end
     if (fill_plans.size() > 0) begin
       fill_plan_t plan;
       plan = fill_plans.pop_front();
@@ -599,24 +639,93 @@ module tb_tunduru_l1d;
     fills.push_back(f);
   endfunction
 
-  function automatic void schedule_directory_write(longint t, line_t line, longint probed_at);
-    if (rng.chance(directory_percent)) begin
-      longint at;
-      at = t + rng.between(1, directory_delay_max);
-      for (int h = 0; h < 2; h++)
-        if (h == 0 || rng.chance(50)) begin
-          directory_write_t w;
-          int position;
-          w.at = at;
-          w.address = half_of(line, h);
-          w.data = rng.beat();
-          w.probed_at = probed_at;
-          position = directory_queue.size();
-          while (position > 0 && directory_queue[position - 1].at > at)
-            position--;
-          directory_queue.insert(position, w);
-        end
+  // Held fills go when released, one half after first_delay and the other after second_delay
+  function automatic void release_fill(Fill f, int first_half, int first_delay, int second_delay);
+    f.ready[first_half] = edge_count + 1 + first_delay;
+    f.ready[1 - first_half] = edge_count + 1 + second_delay;
+  endfunction
+
+  function automatic bit fill_held(Fill f);
+    return f.ready[0] == NEVER && f.ready[1] == NEVER;
+  endfunction
+
+  function automatic void release_line_fills(line_t line, int first_half, int first_delay, int second_delay);
+    foreach (fills[i])
+      if (fills[i].line == line && fill_held(fills[i]))
+        release_fill(fills[i], first_half, first_delay, second_delay);
+  endfunction
+
+  function automatic void release_all_fills(int spacing);
+    int k;
+    k = 0;
+    foreach (fills[i])
+      if (fill_held(fills[i])) begin
+        release_fill(fills[i], k % 2, 1 + k * spacing, 2 + k * spacing);
+        k++;
+      end
+  endfunction
+
+  // The directory decides when it sends a probe whether it will write the line after the
+  // acknowledgement. L2 holds misses to that line from then until the write is done.
+  function automatic void plan_directory(line_t line);
+    directory_plan_t plan;
+    if (forced_plans.size() > 0) begin
+      plan = forced_plans.pop_front();
+    end else begin
+      plan.write = rng.chance(directory_percent);
+      plan.halves = {rng.chance(50), 1'b1};
+      plan.delay = rng.between(1, directory_delay_max);
     end
+    plan.line = line;
+    plan.write = plan.write && plan.halves != 2'b00;
+    if (plan.write)
+      held_misses[line] = (held_misses.exists(line) ? held_misses[line] : 0) + 1;
+    directory_plans.push_back(plan);
+  endfunction
+
+  function automatic void force_directory(bit write, logic [1:0] halves, int delay);
+    directory_plan_t plan;
+    plan.line = '0;
+    plan.write = write;
+    plan.halves = halves;
+    plan.delay = delay;
+    forced_plans.push_back(plan);
+  endfunction
+
+  function automatic bit miss_held();
+    line_t line;
+    if (!l2req_valid || l2req_write)
+      return 1'b0;
+    line = l2req_addr[47:7];
+    return held_misses.exists(line) && held_misses[line] > 0;
+  endfunction
+
+  function automatic void schedule_directory_write(longint t, line_t line);
+    directory_plan_t plan;
+    longint at;
+    if (directory_plans.size() == 0) begin
+      fail($sformatf("bench: acknowledgement of a probe to %h with no directory plan", line));
+      return;
+    end
+    plan = directory_plans.pop_front();
+    if (plan.line != line)
+      fail($sformatf("bench: acknowledgement for line %h while the oldest probe sent was to %h", line, plan.line));
+    if (!plan.write)
+      return;
+    at = t + plan.delay;
+    for (int h = 0; h < 2; h++)
+      if (plan.halves[h]) begin
+        directory_write_t w;
+        int position;
+        w.at = at;
+        w.address = half_of(plan.line, h);
+        w.data = rng.beat();
+        w.last = h == 1 || !plan.halves[1];
+        position = directory_queue.size();
+        while (position > 0 && directory_queue[position - 1].at > at)
+          position--;
+        directory_queue.insert(position, w);
+      end
   endfunction
 
   function automatic bit fills_quiet(longint t);
@@ -659,6 +768,8 @@ module tb_tunduru_l1d;
                        rsp_valid, l2req_valid, req_ready, l2fill_ready));
       if (core_low_edges == 6)
         model.cache_cleared();
+      if (power_on_active && core_low_edges >= 8 && (probe_ready || probe_ack_valid))
+        fail($sformatf("power-on reset: probe port not closed (probe_ready %0b probe_ack_valid %0b)", probe_ready, probe_ack_valid));
     end else if (core_low_edges > 0) begin
       core_low_edges = 0;
       model.core_reset_done();
@@ -680,7 +791,7 @@ module tb_tunduru_l1d;
       if (previous_req_valid && model.outstanding_count() <= 3 && !req_ready)
         fail($sformatf("req_ready low although req_valid was high at the previous edge and at most %0d requests are owed", model.outstanding_count()));
     end
-    if (t >= power_on_edge + 6) begin
+    if (t >= power_on_edge + 6 && !power_on_active) begin
       bit expected_ready;
       expected_ready = model.probes.size() < 2 && (model.probes.size() > 0 || previous_probe_valid);
       if (probe_ready !== expected_ready)
@@ -704,7 +815,7 @@ module tb_tunduru_l1d;
                (l2req_write && (l2req_wmask !== previous_l2req_wmask || l2req_wdata !== previous_l2req_wdata)))
         fail("l2req payload changed while waiting for l2req_ready");
     end
-    if (previous_ack_valid && !previous_ack_fire) begin
+    if (previous_ack_valid && !previous_ack_fire && !power_on_active) begin
       if (!probe_ack_valid)
         fail("probe_ack_valid fell before probe_ack_ready");
       else if (probe_ack_hit !== previous_ack_hit)
@@ -743,21 +854,22 @@ module tb_tunduru_l1d;
                l2req_valid, l2req_ready, l2req_write, l2req_addr, l2req_id, l2fill_valid, l2fill_ready, l2fill_id, l2fill_half,
                probe_valid, probe_ready, probe_addr, probe_ack_valid, probe_ack_ready, probe_ack_hit);
 
-    // Directory writes due at this edge, ahead of the L2 request. A line read by the cache since the
-    // probe may be installed again, and the directory would have to probe it again, so the write is dropped.
+    // Directory writes due at this edge, ahead of the L2 request; the last one ends the hold on misses
     while (directory_queue.size() > 0 && directory_queue[0].at <= t) begin
       directory_write_t w;
-      line_t line;
       w = directory_queue.pop_front();
-      line = line_of(w.address);
-      if (!(model.last_miss.exists(line) && model.last_miss[line] >= w.probed_at))
-        model.directory_write(t, w.address, w.data);
+      model.directory_write(t, w.address, w.data);
+      if (w.last)
+        held_misses[line_of(w.address)]--;
     end
 
     // Probe accepted
     if (probe_fires) begin
       model.accept_probe(t, probe_addr, ack_ready_percent == 100 && !ack_hold && model.idle_for_hit() &&
                          core_low_edges == 0 && !mbist_window && fills_quiet(t) && !l2req_valid);
+      // Drop the expected hit in the MBIST window, where the valid bits may already be clear
+      if (mbist_window)
+        model.probes[model.probes.size() - 1].expect_hit = 1'b0;
       probe_fire = 1'b1;
       total_probes++;
     end
@@ -765,8 +877,10 @@ module tb_tunduru_l1d;
     // Request accepted
     if (request_fires) begin
       model.accept_request(t, req_write, req_addr, req_id, req_wdata, req_wmask,
-                           core_low_edges == 0 && !mbist_window && fills_quiet(t) && !l2req_valid);
+                           core_low_edges == 0 && !mbist_window && ((fills_quiet(t) && !l2req_valid) || model.time_all_hits));
       req_fire = 1'b1;
+      if (log_acceptance)
+        acceptance_log.push_back(t);
       total_requests++;
       if (req_write)
         total_stores++;
@@ -789,6 +903,8 @@ module tb_tunduru_l1d;
 
     // L2 request accepted
     if (l2req_fires) begin
+      if (log_link)
+        link_log.push_back('{at: t, write: l2req_write, address: l2req_addr, id: l2req_id});
       if (model.l2_request(t, l2req_write, l2req_addr, l2req_id, l2req_wdata, l2req_wmask)) begin
         start_fill(t, l2req_id, l2req_addr);
         total_misses++;
@@ -824,7 +940,8 @@ module tb_tunduru_l1d;
       Probe p;
       p = model.probe_acknowledge(t, probe_ack_hit);
       if (p != null)
-        schedule_directory_write(t, p.line, p.accepted);
+        schedule_directory_write(t, p.line);
+      last_ack_hit = probe_ack_hit;
       total_acks++;
       if (probe_ack_hit)
         total_acks_hit++;
@@ -843,7 +960,7 @@ module tb_tunduru_l1d;
     end
     if (t > edge_limit) begin
       fail($sformatf("watchdog: run exceeded %0d edges", edge_limit));
-      finish_run();
+      stop_requested = 1'b1;
     end
     if (t >= next_report) begin
       note($sformatf("requests %0d probes %0d responses %0d misses %0d write-throughs %0d beats %0d acks %0d",
@@ -852,7 +969,7 @@ module tb_tunduru_l1d;
     end
     drain_model_errors();
     if (error_count >= MAX_ERRORS)
-      finish_run();
+      stop_requested = 1'b1;
   endtask
 
   task automatic check_first_access(string name, ref bit due, input bit fires, longint t);
@@ -914,7 +1031,8 @@ module tb_tunduru_l1d;
   function automatic bit bench_idle();
     return request_queue.size() == 0 && !req_valid && probe_queue.size() == 0 && !probe_valid &&
            model.outstanding_count() == 0 && model.probes.size() == 0 && fills.size() == 0 && !l2fill_valid &&
-           model.write_throughs.size() == 0 && directory_queue.size() == 0 && !l2req_valid;
+           model.write_throughs.size() == 0 && directory_queue.size() == 0 && !l2req_valid &&
+           forced_plans.size() == 0;
   endfunction
 
   // Wait until nothing is owed either way, then let installs finish
@@ -926,7 +1044,7 @@ module tb_tunduru_l1d;
         if (edge_count > deadline) begin
           fail($sformatf("traffic does not drain: %0d requests and %0d probes owed, %0d fills open, %0d write-throughs due, l2req_valid %0b",
                          model.outstanding_count(), model.probes.size(), fills.size(), model.write_throughs.size(), l2req_valid));
-          finish_run();
+          stop_requested = 1'b1;
         end
         wait_edges(1);
       end
@@ -1090,10 +1208,10 @@ module tb_tunduru_l1d;
   task automatic finish_run();
     drain_model_errors();
     $display("FIGURE cycles %0d", edge_count);
-    note($sformatf("totals: requests %0d (loads %0d, stores %0d), responses %0d, misses %0d, write-throughs %0d, beats %0d, probes %0d, acks %0d (hit %0d), on-time hits %0d of %0d, probes timed %0d, certain probe hits %0d, probes that could not hit %0d, wake checks %0d",
+    note($sformatf("totals: requests %0d (loads %0d, stores %0d), responses %0d, misses %0d, write-throughs %0d, beats %0d, probes %0d, acks %0d (hit %0d), on-time hits %0d of %0d, probes timed %0d, certain probe hits %0d, probes that could not hit %0d, wake checks %0d, cycles a miss was held for a directory write %0d",
                    total_requests, total_loads, total_stores, total_responses, total_misses, total_write_throughs,
                    total_beats, total_probes, total_acks, total_acks_hit, model.hits_on_time, model.expected_hits,
-                   model.probes_timed, model.probes_expected_hit, model.probes_could_not_hit, wake_checks));
+                   model.probes_timed, model.probes_expected_hit, model.probes_could_not_hit, wake_checks, held_miss_edges));
     if (error_count == 0 && !bench_idle())
       fail("run ended with traffic still owed");
     if (error_count == 0) begin
@@ -1299,7 +1417,7 @@ module tb_tunduru_l1d;
   task automatic race_merge_timing();
     int cases;
     cases = 0;
-    note("races: a second load to a missing line at every cycle up to and past its fill beats");
+    note("races: a second load to a missing line at every cycle up to and past its fill beats (PC-4)");
     for (int second_half = 0; second_half < 2; second_half++)
       for (int gap = 0; gap < 4; gap += 3)
         for (int offset = 1; offset <= 14; offset++) begin
@@ -1313,6 +1431,7 @@ module tb_tunduru_l1d;
           push_load(half_of(line, 0), t0);
           push_load(half_of(line, second_half), t0 + offset);
           wait_idle(8);
+          expect_misses(line, 1, $sformatf("second load %0d cycles behind the miss, beat gap %0d", offset, gap));
         end
     note($sformatf("%0d merge timing cases", cases));
   endtask
@@ -1560,18 +1679,495 @@ module tb_tunduru_l1d;
     end
   endtask
 
+  // Directed-case helpers
+
+  task automatic wait_accepted(int limit = 5000);
+    longint deadline;
+    deadline = edge_count + limit;
+    while (request_queue.size() > 0 || req_valid) begin
+      if (edge_count > deadline) begin
+        fail($sformatf("%0d requests not accepted within %0d cycles", request_queue.size() + (req_valid ? 1 : 0), limit));
+        return;
+      end
+      wait_edges(1);
+    end
+  endtask
+
+  task automatic wait_probes_answered(int limit = 2000);
+    longint deadline;
+    deadline = edge_count + limit;
+    while (probe_queue.size() > 0 || probe_valid || model.probes.size() > 0) begin
+      if (edge_count > deadline) begin
+        fail($sformatf("probes not acknowledged within %0d cycles", limit));
+        return;
+      end
+      wait_edges(1);
+    end
+  endtask
+
+  task automatic wait_written(int limit = 2000);
+    longint deadline;
+    deadline = edge_count + limit;
+    while (model.write_throughs.size() > 0 || directory_queue.size() > 0) begin
+      if (edge_count > deadline) begin
+        fail($sformatf("write-throughs and directory writes not done within %0d cycles", limit));
+        return;
+      end
+      wait_edges(1);
+    end
+  endtask
+
+  function automatic void expect_misses(line_t line, int expected, string what);
+    if (model.misses_for(line) != expected)
+      fail($sformatf("%s: %0d miss requests for line %h reached L2, expected %0d", what, model.misses_for(line), line, expected));
+  endfunction
+
+  // PC-1
+
+  task automatic race_probe_then_miss();
+    int cases;
+    cases = 0;
+    note("races: a miss between a probe and the directory's write (PC-1)");
+
+    // Load after the acknowledgement, before the write
+    for (int delay = 1; delay <= 19; delay += 6)
+      for (int offset = 0; offset <= 3; offset++) begin
+        line_t line;
+        line = new_line(cases % 64);
+        cases++;
+        force_directory(1'b1, offset % 2 == 0 ? 2'b01 : 2'b11, delay);
+        push_probe(line);
+        wait_probes_answered();
+        push_load(half_of(line, 1), edge_count + 1 + offset);
+        wait_idle(8);
+        push_load(half_of(line, 0));
+        push_load(half_of(line, 1));
+        wait_idle(8);
+        expect_misses(line, 1, "PC-1 load after the acknowledgement");
+      end
+
+    // Load around the probe
+    for (int offset = -2; offset <= 6; offset++) begin
+      line_t line;
+      longint t0;
+      line = new_line(cases % 64);
+      cases++;
+      force_directory(1'b1, 2'b11, 1 + (offset + 2) % 4);
+      t0 = edge_count + 4;
+      push_probe(line, t0);
+      push_load(half_of(line, 1), t0 + offset);
+      wait_idle(8);
+      push_load(half_of(line, 0));
+      push_load(half_of(line, 1));
+      wait_idle(8);
+    end
+    note($sformatf("%0d PC-1 cases", cases));
+  endtask
+
+  // PC-2
+
+  task automatic race_load_behind_miss();
+    note("races: a second load one cycle behind a miss to its line (PC-2)");
+    for (int offset = 0; offset <= 3; offset++)
+      for (int second_half = 0; second_half < 2; second_half++) begin
+        line_t line;
+        longint t0;
+        line = new_line(offset * 2 + second_half);
+        fill_plans.delete();
+        push_plan(1, 12, 14);
+        t0 = edge_count + 4;
+        push_load(half_of(line, 1), t0);
+        push_load(half_of(line, second_half), t0 + offset);
+        wait_idle(8);
+        expect_misses(line, 1, "PC-2 second load merged");
+        push_load(half_of(line, 0));
+        push_load(half_of(line, 1));
+        wait_idle(8);
+        expect_misses(line, 1, "PC-2 loads after the install");
+      end
+    fill_plans.delete();
+  endtask
+
+  // Merge before a probe marks the entry
+
+  task automatic race_merge_then_probe();
+    note("races: a load merges onto an open entry that a probe marks later");
+    for (int offset = 3; offset <= 8; offset++) begin
+      line_t line;
+      longint base;
+      line = new_line(offset * 3);
+      base = total_misses;
+      held_lines[line] = 1'b1;
+      push_load(half_of(line, 0));
+      wait_until_misses(base + 1);
+      held_lines.delete(line);
+
+      // A merged load is answered by the fill; a rejected one would miss again after the mark
+      push_load(half_of(line, offset % 2));
+      wait_accepted();
+      force_directory(offset % 2 == 1, 2'b11, 1);
+      push_probe(line, edge_count + offset);
+      wait_probes_answered();
+      wait_edges(10);
+      release_line_fills(line, 1 - offset % 2, 1, 2);
+      wait_idle(8);
+      expect_misses(line, 1, $sformatf("load merged %0d cycles before a probe", offset));
+    end
+  endtask
+
+  // PC-3
+
+  task automatic race_write_at_install();
+    note("races: a store or probe in T as its line would install (PC-3)");
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 3; offset <= 14; offset++) begin
+        line_t line;
+        longint t0;
+        line = new_line(16 + offset);
+        fill_plans.delete();
+        push_plan(0, 1, 2);
+        t0 = edge_count + 4;
+        push_load(half_of(line, 1), t0);
+        if (kind == 0) begin
+          push_store(half_of(line, 1), t0 + offset);
+        end else begin
+          force_directory(1'b1, 2'b11, 2);
+          push_probe(line, t0 + offset);
+        end
+        wait_idle(8);
+        push_load(half_of(line, 1));
+        wait_idle(8);
+        expect_misses(line, 2, kind == 0 ? "PC-3 load after the store" : "PC-3 load after the probe");
+        push_load(half_of(line, 0));
+        push_load(half_of(line, 1));
+        wait_idle(8);
+        expect_misses(line, 2, "PC-3 loads after the second fill");
+      end
+    fill_plans.delete();
+  endtask
+
+  // PC-5 and the no-install reject
+
+  task automatic race_load_after_mark();
+    note("races: a load to a pending line marked by a store or a probe (PC-5)");
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 2; offset <= 5; offset++) begin
+        line_t line;
+        longint t0;
+        longint base;
+        int load_half;
+        string what;
+        line = new_line(32 + kind * 4 + offset);
+        load_half = kind == 0 ? 0 : 1;
+        held_lines[line] = 1'b1;
+        base = total_misses;
+        t0 = edge_count + 4;
+        push_load(half_of(line, 1), t0);
+        case (kind)
+          0, 1: push_store(half_of(line, load_half), t0 + offset);
+          2: begin
+            force_directory(1'b0, 2'b00, 1);
+            push_probe(line, t0 + offset);
+          end
+          default: begin
+            force_directory(1'b1, offset % 2 == 0 ? 2'b11 : 2'b10, 1);
+            push_probe(line, t0 + offset);
+          end
+        endcase
+        wait_until_misses(base + 1);
+        wait_accepted();
+        wait_probes_answered();
+        wait_written();
+        held_lines.delete(line);
+
+        // Load again while the marked entry waits
+        push_load(half_of(line, load_half));
+        wait_accepted();
+        wait_edges(30);
+        release_line_fills(line, offset % 2, 1, 2);
+        wait_idle(8);
+        case (kind)
+          0: what = "PC-5 store to the other half";
+          1: what = "PC-5 store to the same half";
+          2: what = "PC-5 probe";
+          default: what = "PC-5 probe and directory write";
+        endcase
+        expect_misses(line, 2, what);
+        push_load(half_of(line, 0));
+        push_load(half_of(line, 1));
+        wait_idle(8);
+        expect_misses(line, 2, {what, ", loads after the second fill"});
+      end
+  endtask
+
+  // PC-6
+
+  task automatic race_store_behind_miss_queue_full();
+    note("races: a store behind a miss with one free L2 request slot (PC-6)");
+    for (int stores = 2; stores <= 4; stores++)
+      for (int gap = 0; gap <= 2; gap++) begin
+        line_t line;
+        line_t other;
+        line_t resident;
+        longint t0;
+        int miss_position;
+        int store_position;
+        line = new_line(48 + stores);
+        other = new_line(52 + gap);
+        resident = new_line(56 + gap);
+        push_load(half_of(resident, 0));
+        wait_idle();
+        link_log.delete();
+        log_link = 1'b1;
+        l2_hold = 1'b1;
+        t0 = edge_count + 4;
+        for (int i = 0; i < stores; i++)
+          push_store(half_of(other, i % 2), t0);
+        push_load(half_of(line, 1), t0);
+        push_store(half_of(line, 1), t0 + gap);
+        push_load(half_of(resident, 0), t0 + gap);
+        wait_edges(40);
+        l2_hold = 1'b0;
+        wait_idle(8);
+        log_link = 1'b0;
+        miss_position = -1;
+        store_position = -1;
+        foreach (link_log[i])
+          if (line_of(link_log[i].address) == line) begin
+            if (!link_log[i].write && miss_position < 0)
+              miss_position = i;
+            if (link_log[i].write && store_position < 0)
+              store_position = i;
+          end
+        if (miss_position < 0 || store_position < 0 || store_position < miss_position)
+          fail($sformatf("PC-6 with %0d stores ahead, gap %0d: the miss for line %h is request %0d on the L2 link and the later store is request %0d",
+                         stores, gap, line, miss_position, store_position));
+        expect_misses(line, 1, "PC-6");
+      end
+  endtask
+
+  // Merged-load rows full on several pending entries
+
+  task automatic race_merge_rows_neighbours();
+    note("races: merged-load rows full on several pending entries at once");
+    for (int variant = 0; variant < 3; variant++) begin
+      line_t lines[$];
+      longint base;
+      base = total_misses;
+      hold_new_fills = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        lines.push_back(new_line(8 + k));
+        push_load(half_of(lines[k], k % 2));
+      end
+      wait_until_misses(base + 8);
+      if (variant == 0) begin
+        // Fill every entry's rows, then overflow them
+        for (int k = 0; k < 8; k++)
+          for (int j = 1; j < 4; j++)
+            push_load(half_of(lines[k], (k + j) % 2));
+        for (int k = 0; k < 8; k++)
+          for (int j = 4; j < 7; j++)
+            push_load(half_of(lines[k], j % 2));
+      end else begin
+        // Take the last row and overflow back to back
+        for (int k = 0; k < 8; k++)
+          for (int j = 1; j < 3; j++)
+            push_load(half_of(lines[k], (k + j) % 2));
+        for (int k = 0; k < 8; k++)
+          for (int j = 3; j < 6; j++)
+            push_load(half_of(lines[k], j % 2));
+      end
+      wait_edges(80);
+      hold_new_fills = 1'b0;
+      for (int n = 0; n < 8; n++) begin
+        int k;
+        case (variant)
+          0: k = 7 - n;
+          1: k = n < 4 ? 2 * n + 1 : 2 * (n - 4);
+          default: k = n;
+        endcase
+        release_line_fills(lines[k], n % 2, 1 + 6 * n, 3 + 6 * n + n % 3);
+      end
+      wait_idle();
+      foreach (lines[k])
+        expect_misses(lines[k], 1, $sformatf("rows full, variant %0d, entry %0d", variant, k));
+    end
+  endtask
+
+  // Back-to-back misses with free entries
+
+  task automatic race_miss_stream();
+    line_t hits[$];
+    note("races: back-to-back misses and hits with free entries");
+    for (int i = 0; i < 4; i++) begin
+      hits.push_back(new_line(60 + i));
+      push_load(half_of(hits[i], i % 2));
+    end
+    wait_idle();
+    for (int variant = 0; variant < 3; variant++) begin
+      line_t misses[$];
+      for (int i = 0; i < 4; i++)
+        misses.push_back(new_line(44 + variant * 4 + i));
+      fill_plans.delete();
+      for (int i = 0; i < 4; i++)
+        push_plan(i % 2, 40, 42);
+      model.time_all_hits = 1'b1;
+      acceptance_log.delete();
+      log_acceptance = 1'b1;
+      hold_requests = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        bit is_miss;
+        case (variant)
+          0: is_miss = i < 4;
+          1: is_miss = i % 2 == 0;
+          default: is_miss = i == 0 || i == 1 || i == 5 || i == 6;
+        endcase
+        if (is_miss)
+          push_load(half_of(misses.pop_front(), i % 2));
+        else
+          push_load(half_of(hits[i % 4], (i / 4) % 2));
+      end
+      wait_edges(2);
+      hold_requests = 1'b0;
+      wait_accepted();
+      log_acceptance = 1'b0;
+      model.time_all_hits = 1'b0;
+      for (int i = 1; i < acceptance_log.size(); i++)
+        if (acceptance_log[i] != acceptance_log[i - 1] + 1) begin
+          fail($sformatf("back-to-back misses and hits, variant %0d: request %0d accepted at edge %0d, request %0d at edge %0d; no reject condition holds, so the queue must not fill",
+                         variant, i - 1, acceptance_log[i - 1], i, acceptance_log[i]));
+          break;
+        end
+      if (acceptance_log.size() != 8)
+        fail($sformatf("back-to-back misses and hits: %0d acceptances logged, expected 8", acceptance_log.size()));
+      wait_idle();
+    end
+    fill_plans.delete();
+  endtask
+
+  // Address bits of the CAM
+
+  task automatic race_cam_bits();
+    int groups;
+    note("races: pending lines that differ in one address bit");
+    groups = 0;
+    for (int size = 1; size <= 3; size += 2)
+      for (int first = 0; first < 41; first += size) begin
+        line_t lines[$];
+        line_t base_line;
+        line_t probed;
+        longint base;
+        int bit_count;
+        bit_count = first + size > 41 ? 41 - first : size;
+        base_line = new_line(groups % 64);
+        lines.push_back(base_line);
+        for (int b = first; b < first + bit_count; b++)
+          lines.push_back(base_line ^ (41'd1 << b));
+        groups++;
+
+        // Miss every line and merge one load each
+        base = total_misses;
+        hold_new_fills = 1'b1;
+        foreach (lines[i])
+          push_load(half_of(lines[i], 0));
+        foreach (lines[i])
+          push_load(half_of(lines[i], 1));
+        wait_accepted();
+        wait_until_misses(base + lines.size());
+        wait_edges(8);
+
+        // Probe one of the pending lines
+        probed = lines[groups % lines.size()];
+        push_probe(probed);
+        wait_probes_answered();
+        if (last_ack_hit !== 1'b0)
+          fail($sformatf("probe of pending line %h acknowledged with hit 1", probed));
+        hold_new_fills = 1'b0;
+        release_all_fills(2 + groups % 3);
+        wait_idle(8);
+        foreach (lines[i])
+          expect_misses(lines[i], 1, $sformatf("line %0d of %0d differing in address bits %0d..%0d", i, lines.size(), first, first + bit_count - 1));
+
+        // Reload, so only the probed line misses
+        foreach (lines[i]) begin
+          push_load(half_of(lines[i], 0));
+          push_load(half_of(lines[i], 1));
+        end
+        wait_idle(8);
+        foreach (lines[i])
+          expect_misses(lines[i], lines[i] == probed ? 2 : 1,
+                        $sformatf("loads after the fills, line %0d of %0d differing in address bits %0d..%0d", i, lines.size(), first, first + bit_count - 1));
+      end
+    note($sformatf("%0d address bit groups", groups));
+  endtask
+
+  // Store acknowledgements behind L2 backpressure
+
+  task automatic race_acks_under_backpressure();
+    line_t hot[$];
+    note("races: store acknowledgements behind L2 backpressure and replays");
+    for (int i = 0; i < 4; i++) begin
+      hot.push_back(new_line(36 + i));
+      push_load(half_of(hot[i], 0));
+    end
+    wait_idle();
+    fill_delay_min = 1;
+    fill_delay_max = 3;
+    fill_gap_max = 1;
+    for (int round = 0; round < 6; round++) begin
+      l2_hold = 1'b1;
+      for (int i = 0; i < 24; i++)
+        case (i % 3)
+          0: push_store(half_of(rng.chance(50) ? hot[rng.below(4)] : new_line(40 + rng.below(4)), rng.below(2)));
+          1: begin
+            line_t line;
+            line = new_line(40 + rng.below(8));
+            push_load(half_of(line, 0));
+            push_load(half_of(line, 1));
+            push_load(half_of(line, rng.below(2)));
+          end
+          default: push_load(half_of(hot[rng.below(4)], rng.below(2)));
+        endcase
+      wait_edges(60 + 20 * round);
+      for (int k = 0; k < 12; k++) begin
+        l2_hold = 1'b0;
+        wait_edges(1 + rng.below(4));
+        l2_hold = 1'b1;
+        wait_edges(rng.between(5, 30));
+      end
+      l2_hold = 1'b0;
+      wait_idle();
+      for (int i = 0; i < 4; i++)
+        push_load(half_of(hot[i], 0));
+      wait_idle();
+    end
+    fill_delay_min = 6;
+    fill_delay_max = 14;
+    fill_gap_max = 3;
+  endtask
+
   task automatic run_races();
     clear_counters();
     race_single_ops();
     race_orders();
     race_merge_timing();
     race_install_timing();
+    race_probe_then_miss();
+    race_load_behind_miss();
+    race_write_at_install();
+    race_load_after_mark();
+    race_merge_then_probe();
+    race_store_behind_miss_queue_full();
     race_two_misses_one_set();
     race_last_entry();
+    race_miss_stream();
     race_merge_rows_full();
+    race_merge_rows_neighbours();
     race_l2_queue_full();
     race_probe_behind_rejected_store();
     race_load_probe_load();
+    race_cam_bits();
+    race_acks_under_backpressure();
     race_full_rate_mix();
     check_counters("after the races");
   endtask
@@ -1599,6 +2195,7 @@ module tb_tunduru_l1d;
           push_load(half_of(line, 0));
           push_load(half_of(line, 1));
           wait_idle(8);
+          expect_misses(line, 1, $sformatf("fill order %0d, delays %0d and %0d", first_half, delays[d][0], delays[d][1]));
         end
     fill_plans.delete();
   endtask
@@ -1714,8 +2311,113 @@ module tb_tunduru_l1d;
     wait_idle();
   endtask
 
+  // Victim ways of back-to-back misses
+
+  task automatic fill_victim_ways();
+    note("fills: victim ways of back-to-back misses to one set");
+    for (int variant = 0; variant < 5; variant++)
+      for (int spacing = 0; spacing < 2; spacing++) begin
+        line_t ways[4];
+        bit keep[4];
+        line_t first_line;
+        line_t second_line;
+        longint t0;
+        int set_index;
+        set_index = 40 + variant * 2 + spacing;
+
+        // Fill ways 0 to 3 of an empty set
+        for (int w = 0; w < 4; w++) begin
+          ways[w] = new_line(set_index);
+          push_load(half_of(ways[w], w % 2));
+          wait_idle();
+        end
+
+        // Free two ways, or one in the last variant
+        case (variant)
+          0: keep = '{1'b0, 1'b1, 1'b0, 1'b1};
+          1: keep = '{1'b1, 1'b0, 1'b0, 1'b1};
+          2: keep = '{1'b0, 1'b1, 1'b1, 1'b0};
+          3: keep = '{1'b0, 1'b0, 1'b1, 1'b1};
+          default: keep = '{1'b1, 1'b0, 1'b1, 1'b1};
+        endcase
+        for (int w = 0; w < 4; w++)
+          if (!keep[w]) begin
+            if (variant % 2 == 0)
+              push_probe(ways[w]);
+            else
+              push_store(half_of(ways[w], 0));
+            wait_idle();
+          end
+
+        first_line = new_line(set_index);
+        second_line = new_line(set_index);
+        t0 = edge_count + 4;
+        push_load(half_of(first_line, 0), t0);
+        push_load(half_of(second_line, 1), t0 + spacing);
+        wait_idle(8);
+
+        // Reload the new lines and the ones kept
+        push_load(half_of(first_line, 1));
+        push_load(half_of(second_line, 0));
+        if (variant < 4)
+          for (int w = 0; w < 4; w++)
+            if (keep[w]) begin
+              push_load(half_of(ways[w], 0));
+              push_load(half_of(ways[w], 1));
+            end
+        wait_idle(8);
+        expect_misses(first_line, 1, $sformatf("victim ways variant %0d spacing %0d, first new line", variant, spacing));
+        expect_misses(second_line, 1, $sformatf("victim ways variant %0d spacing %0d, second new line", variant, spacing));
+        if (variant < 4)
+          for (int w = 0; w < 4; w++)
+            if (keep[w])
+              expect_misses(ways[w], 1, $sformatf("victim ways variant %0d spacing %0d, line kept in way %0d", variant, spacing, w));
+      end
+  endtask
+
+  // Fifth miss to a reserved set
+
+  task automatic fill_ways_reserved_release();
+    note("fills: a fifth miss to a reserved set takes the way freed first");
+    for (int variant = 0; variant < 2; variant++) begin
+      line_t lines[5];
+      longint base;
+      int released;
+      released = 1 + variant * 2;
+      base = total_misses;
+      hold_new_fills = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        lines[i] = new_line(50 + variant);
+        push_load(half_of(lines[i], i % 2));
+      end
+      wait_until_misses(base + 4);
+      wait_edges(40);
+      if (total_misses - base != 4)
+        fail($sformatf("with four ways reserved, %0d misses reached L2, expected 4", total_misses - base));
+      release_line_fills(lines[released], variant, 1, 2);
+      wait_until_misses(base + 5);
+      hold_new_fills = 1'b0;
+      release_all_fills(3);
+      wait_idle(8);
+      for (int i = 0; i < 5; i++)
+        if (i != released) begin
+          push_load(half_of(lines[i], 0));
+          push_load(half_of(lines[i], 1));
+        end
+      wait_idle(8);
+      for (int i = 0; i < 5; i++)
+        if (i != released)
+          expect_misses(lines[i], 1, $sformatf("full set variant %0d, line %0d after the fifth miss took the freed way", variant, i));
+      push_load(half_of(lines[released], 0));
+      wait_idle(8);
+      expect_misses(lines[released], 2, $sformatf("full set variant %0d, line %0d evicted by the fifth miss", variant, released));
+    end
+  endtask
+
   task automatic run_fills();
     clear_counters();
+    fill_victim_ways();
+    fill_ways_reserved_release();
     fill_orders();
     fill_interleaved();
     fill_back_to_back();
@@ -1778,6 +2480,194 @@ module tb_tunduru_l1d;
     if (!request_due)
       fail("bench: no request waiting at the core reset release");
     wait_edges(8);
+  endtask
+
+  // Power-on in mid-run
+
+  task automatic power_on_mid_run();
+    @(negedge clk);
+    #0.020;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    power_on_active = 1'b1;
+    note("power-on reset asserted");
+    repeat (16) @(negedge clk);
+    #0.020;
+
+    // Reset L2 and the directory with the block, so owed fills are forgotten
+    fills.delete();
+    presented_fill = null;
+    l2fill_valid = 1'b0;
+    fill_fire = 1'b0;
+    directory_plans.delete();
+    directory_queue.delete();
+    held_misses.delete();
+    if (probe_valid)
+      plan_directory(probe_addr);
+    model.power_on_done();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    release_edge = edge_count;
+    core_release_edge = edge_count + 1;
+    power_on_edge = edge_count + 1;
+    request_due = req_valid;
+    probe_due = probe_valid;
+    power_on_active = 1'b0;
+    note("power-on reset released");
+  endtask
+
+  function automatic Fill fill_of(line_t line);
+    foreach (fills[i])
+      if (fills[i].line == line)
+        return fills[i];
+    return null;
+  endfunction
+
+  // PC-7
+
+  task automatic reset_with_owed_fill();
+    note("core reset with a fill owed (PC-7)");
+    for (int variant = 0; variant < 4; variant++) begin
+      line_t line;
+      longint base;
+      Fill owed;
+      line = new_line(20 + variant);
+      base = total_misses;
+      held_lines[line] = 1'b1;
+      push_load(half_of(line, 1));
+      wait_until_misses(base + 1);
+
+      // Store both halves so that the owed beats are stale
+      push_store(half_of(line, 0));
+      push_store(half_of(line, 1));
+      wait_accepted();
+      wait_written();
+      while (model.outstanding_count() > 1)
+        wait_edges(1);
+      held_lines.delete(line);
+      owed = fill_of(line);
+      if (owed == null) begin
+        fail("bench: PC-7 lost its held fill");
+        return;
+      end
+
+      // Present load B across the reset release
+      fork
+        core_reset(10);
+        begin
+          wait_edges(7);
+          request_queue.push_front('{write: 1'b0, address: half_of(line, 0), wdata: '0, wmask: '0, not_before: 0});
+          if (variant == 3)
+            push_load(half_of(line, 1));
+        end
+      join
+      base = total_misses;
+      case (variant)
+        0: begin
+          wait_until_misses(base + 1);
+          wait_edges(3);
+          release_fill(owed, 1, 0, 1);
+        end
+        1: release_fill(owed, 0, 0, 12);
+        2: release_fill(owed, 1, 0, 1);
+        default: begin
+          wait_until_misses(base + 1);
+          release_fill(owed, 0, 2, 5);
+        end
+      endcase
+      wait_idle(8);
+      expect_misses(line, 2, $sformatf("PC-7 variant %0d", variant));
+      if (model.owed_beats() != 0)
+        fail($sformatf("PC-7 variant %0d: %0d owed beats not accepted", variant, model.owed_beats()));
+    end
+  endtask
+
+  // Misses logged carry every index once
+  function automatic void expect_every_index(string what);
+    int seen[int];
+    foreach (link_log[i])
+      if (!link_log[i].write)
+        seen[int'(link_log[i].id)] = (seen.exists(int'(link_log[i].id)) ? seen[int'(link_log[i].id)] : 0) + 1;
+    for (int e = 0; e < PMT_ENTRIES; e++)
+      if (!seen.exists(e) || seen[e] != 1)
+        fail($sformatf("%s: index %0d carried by %0d misses, expected one", what, e, seen.exists(e) ? seen[e] : 0));
+  endfunction
+
+  // Owed indices across core reset and power-on
+
+  task automatic reset_owed_then_power_on();
+    line_t line;
+    line_t lines[$];
+    longint base;
+    Fill owed;
+
+    note("core reset with a fill owed, then power-on: every index is free again");
+    line = new_line(30);
+    held_lines[line] = 1'b1;
+    base = total_misses;
+    push_load(half_of(line, 0));
+    wait_until_misses(base + 1);
+    held_lines.delete(line);
+    core_reset(8);
+    wait_edges(8);
+    power_on_mid_run();
+    wait_edges(8);
+    base = total_misses;
+    link_log.delete();
+    log_link = 1'b1;
+    hold_new_fills = 1'b1;
+    for (int i = 0; i < PMT_ENTRIES; i++) begin
+      lines.push_back(new_line(i % 64));
+      push_load(half_of(lines[i], i % 2));
+    end
+    foreach (lines[i])
+      push_load(half_of(lines[i], 1 - i % 2));
+    wait_until_misses(base + PMT_ENTRIES);
+    wait_accepted();
+    wait_edges(20);
+    if (total_misses - base != PMT_ENTRIES)
+      fail($sformatf("after power-on, %0d misses outstanding at once, expected %0d", total_misses - base, PMT_ENTRIES));
+    expect_every_index("after power-on");
+    hold_new_fills = 1'b0;
+    release_all_fills(1);
+    wait_idle();
+    foreach (lines[i])
+      expect_misses(lines[i], 1, $sformatf("every index pending with a merged load, line %0d", i));
+
+    note("core reset alone with a fill owed: its index waits for the beats");
+    line = new_line(31);
+    held_lines[line] = 1'b1;
+    base = total_misses;
+    push_load(half_of(line, 1));
+    wait_until_misses(base + 1);
+    held_lines.delete(line);
+    owed = fill_of(line);
+    core_reset(8);
+    wait_edges(8);
+    base = total_misses;
+    link_log.delete();
+    hold_new_fills = 1'b1;
+    lines.delete();
+    for (int i = 0; i < PMT_ENTRIES; i++) begin
+      lines.push_back(new_line(32 + i % 32));
+      push_load(half_of(lines[i], i % 2));
+    end
+    wait_edges(150);
+    if (total_misses - base != PMT_ENTRIES - 1)
+      fail($sformatf("with one index owed from before a core reset, %0d misses outstanding, expected %0d", total_misses - base, PMT_ENTRIES - 1));
+    if (owed != null)
+      release_fill(owed, 0, 1, 3);
+    else
+      fail("bench: the owed fill is missing");
+    wait_until_misses(base + PMT_ENTRIES);
+    wait_edges(20);
+    expect_every_index("after the owed beats arrived");
+    if (owed != null && link_log.size() > 0 && link_log[link_log.size() - 1].id != owed.id)
+      fail($sformatf("the last miss took index %0d, expected the owed index %0d", link_log[link_log.size() - 1].id, owed.id));
+    hold_new_fills = 1'b0;
+    release_all_fills(1);
+    wait_idle();
+    log_link = 1'b0;
   endtask
 
   task automatic run_core_reset();
@@ -1846,7 +2736,11 @@ module tb_tunduru_l1d;
     traffic_mode = 0;
     check_counters("after the core resets");
 
+    reset_with_owed_fill();
+    reset_owed_then_power_on();
+
     note("a core reset clears the counters");
+    wait_idle();
     core_reset(6);
     wait_edges(8);
     model.clear_counts();
@@ -1919,14 +2813,14 @@ module tb_tunduru_l1d;
 
   // MBIST
 
-  task automatic mbist_run(bit queued);
+  task automatic mbist_run(int mode);
     logic [31:0] status;
     longint deadline;
     longint quiet_since;
     bit cleared;
     line_t line;
 
-    if (queued) begin
+    if (mode == 1) begin
       note("MBIST started with requests queued");
       l2_hold = 1'b1;
       for (int i = 0; i < 6; i++)
@@ -1934,12 +2828,12 @@ module tb_tunduru_l1d;
       for (int i = 0; i < 4; i++)
         push_load(half_of(new_line(i), 0));
       wait_edges(30);
-    end else begin
+    end else if (mode == 0) begin
       note("MBIST started under traffic and probes");
     end
     mbist_window = 1'b1;
     ahb_write(REG_CTRL, 32'h0000_0005);
-    if (queued) begin
+    if (mode == 1) begin
       wait_edges(40);
       l2_hold = 1'b0;
     end
@@ -1960,13 +2854,11 @@ module tb_tunduru_l1d;
       if (!cleared && edge_count - quiet_since >= 64) begin
         cleared = 1'b1;
         model.cache_cleared();
-        note("core drained for MBIST");
+        note($sformatf("core drained for MBIST, %0d requests waiting at the port", request_queue.size() + (req_valid ? 1 : 0)));
+        // Queue a load for the end of the run unless one waits
         line = new_line(33);
-        hold_requests = 1'b1;
-        while (req_valid)
-          wait_edges(1);
-        request_queue.push_front('{write: 1'b0, address: half_of(line, 1), wdata: '0, wmask: '0, not_before: 0});
-        hold_requests = 1'b0;
+        if (!req_valid)
+          request_queue.push_front('{write: 1'b0, address: half_of(line, 1), wdata: '0, wmask: '0, not_before: 0});
       end
       if (edge_count % 200 == 0)
         ahb_read(REG_STATUS, status);
@@ -1985,6 +2877,31 @@ module tb_tunduru_l1d;
     mbist_window = 1'b0;
   endtask
 
+  // MBIST start against a burst
+
+  task automatic mbist_burst(int offset, int last_kind);
+    line_t warm[$];
+    longint t0;
+    string kinds[4] = '{"hit", "miss", "store", "probe"};
+    for (int i = 0; i < 6; i++) begin
+      warm.push_back(new_line(3 + i * 9));
+      push_load(half_of(warm[i], i % 2));
+    end
+    wait_idle();
+    note($sformatf("MBIST start with a burst %0d cycles after the write begins, ending in a %s", offset, kinds[last_kind]));
+    t0 = edge_count + 2 + offset;
+    for (int i = 0; i < 10; i++)
+      push_load(half_of(warm[i % 6], (i / 6) % 2), t0);
+    case (last_kind)
+      0: push_load(half_of(warm[0], 1), t0);
+      1: push_load(half_of(new_line(2), 0), t0);
+      2: push_store(half_of(warm[1], 0), t0);
+      default: push_probe(warm[2], t0 + 8);
+    endcase
+    mbist_run(2);
+    wait_idle();
+  endtask
+
   task automatic run_mbist();
     make_random_pool();
     random_request_percent = 60;
@@ -1993,15 +2910,17 @@ module tb_tunduru_l1d;
     clear_counters();
     traffic_mode = 3;
     wait_edges(300);
-    mbist_run(1'b0);
+    mbist_run(0);
     wait_edges(300);
     traffic_mode = 0;
     wait_idle();
-    mbist_run(1'b1);
+    mbist_run(1);
     traffic_mode = 3;
     wait_edges(200);
     traffic_mode = 0;
     check_counters("after MBIST");
+    for (int offset = 1; offset <= 12; offset++)
+      mbist_burst(offset, offset % 4);
 
     note("a core reset clears the MBIST result");
     core_reset(6);
@@ -2210,20 +3129,98 @@ module tb_tunduru_l1d;
     for (int i = 0; i < 256; i++)
       id_busy[i] = 1'b0;
     power_on(test_name == "core_reset" || test_name == "random");
-    case (test_name)
-      "workload":      run_load(1);
-      "quarter":       run_load(2);
-      "idle":          run_idle();
-      "stream":        run_stream();
-      "races":         run_races();
-      "fills":         run_fills();
-      "core_reset":    run_core_reset();
-      "fabric_reset":  run_fabric_reset();
-      "mbist":         run_mbist();
-      "registers":     run_registers();
-      "random":        run_random();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "quarter", "idle", "stream", "races", "fills", "core_reset", "fabric_reset",
+                            "mbist", "registers", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      stop_requested = 1'b1;
+    end
+    run_started = 1'b1;
+  end
+
+  // Each run has its own process, which keeps every generated coroutine small enough to compile quickly
+  initial begin
+    wait (run_started);
+    if (test_name == "workload" || test_name == "quarter") begin
+      run_load(test_name == "workload" ? 1 : 2);
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "idle") begin
+      run_idle();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "stream") begin
+      run_stream();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "races") begin
+      run_races();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fills") begin
+      run_fills();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "fabric_reset") begin
+      run_fabric_reset();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "mbist") begin
+      run_mbist();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "registers") begin
+      run_registers();
+      stop_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "random") begin
+      run_random();
+      stop_requested = 1'b1;
+    end
+  end
+
+  // End every run here, whether its sequence finished or a check gave up
+  initial begin
+    wait (stop_requested);
     finish_run();
   end
 

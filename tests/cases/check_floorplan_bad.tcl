@@ -3,12 +3,12 @@
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
-# Turn a data macro upside down
+# Mirror a tag macro about its horizontal axis
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
+  if { [[$inst getMaster] getName] eq "fakeregfile_64x64" } {
     $inst setPlacementStatus PLACED
-    $inst setOrient R180
-    puts "Damage: [$inst getName] turned to R180"
+    $inst setOrient MX
+    puts "Damage: [$inst getName] turned to MX"
     break
   }
 }
@@ -19,27 +19,32 @@ place_pin -pin_name req_valid -layer M4 -location [list [expr { [$die xMax] / 10
   -force_to_die_boundary
 puts "Damage: req_valid moved to the east edge"
 
-# Splice a fabric flop into the middle of core chain 0
-set fabric_flop ""
-foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] && [string match u_csr* [$inst getName]] } {
-    set fabric_flop $inst
-    break
+# Swap the scan inputs of the last flops of chains 0 and 15, which are on different clocks
+proc last_flop { port } {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while { 1 } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set inst [$iterm getInst]
+      }
+    }
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
   }
 }
-set scan_in_net [[$block findBTerm {scan_in[0]}] getNet]
-foreach iterm [$scan_in_net getITerms] {
-  if { [[$iterm getMTerm] getName] eq "SI" } {
-    set fabric_in [$fabric_flop findITerm SI]
-    set fabric_net [$fabric_in getNet]
-    $iterm disconnect
-    $iterm connect $fabric_net
-    $fabric_in disconnect
-    $fabric_in connect $scan_in_net
-    puts "Damage: [$fabric_flop getName] swapped to the head of chain 0"
-    break
-  }
-}
+set core_flop [last_flop {scan_out[0]}]
+set fabric_flop [last_flop {scan_out[15]}]
+set core_in [$core_flop findITerm SI]
+set fabric_in [$fabric_flop findITerm SI]
+set core_net [$core_in getNet]
+set fabric_net [$fabric_in getNet]
+$core_in disconnect
+$fabric_in disconnect
+$core_in connect $fabric_net
+$fabric_in connect $core_net
+puts "Damage: scan inputs of [$core_flop getName] and [$fabric_flop getName] swapped"
 
 # Drop one M7 blockage
 foreach obstruction [$block getObstructions] {
