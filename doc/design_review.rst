@@ -1,7 +1,9 @@
 Tunduru-L1D design review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". No test or run named here exists yet, so every entry is planned. The testbench runs are named by their ``+test`` argument, and ``make model`` runs the message model and the pipeline model.
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". A later change to the architecture gets the same review, and the third table holds those.
+
+Coverage names the testbench runs by their ``+test`` argument, and ``make model`` runs the message model and the pipeline model. Every testbench run named here passes on the RTL as built, and the models pass as listed in the document "Protocol models". The sign-off runs, the four-state reset simulation, the netlist runs of the testbench and the build with ``PMT_ENTRIES`` = 48 have not been run yet, so they are marked as planned.
 
 First review
 ------------
@@ -19,37 +21,37 @@ First review
      - A store acknowledged in its own slot and a replay given that same slot reach the return register at the same edge. The return port has no ready, so one response is lost.
      - high
      - A store is acknowledged in an empty slot after L2 accepts its write-through. One arbiter gives each empty slot to one replay or one acknowledgement.
-     - Planned: ``+test=races``, ``+test=random``
+     - ``races``, ``random``
    * - DR-2
      - A store one cycle behind a miss to its line looks up before the miss's entry exists and leaves it unmarked. The fill then installs data from before the store.
      - high
      - Every check in T sees the pending-miss table as the op in D will leave it (hazard rules 2 and 3).
-     - Planned: the pipeline model, ``+test=races``
+     - The pipeline model, ``races``
    * - DR-3
      - A load after a probe merges onto the entry that the probe marked no-install and returns the old data of the fill.
      - high
      - A load that matches a no-install entry is rejected until the entry is freed, and then misses again.
-     - Planned: the message model, ``+test=races``
+     - The message model, ``races``
    * - DR-4
      - A load merges in the cycle in which replay of its entry starts, after the replay read the list. The entry is freed and the load is never answered.
      - high
      - Replay of an entry does not start while a load to its line is in T or D (hazard rule 6).
-     - Planned: the pipeline model, ``+test=fills``
+     - The pipeline model, ``fills``
    * - DR-5
      - At full load every issue slot is used, and a replay that stops issue after 4 cycles costs about 5.6 slots in 128 cycles, so the offered load cannot be taken.
      - medium
      - Fill beats, replays and acknowledgements wait for free cycles. Issue stops only after one has waited 16 cycles.
-     - Planned: ``+test=workload``, which reports offered and achieved rates
+     - ``workload`` at 25% stores (0.931 of 0.937 requests per cycle). The fix holds only for store-heavy mixes (specification, Known limitations).
    * - DR-6
      - A core reset clears a probe before its acknowledgement, and the directory waits forever. A store acknowledged before L2 took it is lost at the reset.
      - high
      - The probe unit is reset only at power-on and acknowledges probes as misses during a core reset. Stores are acknowledged after L2 accepts them.
-     - Planned: ``+test=core_reset``
+     - ``core_reset``
    * - DR-7
      - After two core resets a one-bit fill epoch repeats, and an old fill answers a new miss with the same id. At 48 entries the 6-bit id has no bit for the epoch.
      - high
      - Fill-owed flags for each pending-miss index, reset only at power-on. Owed beats are discarded and owed indices are not allocated.
-     - Planned: ``+test=core_reset`` with one and two resets, and a build with ``PMT_ENTRIES`` = 48
+     - ``core_reset`` with one and two resets. Planned: a build with ``PMT_ENTRIES`` = 48.
    * - DR-8
      - With L2 idle at power-on the fill unit's clock gate stays closed through reset, so its flops keep their power-up state and it replays rows nobody wrote.
      - high
@@ -59,7 +61,7 @@ First review
      - MBIST starts while a load hit is in D, and the hit returns March data. A queued load issues after the start and installs a line during the run.
      - high
      - The start closes ``req_ready`` and drains everything before the valid bits are cleared and the multiplexers switch. ``req_ready`` rises two cycles after they switch back.
-     - Planned: ``+test=mbist``
+     - ``mbist``
    * - DR-10
      - With the MBIST select held constant in both at-speed modes, no mode times a change of the register that drives about 1,800 multiplexer selects.
      - medium
@@ -74,7 +76,7 @@ First review
      - The valid inputs end on root clock gates whose clocks arrive about 120 ps early, beyond the 47 ps or 30 ps allowed from the mean clock arrival on port paths.
      - high
      - Root enables come from registered state only. A wake flop at each port opens its gate for the next cycle.
-     - Planned: the sign-off timing run, ``+test=idle``
+     - ``idle``. Planned: the sign-off timing run.
    * - DR-13
      - The IR analysis could take the average of about 4.2 enabled data macros instead of all eight.
      - low
@@ -84,7 +86,7 @@ First review
 Second review
 -------------
 
-A second review worked six more cases through the plan. Each case held, and the fix given for it is now part of the specification.
+A second review worked six more cases through the plan. Every one of them fails on the plan as written, and each is fixed in the RTL as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -93,35 +95,74 @@ A second review worked six more cases through the plan. Each case held, and the 
    * - Case
      - Failing case
      - Severity
-     - Fix
+     - Fix in the RTL
      - Covered by
    * - 1
-     - The plan did not say when an entry closes to merges. A load could merge after the beat for its half had been written and replayed, and then wait for a replay that never comes.
+     - The plan does not say when an entry closes to merges. A load can merge after the beat of its half has been written and replayed, and then waits for a replay that never comes.
      - high
-     - An entry closes at its first beat write. That write does not happen while T holds a load to the line, and loads that match a closed entry are rejected.
-     - Planned: the pipeline model, ``+test=fills``
+     - An entry closes at its first beat write. That write waits while a load to the entry's set is in T, and a load that matches a closed entry is rejected.
+     - The pipeline model, ``races``
    * - 2
-     - With one free place in the L2 request queue, a miss in D and a store in T both count it as free. One of them has nowhere to go.
+     - With one free place in the L2 request queue, a miss in D and a store in T both count it as free, and one of them has nowhere to go.
      - high
-     - The check in T counts the enqueue of the op in D as taken (hazard rule 9).
-     - Planned: the pipeline model, ``+test=races`` with ``l2req_ready`` held low
+     - The check in T counts the enqueue of the op in D as taken.
+     - The pipeline model, ``races``
    * - 3
      - A reject squashes the op in I. If that op is a probe, the probe is lost or acknowledged out of order.
      - high
-     - A reject squashes only a request. A probe stays in the probe queue until its acknowledgement transfers, and during a core reset every waiting probe is acknowledged as a miss.
-     - Planned: ``+test=races``, ``+test=core_reset``
+     - A reject squashes only a request. A probe stays in the probe queue until its acknowledgement handshake, and during a core reset every waiting or issued probe is acknowledged as a miss.
+     - ``races``, ``core_reset``
    * - 4
-     - A start that closes issue at once leaves queued requests that can never drain, while the drain waits for the queue to empty.
+     - An MBIST start that closes issue at once leaves queued requests that can never drain, while the drain waits for the queue to empty.
      - high
      - A start closes ``req_ready`` only. The queue keeps issuing until everything is empty, and then issue closes.
-     - Planned: ``+test=mbist``
+     - ``mbist``
    * - 5
      - Synchronizers with asynchronous clear assert the internal reset in the middle of a cycle. Gated and ungated flops can then leave or enter reset one cycle apart, and the assertion path is not timed.
      - medium
-     - The synchronizers are plain flops, so both edges of the internal reset fall on a clock edge. Each reset is held for at least 4 cycles.
-     - Planned: the four-state reset simulation, ``+test=core_reset``, ``+test=fabric_reset``
+     - The reset synchronizers are plain flops without asynchronous clear, so both edges of an internal reset fall on a clock edge.
+     - Planned: the four-state reset simulation
    * - 6
-     - One fill-owed flag for each index, cleared by the first beat, lets the index be allocated again while the second beat of the old miss is still coming. That beat then answers the new miss with another line.
+     - One fill-owed flag for each index, cleared by the first beat, lets the index be allocated again while the second beat of the old miss is still owed. That beat then answers the new miss with another line.
      - high
-     - Two flags for each index, set when L2 accepts the miss and cleared by their own beats. An index is allocated only with both clear, and beats without a valid entry are discarded.
-     - Planned: ``+test=core_reset`` with fills held back by L2
+     - Two owed flags for each index, one for each half, reset only at power-on. An index is allocated only with its entry free and both flags clear.
+     - ``core_reset`` with power-on
+
+Later changes
+-------------
+
+One change to the architecture was made while the RTL was written, and it was reviewed in the same way.
+
+Hazard rule 11 of the document "Tunduru-L1D specification" (Hazard rules) rejects a load that would miss or merge on a line whose probe has been looked up and not yet acknowledged, and it retries the load when an acknowledgement transfers. The cases below were worked through against the requirements, the plan and the RTL.
+
+The rule closes its failing case for every probe that passes through the pipeline. A probe that wins I in cycle k is marked as looked up at edge k. The first load that can see its line after the lookup is in I in cycle k+1 and finds the mark, and a load ahead of the probe is covered by rules 2 and 7. The retry cannot be lost, because a rejected request also counts an acknowledgement from the two edges before its reject.
+
+No deadlock or starvation was found in these cases:
+
+- The directory holds ``probe_ack_ready`` low. The load waits, and the requests behind it wait with it. They go on when the acknowledgement transfers, as long as the directory never waits on a request of this block before it takes the acknowledgement (document "Tunduru-L1D interface", Requirements on L2 and the directory).
+- Two probes are in the queue. A load to the second probe's line is retried at the first acknowledgement, rejected again and released by the second.
+- A store or a third probe to the line. Neither is held by the rule, and the store marks any pending entry no-install as before.
+- An MBIST drain. The waiting load keeps the core from being quiet, so probes are still served and the acknowledgement arrives.
+- A core reset. The waiting load is dropped, and probes that were looked up before the reset stay marked until their acknowledgement.
+
+The rule is redundant when L2 follows the hold rule of the protocol models (PC-1), which the specification requires, and neither row below fails then. Every miss that the rule holds back would reach L2 after the directory sent its probe, and L2 then holds it until the directory's write, so the fill carries the new data. With the testbench's L2, which follows the hold rule, a directed load behind a probe with a held acknowledgement returns correct data with the rule removed. The rule does not replace the hold rule, because a miss sent after the acknowledgement and served before the write still leaves a stale line (PC-1). The rule is only needed for an L2 that holds misses from the acknowledgement instead of from the probe, and for such an L2 it leaves the gap in the last row. Directed cases with such an L2 reproduce LC-1 with the rule removed and the core reset form of LC-2 with the rule in place. They are not yet part of the testbench, and the MBIST form of LC-2 follows from the same probe queue logic without a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC-1
+     - The directory holds ``probe_ack_ready`` low after a probe's lookup. A load to the line misses, and L2 takes the miss before the acknowledgement. The directory writes the line at the acknowledgement, a load accepted after it merges onto the miss and returns the old data, and the line is installed stale.
+     - high, with an L2 that holds misses from the acknowledgement
+     - Rule 11. A load that would miss or merge on a line with a looked-up, unacknowledged probe is rejected until an acknowledgement transfers.
+     - ``random`` (held acknowledgements, no deadlock). Planned: a directed case in ``races`` with an L2 that holds from the acknowledgement. The pipeline model leaves out a low ``probe_ack_ready``.
+   * - LC-2
+     - A probe to line X is accepted during a core reset, or waits unissued when the reset starts, and is acknowledged as a miss without a lookup. The directory holds ``probe_ack_ready`` low past the reset. A load of X accepted after the reset is not compared with that probe, misses, and L2 takes the miss before the acknowledgement. A load accepted after the acknowledgement then merges and returns the old data, and X is installed stale. A probe accepted while MBIST runs is answered the same way and leaves the same gap after the run.
+     - medium, with an L2 that holds misses from the acknowledgement
+     - Proposed, not in the RTL: compare loads with every probe in the queue that is not yet acknowledged, not only with probes that have been looked up. A probe that waits for I issues ahead of every request, so the wider compare cannot hold a load forever. With the hold rule no fix is needed.
+     - Planned: ``core_reset`` and ``mbist`` with a held acknowledgement and an L2 that holds from the acknowledgement

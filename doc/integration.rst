@@ -3,7 +3,7 @@ Tunduru-L1D integration notes
 
 Tunduru-L1D is delivered as one flat hard block, ``tunduru_l1d``, the 32 KB vector L1 data cache of a compute unit. Its outline is a 3:2 rectangle of about 246 x 164 um, with the request and return ports on the west edge, the L2 and probe links on the east edge, and AHB-Lite, clocks, resets and test on the south edge. The ports and registers are specified in the document "Tunduru-L1D interface", and the design in "Tunduru-L1D specification".
 
-This is the first version of these notes. The block has not yet been synthesized, placed or signed off, and no figure below has been measured.
+The block has not yet been routed or signed off, so no physical figure below has been measured. The reset and latency figures come from the testbench on the RTL.
 
 Clocks
 ------
@@ -23,13 +23,22 @@ Resets and their sequencing
 ``rst_n`` resets the core and ``hresetn`` the register slave. Both are asynchronous and active low, and each is synchronized inside the block. You must hold each low for at least 4 cycles of its clock while that clock runs.
 
 Power-on
-   Assert both resets together, with both clocks running, for at least 4 ``hclk`` cycles. You may release them in either order. Until ``rst_n`` is released every port is closed, except that the probe port opens as soon as either reset is released.
+   Assert both resets together, with both clocks running, for at least 4 ``hclk`` cycles. You may release them in either order. Until ``rst_n`` is released every port is closed, except that the probe port opens as soon as either reset is released. A request, probe or fill beat already valid when ``rst_n`` rises is accepted at the third ``clk`` edge after the rise.
 
 Core reset alone
-   You may assert ``rst_n`` at any time. The cache empties and abandons its pending misses, and every accepted request that has not been answered gets no response. The probe port keeps working and acknowledges every probe as a miss, so the directory is never left waiting. ``l2req_valid`` is withdrawn without a transfer, and the L2 side must accept this. L2 must still deliver every fill beat owed for a miss it accepted before the reset. The block accepts and discards those beats and does not reuse their indices until they have arrived.
+   You may assert ``rst_n`` at any time. The cache empties and abandons its pending misses, and every accepted request that has not been answered gets no response. The probe port keeps working and acknowledges every probe as a miss, so the directory is never left waiting. ``l2req_valid`` is withdrawn without a transfer, and the L2 side must accept this. L2 must still deliver every fill beat owed for a miss it accepted before the reset. The block accepts and discards those beats and does not reuse their indices until they have arrived. An MBIST start that reaches the core during the reset is dropped, so software should read ``STATUS.CORE_RESET`` before it starts a run.
 
 Fabric reset alone
-   You may assert ``hresetn`` at any time. The registers return to their reset values and the cache keeps running. A command written just before the reset may be lost.
+   You may assert ``hresetn`` at any time. The registers return to their reset values and the cache keeps running. A command written just before the reset may be lost. ``ahb_hreadyout`` is low while the slave is in reset, so the bus stalls, and the first transfer is taken at the fourth ``hclk`` edge after ``hresetn`` rises. The counters and ``STATUS`` read 0 until the first fresh snapshot arrives from the core side.
+
+L2 and the directory
+--------------------
+
+The block relies on L2 and the directory for coherence, and the requirements are listed in the document "Tunduru-L1D interface" (Requirements on L2 and the directory). Two of them shape the system design.
+
+The directory writes a probed line in L2 only after it has taken the block's acknowledgement, and L2 must hold every miss to that line from the moment the directory sends the probe until the write is done, or until the directory decides not to write. A held miss waits at the head of the L2 request link with ``l2req_ready`` low, and the block's later requests wait behind it. An L2 that serves such a miss before the write leaves a line with old data in the block, and no later probe clears it.
+
+The directory must raise ``probe_ack_ready`` without waiting for any request, response or fill of this block. A load to a probed line waits for the probe's acknowledgement, and every request behind it waits too, so an acknowledgement that waits on the block's own traffic can deadlock it.
 
 Keep ``test_mode`` and ``scan_en`` low in functional use.
 
@@ -104,13 +113,13 @@ Shift runs at 10 ns on both ``clk`` and ``hclk``. The chain lengths are known on
 Using MBIST from software
 -------------------------
 
-MBIST tests all 13 macros at speed in about 2,600 ``clk`` cycles. The cache stops taking requests for the run and is empty after it, so start it only when the compute unit can wait.
+MBIST tests all 13 macros at speed in about 2,567 ``clk`` cycles after the drain. The cache stops taking requests for the run and is empty after it, so start it only when the compute unit can wait.
 
 1. Write 0x5 to ``CTRL`` (offset 0x004). Bit 0 starts the run and bit 2 keeps the counters running.
 2. Poll ``STATUS`` (offset 0x008) until ``MBIST_DONE`` (bit 1) is 1. The run first waits until every outstanding request has been answered and every fill has arrived, so L2 must keep serving the block.
 3. Read ``MBIST_PASS`` (bit 2). If it is 0, bits 28:16 show which macros failed, and ``MBIST_FAIL_ADDR`` (offset 0x00C) gives the first failing row and macro.
 
-Probes are acknowledged throughout. A core reset aborts the run.
+Probes are acknowledged throughout, although a probe that arrives once the drain is complete waits until the March starts and is then acknowledged as a miss. A core reset aborts the run.
 
 Hand-off views
 --------------
@@ -133,4 +142,4 @@ The Liberty model rests on the typical-only macro views, so its timing is an est
 Not yet measured
 ----------------
 
-Nothing in these notes has been measured yet. The outline is recomputed from the first synthesis and fixed at RTL freeze, so the die size, the cell count and the utilization may change until then. Timing, power, IR drop, the SLVT share, the clock-gated share and the scan chain lengths will be given here once the block has been routed and signed off.
+No physical figure in these notes has been measured yet. The outline is recomputed from the first synthesis and fixed at RTL freeze, so the die size, the cell count and the utilization may change until then. Timing, power, IR drop, the SLVT share, the clock-gated share and the scan chain lengths will be given here once the block has been routed and signed off.

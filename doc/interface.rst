@@ -269,7 +269,7 @@ Budgets are the external delays, counted from the mean clock arrival, that the b
      - 1
      - hclk
      - 1.25 ns
-     - Always 1 (no wait states)
+     - Low while the slave is in reset, otherwise 1 (no wait states)
    * - ``ahb_hresp``
      - out
      - 1
@@ -317,14 +317,14 @@ Wake from idle
 - the request queue holds fewer than four entries, and
 - the request queue holds an entry, or ``req_valid`` was high at edge k.
 
-``probe_ready`` follows the same rule with the two-entry probe queue, and is low only while the probe unit is in power-on reset. ``l2fill_ready`` is low while the core is in reset and while the fill buffer cannot take a beat, and follows the same wake rule.
+``probe_ready`` follows the same wake rule with the two-entry probe queue. It keeps working through a core reset and an MBIST run, and is low while the probe unit is in power-on reset. ``l2fill_ready`` is low while the core is in reset and while the fill buffer cannot take a beat, and follows the same wake rule.
 
 Requests and responses
 ----------------------
 
 Every accepted load gets exactly one response with ``rsp_store`` = 0 and its id. Every accepted store gets exactly one acknowledgement with ``rsp_store`` = 1 and its id. The order of responses between different ids is free. The compute unit must never have two outstanding requests with the same id.
 
-Requests commit in acceptance order. A request that cannot commit is retried and holds back the requests behind it.
+Requests commit in acceptance order. A request that cannot commit is retried and holds back the requests behind it. It is issued again after the next release event: a pending-miss entry freed, a fill beat accepted, a request sent on the L2 request port or a probe acknowledged.
 
 A store is acknowledged only after L2 has accepted its write-through. A store never writes the data macros. A store that hits invalidates the line, and a store that matches a pending miss stops that miss's line from being installed.
 
@@ -333,7 +333,19 @@ Data rules
 
 For the whole half line, the data of a load equals the L2 contents at one instant between the load's acceptance and its response, and it includes every store to that half line accepted before the load.
 
-The bench's L2 model must behave as L2 does. It applies write-throughs in the order it accepts them. It answers a miss with the line as it stands after every request to that line that it accepted before the miss, and before any it accepted after the miss. It returns exactly two beats for each miss (half 0 and half 1), in either order, possibly interleaved with beats of other misses, all after it accepted the miss.
+These data rules hold only when L2 and the directory meet the requirements below.
+
+Requirements on L2 and the directory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A testbench's model of L2 and the directory must behave in the same way.
+
+- L2 applies write-throughs in the order it accepts them. It answers a miss with the line as it stands after every request to that line that it accepted before the miss, and before any that it accepted after the miss.
+- L2 returns exactly two beats for each miss it accepted (half 0 and half 1), in either order, possibly interleaved with beats of other misses, all after it accepted the miss. It never sends more than two.
+- L2 delivers every beat owed for a miss that it accepted before a core reset, and it accepts the withdrawal of ``l2req_valid`` at a core reset.
+- The directory writes a probed line in L2 only after it has taken the probe's acknowledgement.
+- L2 holds every miss to a line from the moment the directory sends a probe for that line until the directory's write of that line is done, or until the directory decides not to write it. A held miss waits at the head of the L2 request port with ``l2req_ready`` low. Without the hold, a miss served between the acknowledgement and the write installs a line with old data that no later probe clears.
+- The directory raises ``probe_ack_ready`` without waiting for any request, response or L2 transfer of this block. A load to a probed line waits for the probe's acknowledgement, and the requests behind it wait too.
 
 Ordering
 ~~~~~~~~
@@ -359,17 +371,21 @@ The figures below assume an awake port, ``l2req_ready`` and ``probe_ack_ready`` 
    * - Hit stream without probes
      - One 64-byte response every cycle (67.8 GB/s)
    * - Probe
-     - Acknowledgement transfers no later than edge 5
+     - ``probe_ack_valid`` high in cycle 4, transfer at edge 4 (measured 4 cycles). Under full load, 7 cycles have been measured.
    * - Miss request
      - ``l2req_valid`` high in cycle 4 at the earliest
+   * - Load miss
+     - Response 12 cycles after acceptance when L2 answers at once (measured)
    * - Store acknowledgement
-     - ``rsp_valid`` in cycle 6 at the earliest, after the L2 handshake at edge 4
+     - ``rsp_valid`` in cycle a+4 at the earliest, for the L2 handshake of its write-through at edge a. With that handshake at edge 4, cycle 8 (measured).
    * - Replay of a merged load
-     - ``rsp_valid`` in cycle f+6 at the earliest, for a beat accepted at edge f
-   * - Fill beat write, replay, store acknowledgement under load
-     - Served no later than 24 cycles after it became ready, plus one cycle for each replay ahead of it. Issue stops for any of them that has waited 16 cycles.
+     - ``rsp_valid`` in cycle f+7 at the earliest, for a beat accepted at edge f
+   * - Store acknowledgement under load
+     - ``rsp_valid`` no later than cycle e+22, where edge e is the later of the L2 handshake of its write-through and the slot given to the acknowledgement before it
+   * - Fill beat write, replay, held install under load
+     - Issue stops for requests and probes while any of them has waited 16 cycles, until it is served
 
-A fill beat is ready when it reaches the fill registers, a replay when its half has been written, and a store acknowledgement when L2 has accepted the write-through. Replays go ahead of store acknowledgements. While issue is stopped no new load can merge, so the replays ahead of an acknowledgement are at most ``PMT_ENTRIES`` x R (128).
+Store acknowledgements are returned in the order that L2 accepted their write-throughs. Replays go ahead of store acknowledgements, except that an acknowledgement which has waited 16 cycles takes the next empty slot and stops issue. Issue then drains in two cycles, so the acknowledgement has a slot by cycle e+19 and reaches the port three cycles later. This bound is derived from the RTL.
 
 Outcomes where requests meet
 ----------------------------
@@ -407,6 +423,8 @@ The table gives the outcome of each request on one line for the state in which T
      - Rejected until the entry is freed, then misses again.
      - Write-through.
      - Hit 0.
+
+A probe whose lookup is done and whose acknowledgement has not yet transferred adds one more outcome. A load that would miss on its line, or merge onto a pending entry of that line, is rejected until an acknowledgement transfers, and then misses. This holds only for probes that passed through the tag stage. A probe acknowledged as a miss during a core reset or an MBIST run, without a lookup, does not hold loads back.
 
 An entry closes when its first beat is written to the data macros. When both beats are written and every merged load has been answered, the line becomes valid, unless the entry is marked no-install, and the entry is freed.
 
@@ -448,20 +466,22 @@ Cycles in which requests meet
      - The new entry is marked no-install. The fill answers only the miss and loads merged before.
    * - Load one cycle behind a miss to its line
      - Merges, or is rejected if the entry has no free row.
-   * - Load one cycle behind a store hit or probe to its line
+   * - Load one cycle behind a store hit to its line
      - Misses. Its line read leaves after the write-through.
+   * - Load one cycle behind a probe to its line
+     - Rejected, because the probe's acknowledgement transfers at edge 4 at the earliest. Misses when retried after the acknowledgement.
    * - Load hit one cycle ahead of a store to its line
      - Returns data from before the store, and the store then invalidates the line.
-   * - Install while a store or probe to the line is in T
-     - The install waits one cycle and is dropped if the entry was marked.
-   * - First beat of an entry while a load to its line is in T
-     - The write waits one cycle and the load merges.
+   * - Install while a store or probe to the entry's set is in T
+     - The install waits while it is there, and is dropped if the op marks the entry.
+   * - First beat of an entry while a load to the entry's set is in T
+     - The write waits while it is there, and a load to the entry's line merges.
    * - Replay would start while a load to its line is in T or D
      - The replay waits, and the load is answered.
    * - Beat for half h while the op in D reads half h
      - The beat waits for a cycle in which half h is free.
    * - Replay and store acknowledgement for one empty slot
-     - The replay goes first.
+     - The replay goes first, unless the acknowledgement has waited 16 cycles.
    * - L2 request queue with one free place, miss in D, store in T
      - The store is rejected and retried.
 
@@ -488,11 +508,12 @@ MBIST
 Software starts MBIST by writing ``CTRL.MBIST_START``. The ports then behave as follows:
 
 1. ``req_ready`` falls a few ``clk`` cycles after the AHB write, once the start has crossed. Accepted requests keep issuing and are answered as usual, misses and write-throughs leave on the L2 request port, and fills are accepted.
-2. When everything has drained, issue closes and every valid bit is cleared. The drain waits for L2 to accept every request and return every fill.
-3. During the March, ``req_ready`` stays low, ``rsp_valid`` and ``l2req_valid`` stay low, and probes are accepted and acknowledged with hit 0. Owed fill beats from before a core reset are accepted and discarded.
-4. ``req_ready`` may rise two cycles after ``select_q`` falls, and the first request then follows the wake rule. The cache is empty, so the first load misses.
+2. Probes are served as usual until the block is quiet. A probe that arrives after that waits in the probe queue until the March starts.
+3. When everything has drained, issue closes and every valid bit is cleared. The drain waits for L2 to accept every request and return every fill.
+4. During the March, ``req_ready``, ``rsp_valid`` and ``l2req_valid`` stay low, and every waiting or new probe is acknowledged with hit 0. Owed fill beats from before a core reset are accepted and discarded.
+5. ``select_q`` falls at edge F. ``req_ready`` may rise after edge F+2, and the first request then follows the wake rule. The cache is empty, so the first load misses.
 
-``STATUS.MBIST_BUSY`` is high from the write of the start until ``req_ready`` may rise again. A start written while a run is busy is ignored. A core reset aborts a run and clears its status. A start that reaches the core while it is in reset is dropped, so you should check ``STATUS.CORE_RESET`` first.
+The March takes 2,560 ``clk`` cycles and a run about 2,567 from the start to done, plus the drain. ``STATUS.MBIST_BUSY`` is high from the write of the start until edge F+3, when ``MBIST_DONE`` rises. A start written while a run is busy is ignored. A core reset aborts a run and clears its status. A start that reaches the core while it is in reset is dropped, so you should check ``STATUS.CORE_RESET`` first.
 
 Resets
 ------
@@ -500,10 +521,10 @@ Resets
 Each reset must be held low for at least 4 cycles of its clock with that clock running. Internal resets assert and release on a clock edge of their own domain, two or three edges after the port changes.
 
 Core reset alone (``rst_n``)
-   ``req_ready``, ``rsp_valid`` and ``l2fill_ready`` are low while the core is in reset, and ``l2req_valid`` falls without a transfer. Accepted requests that were not answered get no response. A store that was not acknowledged may or may not have reached L2. Every valid bit is cleared and every pending miss is abandoned. The probe port keeps working, and every probe waiting or accepted during the reset is acknowledged with hit 0, except that an acknowledgement already presented on the port keeps its value. After the reset, beats owed to misses sent before it are accepted and discarded, and the indices they belong to are not reused until both of their beats have arrived. The AHB registers keep their values, the counters are cleared and ``STATUS.CORE_RESET`` reads 1 during the reset.
+   ``req_ready``, ``rsp_valid`` and ``l2fill_ready`` are low while the core is in reset, and ``l2req_valid`` falls without a transfer. Accepted requests that were not answered get no response. A store that was not acknowledged may or may not have reached L2. Every valid bit is cleared and every pending miss is abandoned. The probe port keeps working. A probe whose lookup finished before the reset acts keeps its result, which includes an acknowledgement already presented on the port, and every other probe waiting or accepted during the reset is acknowledged with hit 0. After the reset, beats owed to misses sent before it are accepted and discarded, and the indices they belong to are not reused until both of their beats have arrived. The AHB registers keep their values, the counters are cleared and ``STATUS.CORE_RESET`` reads 1 during the reset.
 
 Fabric reset alone (``hresetn``)
-   The registers return to their reset values and the cache keeps running. The slave ignores the bus during the reset and drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. After the reset the slave sends a clear to the counters and sets ``COUNT_ENABLE`` to 1, so the counters restart from 0. A command (``MBIST_START`` or ``COUNT_CLEAR``) written in the last few ``hclk`` cycles before the reset is either performed once or lost, and no command is performed twice. A running MBIST and its results are not affected.
+   The registers return to their reset values and the cache keeps running. The slave holds ``ahb_hreadyout`` low during the reset, so no transfer is taken before its registers can act on it, and drives ``ahb_hresp`` low. This holds off a transfer only where ``ahb_hreadyout`` drives the bus's HREADY at that time, and a transfer whose address phase is taken during the reset is not performed (a write is dropped and a read returns no valid data). After the reset the slave sends a clear to the counters and sets ``COUNT_ENABLE`` to 1, so the counters restart from 0. A command (``MBIST_START`` or ``COUNT_CLEAR``) written in the last few ``hclk`` cycles before the reset is either performed once or lost, and no command is performed twice. A running MBIST and its results are not affected.
 
 Power-on
    Both resets are low together for at least 4 ``hclk`` cycles. Every port is closed, ``probe_ready`` included, and the probe unit and the fill-owed flags are reset as well.
@@ -511,9 +532,9 @@ Power-on
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request, probe or fill beat whose valid is already high when ``rst_n`` rises is accepted at the fourth or fifth ``clk`` edge after the rise. Two or three edges go to the synchronizer and one to the wake flop. After power-on, the probe port opens when the earlier of ``rst_n`` and ``hresetn`` is released, with the same latency counted in ``clk`` edges. The first load after a core reset misses, because the cache is empty. A fill beat accepted right after a core reset has no valid entry and is discarded.
+A request, probe or fill beat whose valid is already high when ``rst_n`` rises is accepted at the third ``clk`` edge after the rise, as the testbench measures. Two edges go to the synchronizer and one to the wake rule. After power-on, the probe port opens when the earlier of ``rst_n`` and ``hresetn`` is released, with the same latency counted in ``clk`` edges. The first load after a core reset misses, because the cache is empty. A fill beat accepted right after a core reset has no valid entry and is discarded.
 
-An AHB transfer in the first ``hclk`` cycle after a fabric reset is served with no wait state. A write takes effect as usual. A read of ``STATUS``, ``MBIST_FAIL_ADDR`` or a counter returns 0 until the first snapshot has crossed, which takes at most 12 ``hclk`` cycles after the reset is released.
+``ahb_hreadyout`` rises at the third ``hclk`` edge after ``hresetn`` rises, two edges for the synchronizer and one for its register, so the first AHB transfer is taken at the fourth edge at the earliest. It is served with no wait state, and a write takes effect as usual. A read of ``STATUS``, ``MBIST_FAIL_ADDR`` or a counter returns 0 until the first snapshot has crossed, which takes at most 12 ``hclk`` cycles after the reset is released.
 
 Registers
 ---------

@@ -7,8 +7,8 @@ The message model treats each L1 action as atomic and checks the protocol
 between the compute unit, the L1, the L2 request link, the fill link and the
 directory. The pipeline model steps stages I, T and D one clock edge at a time
 with the valid bits, tags, data macros, pending-miss table (PMT), fill buffer
-and queues, and checks that the hazard rules of the specification (Pipeline,
-Hazards the pipeline must close) close every race at the smallest size at which
+and queues, and checks that the hazard rules of the specification (Hazard rules) close
+every race at the smallest size at which
 requests collide.
 
 Both models are in ``proto/`` and are checked with rumur (Debian package
@@ -201,8 +201,8 @@ before the first beat is written.
 Decisions taken in the models
 -----------------------------
 
-The plan and the decisions leave the points below open. The models take them
-as stated here, and the specification should carry them.
+The plan leaves the points below open. The models take them as stated here,
+and the specification (Protocol models) carries them.
 
 1. L2 and the directory must not answer a miss to a line between sending its
    probe and writing L2. L2 holds such a miss (head of the link) until the
@@ -244,7 +244,9 @@ The pipeline model leaves out these parts of the design:
   the return port is modeled only as one response per cycle.
 * The 16-cycle counters of waiting fill beats, replays and acknowledgements.
   The issue ``hold`` choice covers any issue stop they cause.
-* A low ``probe_ack_ready``. Acknowledgements leave at the D edge.
+* A low ``probe_ack_ready``. Acknowledgements leave at the D edge, so the
+  window between a probe's lookup and its acknowledgement, which hazard rule 11
+  of the specification closes, does not exist in either model.
 * More than one external event per edge. Two events at one edge are covered
   only where moving one of them by a cycle gives the same race.
 * Request queue depth 4, L2 request queue depth 4, 32 PMT entries and 4 merged
@@ -259,8 +261,8 @@ The pipeline model leaves out these parts of the design:
 Counterexamples
 ---------------
 
-One counterexample was found against the plan as written. The bench cases
-that follow from it and from the mutants are in ``tests/cases/protocol_cases.rst``.
+One counterexample was found against the plan as written. The testbench cases
+that follow from it and from the mutants are in the document "Protocol cases".
 
 Counterexample 1 (message model, before decision 1). The directory sends a
 probe for line X while X is invalid in the L1 and has no PMT entry. The L1

@@ -85,10 +85,10 @@ Units
      - Fill beat buffer, data macro write scheduling, replay of merged loads and install.
    * - L2 request queue
      - ``l1d_l2q``
-     - Four entries. Misses and write-through stores in one FIFO, in commit order.
+     - Misses and write-through stores in one FIFO, in commit order, with its head in an output register and three entries behind it. Store acknowledgement queue of four entries.
    * - Probe unit
      - ``l1d_probe``
-     - Probe queue of two entries. Acknowledgements leave in probe order.
+     - Probe queue of two entries. Acknowledgements leave in probe order. Reset only at power-on.
    * - Registers
      - ``l1d_csr``
      - AHB-Lite slave on ``hclk`` with control, status and event counters.
@@ -107,85 +107,103 @@ Edge 0 is the rising ``clk`` edge at which a request or probe is accepted, and c
 =====  =====  ==================================================================
 Stage  Cycle  Work
 =====  =====  ==================================================================
-I      1      Arbitration gives the slot to a waiting probe first, then to the request queue head. The set index addresses the four tag macros.
+I      1      Arbitration gives the slot to a waiting probe first, then to the request queue head, which the queue offers from a registered pointer. The set index addresses the four tag macros. The reserved ways, the valid bits of the set, the same-line and same-set flags against the op ahead, the fill-set flag and the open-probe flag are registered at edge 1.
 T      2      Tag data out, four-way compare with the valid bits, CAM compare against every pending entry, free-entry and reserved-way checks. The decision is registered at edge 2. T is the commit point.
-D      3      Load hit addresses the four data macros of its half. A miss writes its entry, clears the victim's valid bit, writes the tag, writes its first merged-load row and enters the L2 request queue. A store enters the L2 request queue. A probe clears a valid bit or marks an entry and registers its acknowledgement.
+D      3      A load hit reads the four data macros of its half. A miss writes its entry, clears the victim's valid bit, writes the tag and its first merged-load row, and enters the L2 request queue. A store enters the L2 request queue. A probe clears a valid bit or marks an entry, and writes its result into its probe queue entry.
 R      4      Data macro outputs are captured in each bank's output register.
 X      5      Bank outputs reach the return register at the west edge.
 =====  =====  ==================================================================
 
-The table below gives the earliest cycle of each event when nothing contends. Rows for fill beats and replays count from edge f, at which a fill beat is accepted.
+The table below gives each event of the RTL as built when nothing contends. Rows for fill beats and replays count from edge f, at which a fill beat is accepted. The latencies in the last column were measured by the testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 70 14
 
    * - Operation
      - Events
+     - Latency
    * - Load hit
-     - Accepted at edge 0. Tag read at edge 1, hit registered at edge 2, data macros read at edge 3, bank output registers at edge 4, return register at edge 5. ``rsp_valid`` is high in cycle 6.
+     - Tag macros read at edge 1, hit registered at edge 2, data macros read at edge 3, bank output registers at edge 4, return register at edge 5. ``rsp_valid`` is high in cycle 6.
+     - 6
    * - Load miss
-     - Accepted at edge 0, miss registered at edge 2. At edge 3 the entry, tag, victim valid bit and first merged-load row are written and the miss enters the L2 request queue. ``l2req_valid`` is high in cycle 4, and the request can transfer at edge 4.
+     - Miss registered at edge 2. At edge 3 the entry, the tag, the victim's valid clear, merged-load row 0 and the L2 request queue head are written. ``l2req_valid`` is high in cycle 4. The fill-owed flags are set at the edge after L2 accepts the miss.
+     - 12 to the response when L2 answers at once
    * - Store
-     - Accepted at edge 0, committed at edge 2. At edge 3 a hit clears the valid bit, a pending match marks the entry no-install, and the write-through enters the L2 request queue. If L2 takes it at edge 4, the acknowledgement uses the return slot that the store itself left empty and ``rsp_valid`` (with ``rsp_store``) is high in cycle 6.
+     - Committed at edge 2, when its data is loaded into the register midway across the block. At edge 3 a hit clears the valid bit, a pending match marks the entry no-install, and the write-through enters the L2 request queue. ``l2req_valid`` is high in cycle 4. The acknowledgement is queued at the edge at which L2 accepts the write-through and takes the next empty return slot, three cycles before ``rsp_valid``.
+     - 8 to the acknowledgement
    * - Probe
-     - Accepted at edge 0, wins I in cycle 1, compared in cycle 2. At edge 3 the valid bit is cleared or the pending entry is marked, and the result is registered. The acknowledgement reaches the east output register at edge 4, ``probe_ack_valid`` is high in cycle 5, and it transfers at edge 5 if ``probe_ack_ready`` is high.
+     - Wins I in cycle 1 and is compared in cycle 2. At edge 3 the valid bit is cleared or the pending entry is marked, and the result is written into the probe queue entry. ``probe_ack_valid`` is high in cycle 4 and transfers at edge 4 if ``probe_ack_ready`` is high.
+     - 4
    * - Fill beat
-     - Accepted into the fill buffer at edge f. Copied into the fill registers of the four banks at edge f+1. Written into the four macros of its half at edge f+2. The first write of an entry closes it to merges.
+     - Accepted into the east buffer at edge f. In cycle f+1 its entry is looked up, and at edge f+1 the beat moves to the fill registers of the four banks. At edge f+2 it is written into the four macros of its half, if the op in D does not read that half and, for the first beat of an entry, no load to the entry's set is in T. The first write closes the entry.
+     -
    * - Replay
-     - The entry's first merged-load row for that half is read at edge f+3. The load's data moves from the fill registers to the bank output registers at edge f+4 and to the return register at edge f+5, and ``rsp_valid`` is high in cycle f+6. Further replays follow one for each empty return slot.
+     - The walk of the merged-load rows starts in cycle f+3, and in cycle f+4 the first row is out and asks for a return slot. A replay granted in cycle c is in R at edge c, the bank output registers take the fill registers at edge c+1, the return register is loaded at edge c+2 and ``rsp_valid`` is high in cycle c+3.
+     - f+7
    * - Install
-     - When both beats are written and every merged load has been answered, the valid bit is set (unless the entry is marked no-install) and the entry leaves the CAM at the same edge.
+     - For the second beat the walk starts right after the move to the fill registers. One cycle after the write and the walk of the second beat are done, the valid bit is set (unless the entry is no-install) and the entry leaves the CAM at the same edge.
+     -
 
-A load hit returns 6 cycles after acceptance and a probe is acknowledged 5 cycles after acceptance when nothing contends. A stream of hits with no probes returns 64 bytes every cycle (67.8 GB/s at 0.943 ns). Each probe takes one issue slot from requests.
+A stream of hits with no probes returns 64 bytes every cycle (67.8 GB/s at 0.943 ns, 67.9 GB/s at the testbench's period). Each probe takes one issue slot from requests. Under full load the testbench saw a probe acknowledged 7 cycles after acceptance while issue was stopped for waiting beats and replays. A port that wakes from idle adds one cycle through its wake flop.
 
 Rejects
 ~~~~~~~
 
-A request that T cannot commit is rejected. T drops it, squashes the request in I (a probe in I is never squashed), and the request queue issues the rejected request again once the blocking condition has changed. A request is rejected in T when:
+A request that T cannot commit is rejected. T drops it and squashes the request in I (a probe in I is never squashed). A request is rejected in T when:
 
-- it needs a pending-miss entry and none is free,
+- it needs a pending-miss entry and none is free (free means the entry is unused and both of its fill-owed flags are clear),
 - it is a load that would merge and its entry has no free merged-load row,
 - the L2 request queue has no room for it,
-- all four ways of its set are reserved by pending misses, or
-- it is a load that matches a closed entry or an entry marked no-install.
+- all four ways of its set are reserved by pending misses,
+- it is a load that matches a closed entry or an entry marked no-install, or
+- it is a load that would miss or merge on a line whose probe has been looked up and not yet acknowledged (hazard rule 11).
+
+The request queue takes the registered reject one cycle after T, issues nothing in that cycle and rewinds to the rejected request. That request then waits for a release event: a pending-miss entry freed, a fill beat accepted, a request sent on the L2 link or a probe acknowledged. An event in the two cycles before the reject arrives also releases it, because T could not yet see it.
 
 Fill beats, replays and store acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fill beats do not use issue slots. A beat for half h is written in a D cycle in which the op in D does not read half h. The fill registers hold the beat until its write is done and every load of that half has been replayed, and the next beat waits in the fill buffer until then.
+Fill beats do not use issue slots. A beat for half h is written in a cycle in which the op in D does not read half h. The fill registers hold the beat until its write is done and every load of that half has been replayed, and the next beat waits in the fill buffer until then.
 
-A return slot is empty when the op in D is a miss, a merge, a store, a probe, a reject or a bubble. One arbiter gives each empty slot to one replay or one store acknowledgement, and replays go first. A store acknowledgement waits until L2 has accepted the store's write-through.
+A return slot is empty when the op in D is not a load hit. One arbiter gives each empty slot to one replay or one store acknowledgement. Replays go first, in order of entry index and row, unless the oldest store acknowledgement has waited 16 cycles.
 
-Fill beats, replays and store acknowledgements wait for free cycles and never stall issue on their own. Only while one of them has waited 16 cycles or more does the request queue stop issuing, one cycle at a time, until it has been served.
+Fill beat writes, replays, store acknowledgements and installs held by rule 5 wait for free cycles and do not stall issue on their own. While any of them has waited 16 cycles or more, issue stops for requests and probes alike until it has been served.
+
+The L2 request queue holds its head in an output register, with a backlog of three entries behind it. A store is sent to L2 only when the acknowledgement queue (four entries) has room for it.
 
 Victim choice
 ~~~~~~~~~~~~~
 
-A miss takes the lowest invalid way that no pending entry of the set has reserved. If every unreserved way is valid, a round-robin pointer chooses among the unreserved ways. A way stays reserved while a pending entry of its set holds it, and a miss to a set with all four ways reserved is rejected. The victim's valid bit is cleared at allocation, so the old line is gone from that edge on.
+A miss takes the lowest invalid way that no pending entry of the set has reserved. If every unreserved way is valid, one round-robin pointer for the whole cache chooses among the unreserved ways, and it moves past the chosen way only when it is used. A way stays reserved while a pending entry of its set holds it, and a miss to a set with all four ways reserved is rejected. The victim's valid bit is cleared at allocation, so the old line is gone from that edge on.
 
 Hazard rules
 ------------
 
-Valid bits in flops, tags written at allocation and installs outside the issue slots leave the pipeline with the hazards below. The RTL must close each of them, and the pipeline model (see `Protocol models`_) checks them.
+Valid bits in flops, tags written at allocation and installs outside the issue slots leave the pipeline with the hazards below. Rules 1 to 7 come from the plan, rules 8 to 10 settle the second review's cases, and rule 11 was added with the RTL. The RTL closes each of them, and the pipeline model (see `Protocol models`_) checks rules 1 to 10.
 
 1. A T lookup in the cycle in which D clears a valid bit of the same set (probe, store hit or victim) sees the bit as cleared.
 2. Every T check sees the pending-miss table as the op in D will leave it. The D op's line address is compared like one more CAM entry, its allocation and merge are taken off the free-entry and free-row counts, and its marks apply. A store or probe one cycle behind a miss to its line therefore marks the new entry no-install, and a second miss to that line merges or is rejected.
-3. Two misses to one set on consecutive cycles never take the same victim way, and two misses on consecutive cycles never both take the last free entry.
+3. Two misses to one set on consecutive cycles never take the same victim way, and two misses on consecutive cycles never both take the last free entry. T takes the second free entry when D has just taken the first.
 4. No T lookup sees a line as neither valid nor pending. An entry leaves the CAM at the same edge at which its valid bit is set.
-5. An install waits one cycle while a probe or store to that line is in T, and is dropped if that op marks the entry no-install.
-6. Replay of an entry does not start while a load to its line is in T or D, so a load that merges is always answered.
+5. An install waits while a store or probe to the entry's set is in T, and is dropped if that op marks the entry no-install. The install sees a mark that the op in D sets in the same cycle, and an entry already marked no-install is freed without the wait.
+6. Replay of an entry does not start while a load to its line is in T or D, so a load that merges is always answered. The pipeline model passes without this rule, because rule 8 already keeps the entry open until a beat is written. It is kept.
 7. A store or probe that matches a pending entry marks it no-install. Later loads to that line are rejected until the entry is freed, and then they miss again behind the store or probe.
-8. An entry closes to merges when its first fill beat is written to the data macros, whether or not any load waits for that half. That first write does not take place in a cycle in which the op in T is a load to the entry's line. A load that matches a closed entry is rejected and hits once the line is installed.
+8. An entry closes to merges when its first fill beat is written to the data macros, whether or not any load waits for that half. That first write waits while a load to the entry's set is in T. A load that matches a closed entry is rejected and hits once the line is installed.
 9. The L2 request queue check in T counts the enqueue of the op in D (miss or store) as already taken.
 10. A reject squashes only a request in I. A probe stays in the probe queue until its acknowledgement handshake completes.
+11. A load that would miss or merge on a line whose probe has been looked up and not yet acknowledged is rejected, and an acknowledgement releases it. Without the rule, an L2 that takes a miss between a probe's lookup and its acknowledgement answers it with data from before the directory's write. A load accepted after the acknowledgement can then merge onto that miss and return the old data, and the line is installed stale. The rule compares the two probe queue entries in I, and it covers only probes that passed through the pipeline. It is redundant when L2 follows the hold rule (see `Coherence and ordering`_), as the document "Tunduru-L1D design review" (Later changes) shows.
+
+Rules 5 and 8 compare the set, not the line, so they may hold an install or a beat for a load or store to another line of that set.
 
 Coherence and ordering
 ----------------------
 
 Misses and write-through stores share one L2 request link and leave in T commit order, which for stores is acceptance order. L2 serves requests to one line in the order it receives them. A fill for a miss sent before a store to its line therefore carries data from before the store, and it answers only the loads that merged before the store. Because the store marked the entry no-install, that fill is not installed.
 
-A probe that matches a pending entry marks it no-install, so its fill answers only the loads that were already waiting. A probe's acknowledgement leaves after the valid bit has been cleared. A load hit that committed in T before a probe returns its data even if the acknowledgement leaves first. The directory updates L2 memory only after the acknowledgement, so no load accepted after the acknowledgement returns data older than L2 holds.
+A probe that matches a pending entry marks it no-install, so its fill answers only the loads that were already waiting. A probe's acknowledgement leaves after the valid bit has been cleared. A load hit that committed in T before a probe returns its data even if the acknowledgement leaves first.
+
+The directory updates L2 only after it has taken the acknowledgement, and L2 must hold every miss to a line from the moment the directory sends its probe for that line until the directory's write of that line is done, or until the directory decides not to write. Without this hold, a miss served between the acknowledgement and the write installs a line with old data that no later probe will clear. The hold is a requirement on the system, given in the document "Tunduru-L1D interface" (Requirements on L2 and the directory). With it, no load accepted after an acknowledgement returns data older than L2 holds.
 
 A store is acknowledged on the return port (``rsp_store``) only after L2 has accepted its write-through, so an acknowledged store is never lost.
 
@@ -207,21 +225,21 @@ Resets
 
 ``rst_n`` and ``hresetn`` are asynchronous, active-low inputs. Each is synchronized into its own domain by a two-stage ``l1d_sync`` of plain flops without asynchronous clear, so the internal resets (``core_reset``, ``fabric_reset``) assert and release on a clock edge. Every other flop has a synchronous reset. Each reset must be held low for at least 4 cycles of its clock with the clock running. Every clock gate's enable, root or inferred, is forced on while its domain is in reset, so the synchronous reset reaches every gated flop. The per-SRAM clock gates are not forced, because no flop sits behind them.
 
-Two parts of the core domain use ``por_reset`` only, which is ``core_reset`` while the synchronized ``hresetn`` is also low: the probe unit and the fill-owed flags.
+Two parts of the core domain use ``por_reset`` only: the probe unit and the fill-owed flags. ``por_reset`` is taken from the synchronizer flops, and it is high while both the core synchronizer and a second synchronizer of ``hresetn`` into ``clk`` hold their domains in reset.
 
 Core reset alone
-   The cache is emptied (every valid bit cleared). The request queue, the pipeline, owed responses, pending store acknowledgements and unsent L2 requests are dropped, and the pending-miss table is cleared. ``req_ready`` and ``l2fill_ready`` are low during the reset. The probe unit keeps running and acknowledges every waiting or new probe as a miss. A running MBIST is aborted.
+   The cache is emptied (every valid bit cleared). The request queue, the pipeline, owed responses, pending store acknowledgements and unsent L2 requests are dropped, so ``l2req_valid`` falls without a transfer, and the pending-miss table is cleared. ``req_ready`` and ``l2fill_ready`` are low during the reset. The probe unit keeps running. A probe whose lookup result was written before the reset keeps it, and every other waiting or new probe is acknowledged as a miss. A running MBIST is aborted. The counters are cleared, and the core side of the register crossing keeps acknowledging commands, but a start that arrives during the reset is dropped.
 
 Fill-owed flags
-   Each pending-miss index has two flags, one for each half. Both are set when L2 accepts the miss request and each is cleared when its beat is accepted. After a core reset, beats still owed for misses sent before it are accepted and discarded, and an index is allocated only when its entry is free and both of its flags are clear. A beat whose index has no valid entry is discarded without a write or a replay.
+   Each pending-miss index has two flags, one for each half. Both are set at the edge after L2 accepts the miss request, and each is cleared at the edge after its beat is accepted. After a core reset, beats still owed for misses sent before it are accepted and discarded, and an index is allocated only when its entry is free and both of its flags are clear. A beat whose index has no valid entry is dropped in its first cycle in the fill buffer, without a write or a replay.
 
 Fabric reset alone
-   The registers of ``l1d_csr`` return to their reset values and the cache keeps running. The counters count in the core domain, and the slave clears them by a command sent across after the reset, so they too read 0. The MBIST state is kept. The handshakes between the domains recover without acting twice, although a command written just before the reset may be lost.
+   The registers of ``l1d_csr`` return to their reset values and the cache keeps running. ``ahb_hreadyout`` is low while the slave is in reset and rises one ``hclk`` edge after the reset ends, at the third edge after ``hresetn`` rises, so no transfer is taken before the registers can act on it. ``CTRL`` reads its reset value at once. ``STATUS``, ``MBIST_FAIL_ADDR`` and the counters read 0 until the first fresh snapshot arrives from the core side. The counters count in the core domain, and the slave clears them by a command sent across after the reset, about one snapshot refresh after it ends. The MBIST state is kept. The handshakes between the domains recover without acting twice, although a command written just before the reset may be lost.
 
 Power-on
    Both resets are asserted together and overlap for at least 4 ``hclk`` cycles. This also resets the probe unit and the fill-owed flags.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A request whose valid is high when ``rst_n`` rises is accepted at the third ``clk`` edge after the rise: two edges for the synchronizer and one for the wake rule, as measured by the testbench.
 
 Modes
 -----
@@ -271,18 +289,18 @@ After synthesis the project's scan script swaps flops for SDFH cells and stitche
 MBIST
 ~~~~~
 
-``l1d_mbist`` runs March C- on all 13 macros in parallel at speed on ``clk``, through the multiplexers in the SRAM wrappers. The elements are {up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0} with all-zero and all-one data, and each macro is walked over its own depth (256, 64 or 128 rows). The run takes about 2,600 ``clk`` cycles, set by the 256-row data macros.
+``l1d_mbist`` runs March C- on all 13 macros in parallel at speed on ``clk``, through the multiplexers in the SRAM wrappers. The elements are {up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0} with all-zero and all-one data, and each macro is walked over its own depth (256, 64 or 128 rows). The March takes 2,560 operation cycles (10 x 256), set by the 256-row data macros, and a run takes about 2,567 ``clk`` cycles from the start to done, plus the drain.
 
 A run proceeds as follows:
 
-1. Software writes ``CTRL.MBIST_START``, and the request crosses to ``clk``.
-2. ``l1d_mbist`` raises ``mbist_drain_request``, and ``req_ready`` falls. The request queue keeps issuing.
-3. The core waits until the request queue, every pipeline stage, the pending-miss table, the fill buffer, the replays, the pending store acknowledgements and the L2 request queue are empty. Probes are served as usual.
-4. The core closes issue, clears every valid bit and raises ``core_drained``.
-5. ``select_q`` rises and switches the wrapper multiplexers, and the March runs. Probes are acknowledged as misses while ``select_q`` is high.
-6. ``select_q`` falls at the end, and ``req_ready`` may rise two cycles later (``mbist_release``).
+1. Software writes ``CTRL.MBIST_START``, and the command crosses to ``clk``. A start while a run is busy is ignored.
+2. ``l1d_mbist`` raises ``mbist_drain_request``. A hold flop keeps ``req_ready`` low from then until the release. The request queue keeps issuing.
+3. The core waits until the request queue, every pipeline stage, the pending-miss table, the fill buffer, the replays, the pending store acknowledgements and the L2 request queue are empty. Probes are served as usual until the core is quiet. From then on a new probe waits in the probe queue.
+4. The core closes issue, clears every valid bit and raises ``core_drained``, which stays high while the drain request does.
+5. ``select_q`` rises and switches the wrapper multiplexers, and the March runs. The valid bits are held clear, and every waiting or new probe is acknowledged as a miss while ``mbist_active`` is high.
+6. ``select_q`` falls at edge F at the end. ``mbist_release`` pulses at edge F+2, after which ``req_ready`` may rise, and ``MBIST_BUSY`` falls and ``MBIST_DONE`` rises at edge F+3.
 
-Pass or fail for each macro and the first failing row and macro are readable over AHB. The cache is empty when the run ends. A core reset aborts a run.
+Pass or fail for each macro and the first failing row and macro are readable over AHB. If several macros fail in one cycle, the lowest macro index is recorded. The cache is empty when the run ends. A core reset aborts a run.
 
 Floorplan
 ---------
@@ -385,4 +403,20 @@ Port budgets are counted from the mean clock arrival, so the registers at the po
 Protocol models
 ---------------
 
-The message protocol and the pipeline are model-checked in Murphi before the pipeline, pending-miss table and probe RTL is written. The message model covers the messages between the cache, L2 and the directory. The pipeline model follows the pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both check ownership, data, order and deadlock, and ``make model`` runs them. What they found, what their writer decided and what each leaves out are set down in the document "Protocol models".
+The message protocol and the pipeline were model-checked in Murphi before the pipeline, pending-miss table and probe RTL was written. The message model covers the messages between the cache, L2 and the directory. The pipeline model follows the pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both check ownership, data, order and deadlock, and ``make model`` runs them. Their results, their mutants and what each leaves out are set down in the document "Protocol models".
+
+The models settled these points, and the RTL follows them:
+
+- L2 holds a miss to a line from the directory's probe until the directory's write of that line (see `Coherence and ordering`_). The message model found the stale line that follows without it.
+- A beat for a free index is dropped in its first cycle in the fill buffer, because its owed flag clears when it is accepted and the index can be allocated again from the next cycle.
+- A beat is written into its entry's way even when the entry is no-install, because its replays read it there. The way stays reserved, so no hit reads it.
+- A merged load is replayed once the beat of its half is written. Replays go before store acknowledgements.
+- The install sees the D op's no-install mark in the same cycle, and a no-install entry is freed without the rule 5 hold.
+- T can see the old tag of a way that D allocates at the same edge. This is safe because D clears that way's valid bit at the same edge and the way cannot install for at least two more edges. This point is argued, not modelled.
+
+Neither model holds ``probe_ack_ready`` low, so rule 11 is not modelled.
+
+Known limitations
+-----------------
+
+Full load is met only when stores are a large share of the requests. The testbench's ``workload`` run, with its mix of 25% stores, achieves 0.931 requests per cycle against 0.937 offered and all of the 0.0627 probes per cycle offered. The same run with 10% stores achieves 97.4% of the offered request rate, and with no stores 77%. With few stores the empty return slots that replays need are scarce, and each bank's fill register holds a beat until all of its replays are done, so beats back up and issue stops for them. The fix of DR-5 in the document "Tunduru-L1D design review" therefore holds only for store-heavy mixes. This weakness is open.

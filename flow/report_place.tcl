@@ -9,11 +9,13 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/3_place_timing.rpt w]
 
-# Slack and TNS at the slow corner
+# Slack and TNS over both corners
 set worst [sta::worst_slack_cmd max]
 set total [sta::total_negative_slack_cmd max]
-puts $report [format "Worst setup slack (func, slow corner) %.1f ps" [sta::time_sta_ui $worst]]
-puts $report [format "Total negative slack (func, slow corner) %.1f ps" [sta::time_sta_ui $total]]
+puts $report [format "Worst setup slack (func, worst corner) %.1f ps" [sta::time_sta_ui $worst]]
+puts $report [format "Total negative slack (func, worst corner) %.1f ps" [sta::time_sta_ui $total]]
+set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+puts $report "Setup endpoints failing $failing"
 
 # Unit of a pin: the top instance it sits in, or its port
 proc pin_unit { pin } {
@@ -33,6 +35,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_pa
   lappend ends [list [$end slack] $end]
 }
 set ends [lrange [lsort -real -index 0 $ends] 0 19]
+puts $report [format "Worst setup slack (func, slow corner) %.1f ps" [sta::time_sta_ui [lindex $ends 0 0]]]
 set groups [dict create]
 puts $report "\nWorst paths (slack ps, start unit > end unit, cells on the data path, cells through, start > end)"
 foreach entry $ends {
@@ -91,5 +94,16 @@ set core [$block getCoreArea]
 set core_area [expr { double([$core dx]) * [$core dy] }]
 puts $report [format "\nUtilization %.1f%% (%.0f um2 of %.0f um2)" [expr { 100.0 * $used / $core_area }] \
   [expr { $used / $dbu / $dbu }] [expr { $core_area / $dbu / $dbu }]]
+
+# Congestion as global placement estimated it
+set stream [open $::env(LOG_DIR)/3_3_place_gp.log]
+set placement_log [read $stream]
+close $stream
+set congestion [lindex [regexp -all -inline {Routability final weighted congestion: ([0-9.]+)} $placement_log] end]
+set tiles [lindex [regexp -all -inline {Number of overflowed tiles: (\d+ \([0-9.]+%\))} $placement_log] end]
+if { $congestion eq "" || $tiles eq "" } {
+  error "global placement log has no congestion figures"
+}
+puts $report "Weighted congestion $congestion at the end of global placement, last overflowed tiles $tiles"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/3_place_timing.rpt]

@@ -37,21 +37,21 @@ opt -purge
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Find registers whose enable an interface input reaches through logic
-# These keep a mux enable behind their unit's root gate, because a port path must end on a register
-# and never on a clock gate's enable, whose clock arrives ahead of the registers'.
+# Keep registers whose enable an interface input reaches through logic off the clock gates
+# They take a mux enable behind their unit's root gate instead, because a port path must end on a
+# register and never on a clock gate's enable, whose clock arrives ahead of the registers'.
 yosys cd $::env(DESIGN_NAME)
 set logic_cells {$_AND_,$_OR_,$_XOR_,$_XNOR_,$_NOT_,$_MUX_,$_NMUX_,$_NAND_,$_NOR_,$_ANDNOT_,$_ORNOT_,$_AOI3_,$_OAI3_,$_AOI4_,$_OAI4_,$_BUF_}
 select -set port_enabled i:req_* i:l2req_ready i:l2fill_* i:probe_* i:ahb_* %u %u %u %u %co*:+$logic_cells \
   {%co1:+[E]} {t:$_*FF*E*} %i
 puts "Clock gating: [llength [split [string trim [tee -q -s result.string select -list @port_enabled]] "\n"]] registers with port-driven enables kept ungated"
+dffunmap -ce-only @port_enabled
+yosys cd ..
 
 # Infer clock gates
 # Gates share the root gates' ICG cell and get their test enable tied low here, because scan
 # insertion connects every gate's SE to scan_en once the netlist is in the database.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS) \
-  {t:$_*FF*} @port_enabled %d
-yosys cd ..
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(SYNTH_CLOCK_GATE_MIN_FLOPS)
 
 # Map flops to RVT
 set flop_lib [lsearch -inline -glob $::env(LIB_FILES) *SEQ_RVT_SS*]

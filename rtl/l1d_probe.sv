@@ -86,8 +86,9 @@ module l1d_probe (
   assign head_in_flight = valid_q[head_q] && issued_q[head_q] && !done_q[head_q];
   assign result_index = head_in_flight ? head_q : !head_q;
 
-  // Probes that have been looked up but not yet acknowledged
-  assign open_valid = {valid_q[1] && issued_q[1], valid_q[0] && issued_q[0]};
+  // Probes looked up, or answered as misses during a reset or MBIST, whose
+  // acknowledgement has not been taken yet. Loads to their lines wait for it.
+  assign open_valid = {valid_q[1] && (issued_q[1] || done_q[1]), valid_q[0] && (issued_q[0] || done_q[0])};
   assign open_address = {address_q[1], address_q[0]};
 
   // Load the tail address in every cycle with room, so that the ready

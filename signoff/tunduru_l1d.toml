@@ -47,3 +47,52 @@ scheme = "synchroniser"
 from = ["rst_n", "hresetn"]
 modes = ["func", "mbist"]
 reason = "outside reset pins, each synchronised into every domain that uses it"
+
+# Scan ports, 40% of the clock of their chain in every mode
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "l2*"
+modes = ["shift"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "probe_*"
+modes = ["shift"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

@@ -18,6 +18,14 @@ module tb_tunduru_l1d;
   localparam int MAX_ERRORS = 20;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
+  // Directed bounds. A probe gets twice its uncontended latency. A store acknowledgement gets the
+  // specification's 22 cycles from the later of its L2 handshake and the slot of the acknowledgement
+  // before it. A replay gets its uncontended seven cycles, a 16-cycle wait and two cycles to drain
+  // issue for its beat's write and again for its own slot, and three replays ahead.
+  localparam int PROBE_BOUND = 8;
+  localparam int STORE_ACK_BOUND = 22;
+  localparam int REPLAY_BOUND = 7 + 2 * (16 + 2) + 3;
+
   typedef struct {
     bit      write;
     half_t   address;
@@ -57,6 +65,13 @@ module tb_tunduru_l1d;
     int      first_delay;
     int      second_delay;
   } fill_plan_t;
+
+  typedef struct {
+    line_t   line;
+    longint  accepted;
+    longint  acknowledged;
+    bit      hit;
+  } probe_record_t;
 
   // Run options
   string   test_name = "workload";
@@ -253,13 +268,45 @@ module tb_tunduru_l1d;
   bit            request_due = 1'b0;
   bit            fill_due = 1'b0;
   bit            probe_due = 1'b0;
-  int            ack_rise_low_edges = 0;
   bit            power_on_active = 1'b0;
   bit            log_link = 1'b0;
   link_event_t   link_log[$];
   bit            log_acceptance = 1'b0;
   longint        acceptance_log[$];
   logic          last_ack_hit = 1'b0;
+  bit            log_probes = 1'b0;
+  probe_record_t probe_log[$];
+  int            probe_bound = 0;
+  longint        ack_low_edge = -1;
+  longint        ack_low_from = -1;
+  longint        ack_low_to = -1;
+  int            ack_bound = 0;
+  int            replay_bound = 0;
+  line_t         bound_line = '0;
+  longint        bound_beat_at[2] = '{-1, -1};
+  longint        bounded_responses = 0;
+  longint        bound_worst = 0;
+  longint        last_store_response = -1;
+  int            phase_low = -1;
+  int            phase_width = 0;
+
+  // MBIST sweep. The start crossing can take an hclk cycle more or less even from one clk phase, and
+  // a probe in flight can hold the drain, while the rest of the run has a fixed length. Start probes
+  // are therefore sorted both by their offset from the write and by their offset from the first
+  // request after the run, which counts from the select rise.
+  localparam int SWEEP_COUNT = 22;
+  localparam int SWEEP_START = 3;
+  localparam int SWEEP_END = -11;
+  localparam int SWEEP_MARGIN = 8;
+  localparam int SWEEP_SPAN = SWEEP_COUNT + 2 * SWEEP_MARGIN;
+  longint        sweep_run_length = -1;
+  longint        sweep_end_span = -1;
+  int            sweep_valid_hit[SWEEP_SPAN];
+  int            sweep_valid_write_hit[SWEEP_SPAN];
+  bit            sweep_write_seen[5][SWEEP_SPAN];
+  bit            sweep_select_seen[4][SWEEP_SPAN];
+  bit            sweep_end_seen[5][SWEEP_SPAN];
+  line_t         corner_lines[4] = '{{35'h0, 6'd0}, {35'h0, 6'd63}, {35'h7_FFFF_FFFF, 6'd0}, {35'h7_FFFF_FFFF, 6'd63}};
 
   // Totals that no counter clear touches
   longint  total_requests = 0;
@@ -549,7 +596,7 @@ module tb_tunduru_l1d;
       probe_addr = 41'(rng.next());
 
     // Acknowledgement and L2 request readies
-    probe_ack_ready = !ack_hold && rng.chance(ack_ready_percent);
+    probe_ack_ready = !ack_hold && rng.chance(ack_ready_percent) && !(next_edge >= ack_low_from && next_edge <= ack_low_to);
     if (miss_held())
       held_miss_edges++;
     l2req_ready = checking && !l2_hold && !miss_held() && rng.chance(l2_ready_percent);
@@ -768,6 +815,11 @@ module tb_tunduru_l1d;
                        rsp_valid, l2req_valid, req_ready, l2fill_ready));
       if (core_low_edges == 6)
         model.cache_cleared();
+      // A probe accepted at the edge rst_n fell may look up as the reset acts, so either result is right
+      if (core_low_edges == 1)
+        foreach (model.probes[i])
+          if (model.probes[i].accepted >= t - 1)
+            model.probes[i].expect_hit = 1'b0;
       if (power_on_active && core_low_edges >= 8 && (probe_ready || probe_ack_valid))
         fail($sformatf("power-on reset: probe port not closed (probe_ready %0b probe_ack_valid %0b)", probe_ready, probe_ack_valid));
     end else if (core_low_edges > 0) begin
@@ -801,11 +853,8 @@ module tb_tunduru_l1d;
     previous_req_valid = req_valid;
     previous_probe_valid = probe_valid;
 
-    // Probes waiting or accepted during a core reset are acknowledged with hit 0
-    if (probe_ack_valid && (!previous_ack_valid || previous_ack_fire))
-      ack_rise_low_edges = core_low_edges;
-    if (ack_fires && probe_ack_hit && ack_rise_low_edges >= 6)
-      fail("probe acknowledgement presented during a core reset with hit 1");
+    if (!probe_ack_ready)
+      ack_low_edge = t;
 
     // Output protocol: valid held until ready, payload stable
     if (previous_l2req_valid && !previous_l2req_fire && rst_n && core_low_edges == 0) begin
@@ -865,11 +914,15 @@ module tb_tunduru_l1d;
 
     // Probe accepted
     if (probe_fires) begin
-      model.accept_probe(t, probe_addr, ack_ready_percent == 100 && !ack_hold && model.idle_for_hit() &&
+      model.accept_probe(t, probe_addr, ack_ready_percent == 100 && !ack_hold && ack_low_to < t && model.idle_for_hit() &&
                          core_low_edges == 0 && !mbist_window && fills_quiet(t) && !l2req_valid);
-      // Drop the expected hit in the MBIST window, where the valid bits may already be clear
-      if (mbist_window)
+      // Drop the expected hit in the MBIST window, where the valid bits may already be clear. A probe
+      // accepted after the edge at which rst_n fell looks up no earlier than the third edge after it,
+      // when the reset has acted, so it must be acknowledged with hit 0.
+      if (mbist_window || core_low_edges > 0)
         model.probes[model.probes.size() - 1].expect_hit = 1'b0;
+      if (core_low_edges > 0)
+        model.probes[model.probes.size() - 1].could_hit = 1'b0;
       probe_fire = 1'b1;
       total_probes++;
     end
@@ -892,6 +945,8 @@ module tb_tunduru_l1d;
     if (rsp_valid) begin
       bit owed;
       owed = model.outstanding.exists(int'(rsp_id));
+      if (owed)
+        check_return_bound(t, model.outstanding[int'(rsp_id)]);
       model.response(t, rsp_id, rsp_store, rsp_data);
       if (owed)
         id_busy[rsp_id] = 1'b0;
@@ -927,6 +982,8 @@ module tb_tunduru_l1d;
               break;
             end
       end
+      if (replay_bound > 0 && presented_fill != null && presented_fill.line == bound_line)
+        bound_beat_at[l2fill_half] = t;
       fill_fire = 1'b1;
       last_beat_edge = t;
       total_beats++;
@@ -939,8 +996,16 @@ module tb_tunduru_l1d;
     if (ack_fires) begin
       Probe p;
       p = model.probe_acknowledge(t, probe_ack_hit);
-      if (p != null)
+      if (p != null) begin
+        longint ready_since;
         schedule_directory_write(t, p.line);
+        ready_since = p.accepted > ack_low_edge + 1 ? p.accepted : ack_low_edge + 1;
+        if (probe_bound > 0 && t > ready_since + probe_bound)
+          fail($sformatf("probe %0d to line %h accepted at edge %0d acknowledged at edge %0d, more than %0d cycles after edge %0d",
+                         p.number, p.line, p.accepted, t, probe_bound, ready_since));
+        if (log_probes)
+          probe_log.push_back('{line: p.line, accepted: p.accepted, acknowledged: t, hit: probe_ack_hit});
+      end
       last_ack_hit = probe_ack_hit;
       total_acks++;
       if (probe_ack_hit)
@@ -971,6 +1036,35 @@ module tb_tunduru_l1d;
     if (error_count >= MAX_ERRORS)
       stop_requested = 1'b1;
   endtask
+
+  // Directed latency bounds on store acknowledgements and on the replays of one line
+  function automatic void check_return_bound(longint t, Request r);
+    if (r.write) begin
+      // The acknowledgement before this one had its slot three cycles ahead of its response
+      longint since;
+      since = r.written_at > last_store_response - 3 ? r.written_at : last_store_response - 3;
+      last_store_response = t;
+      if (ack_bound > 0 && r.written) begin
+        bounded_responses++;
+        if (t - since > bound_worst)
+          bound_worst = t - since;
+        if (t > since + ack_bound)
+          fail($sformatf("store id %0d acknowledged at edge %0d, more than %0d cycles after edge %0d (L2 accepted its write-through at edge %0d)",
+                         r.id, t, ack_bound, since, r.written_at));
+      end
+    end else if (replay_bound > 0 && line_of(r.address) == bound_line) begin
+      longint beat;
+      beat = bound_beat_at[int'(r.address[0])];
+      if (beat < r.accepted)
+        return;
+      bounded_responses++;
+      if (t - beat > bound_worst)
+        bound_worst = t - beat;
+      if (t > beat + replay_bound)
+        fail($sformatf("load id %0d to pending line %h answered at edge %0d, more than %0d cycles after its half's beat at edge %0d",
+                       r.id, bound_line, t, replay_bound, beat));
+    end
+  endfunction
 
   task automatic check_first_access(string name, ref bit due, input bit fires, longint t);
     if (!due)
@@ -1375,6 +1469,74 @@ module tb_tunduru_l1d;
       fail($sformatf("%0d hits took %0d cycles", count, last - first + 1));
     $display("FIGURE hit_return_gbps %0.1f", gbps);
     check_counters("after the stream");
+    stream_waiting_returns(lines);
+  endtask
+
+  // Store acknowledgements and replays that wait for a free return slot during a continuous hit stream
+
+  task automatic stream_waiting_returns(line_t lines[$]);
+    string names[6] = '{"one store, L2 at once", "four stores, L2 at once", "four stores, L2 ready 40 cycles into the stream",
+                        "a miss with two merged loads, hits to both halves", "a miss with two merged loads, hits to the same half",
+                        "two stores and a miss, L2 ready 20 cycles into the stream"};
+    note("stream: store acknowledgements and replays wait at most the specification's bound while hits go on");
+    for (int variant = 0; variant < 6; variant++) begin
+      line_t pending;
+      int half;
+      longint first;
+      longint last;
+      longint base_bounded;
+      int count;
+      base_bounded = bounded_responses;
+      bound_worst = 0;
+      half = variant % 2;
+      hold_requests = 1'b1;
+      l2_hold = variant == 2 || variant == 5;
+      ack_bound = STORE_ACK_BOUND;
+      case (variant)
+        0: push_store(half_of(new_line(1), 0));
+        1, 2: for (int i = 0; i < 4; i++) push_store(half_of(new_line(2 + i), i % 2));
+        default: begin
+          if (variant == 5) begin
+            push_store(half_of(new_line(6), 0));
+            push_store(half_of(new_line(7), 1));
+          end
+          // Loads of one half only, whose beat comes first and the other half's long after
+          pending = new_line(8 + variant);
+          bound_line = pending;
+          bound_beat_at[0] = -1;
+          bound_beat_at[1] = -1;
+          replay_bound = REPLAY_BOUND;
+          fill_plans.delete();
+          push_plan(half, 30, 120);
+          for (int i = 0; i < 3; i++)
+            push_load(half_of(pending, half));
+        end
+      endcase
+
+      // Several hundred hits back to back, behind the stores or the merged loads
+      count = 500;
+      for (int i = 0; i < count; i++)
+        push_load(half_of(lines[rng.below(64)], variant == 4 ? half : rng.below(2)));
+      acceptance_log.delete();
+      log_acceptance = 1'b1;
+      wait_edges(2);
+      hold_requests = 1'b0;
+      if (l2_hold) begin
+        wait_edges(variant == 2 ? 40 : 20);
+        l2_hold = 1'b0;
+      end
+      wait_idle();
+      log_acceptance = 1'b0;
+      first = acceptance_log[0];
+      last = acceptance_log[acceptance_log.size() - 1];
+      note($sformatf("%s: %0d requests accepted over %0d edges, %0d responses held to the bound, the latest %0d cycles after it started",
+                     names[variant], acceptance_log.size(), last - first + 1, bounded_responses - base_bounded, bound_worst));
+      if (bounded_responses - base_bounded != (variant == 0 ? 1 : variant < 3 ? 4 : variant == 5 ? 5 : 3))
+        fail($sformatf("bench: %s, %0d responses held to the bound", names[variant], bounded_responses - base_bounded));
+      ack_bound = 0;
+      replay_bound = 0;
+      fill_plans.delete();
+    end
   endtask
 
   // Races on one line
@@ -2414,8 +2576,87 @@ module tb_tunduru_l1d;
     end
   endtask
 
+  // Victim ways of two misses to one set, with the first miss holding a way
+
+  task automatic fill_victim_choice();
+    // Ways left invalid before the misses, and a way probed between them (4 for none)
+    logic [3:0] invalid[9] = '{4'b0101, 4'b0011, 4'b1010, 4'b1100, 4'b0110, 4'b1001, 4'b0100, 4'b1000, 4'b0010};
+    int between[9] = '{4, 4, 4, 4, 4, 4, 0, 1, 0};
+    int cases;
+    note("fills: the lowest invalid unreserved way for each of two misses one and two cycles apart");
+    cases = 0;
+    for (int pattern = 0; pattern < 9; pattern++)
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        line_t ways[4];
+        line_t earlier[$];
+        line_t first_line;
+        line_t second_line;
+        longint t0;
+        int set_index;
+        string what;
+        set_index = cases;
+        what = $sformatf("victim choice, invalid ways %b, probe between %0d, spacing %0d", invalid[pattern], between[pattern], spacing);
+
+        // Move the round-robin state with earlier evictions, then empty the set
+        for (int i = 0; i < 4 + cases % 4; i++) begin
+          earlier.push_back(new_line(set_index));
+          push_load(half_of(earlier[i], i % 2));
+          if (i >= 3)
+            wait_idle();
+        end
+        foreach (earlier[i])
+          push_probe(earlier[i]);
+        wait_idle();
+        cases++;
+
+        // Fill ways 0 to 3 in miss order, then invalidate the chosen ways
+        for (int w = 0; w < 4; w++) begin
+          ways[w] = new_line(set_index);
+          push_load(half_of(ways[w], w % 2));
+          wait_idle();
+        end
+        for (int w = 0; w < 4; w++)
+          if (invalid[pattern][w])
+            push_probe(ways[w]);
+        wait_idle();
+
+        // Two misses, the second one or two edges behind, with a probe beside the second in the last patterns
+        first_line = new_line(set_index);
+        second_line = new_line(set_index);
+        acceptance_log.delete();
+        log_acceptance = 1'b1;
+        t0 = edge_count + 4;
+        push_load(half_of(first_line, 0), t0);
+        push_load(half_of(second_line, 1), t0 + spacing + 1);
+        if (between[pattern] < 4)
+          push_probe(ways[between[pattern]], t0 + 1);
+        wait_accepted();
+        log_acceptance = 1'b0;
+        if (acceptance_log.size() != 2 || acceptance_log[1] - acceptance_log[0] != spacing)
+          fail($sformatf("bench: %s, misses accepted %0d edges apart", what,
+                         acceptance_log.size() == 2 ? acceptance_log[1] - acceptance_log[0] : -1));
+        wait_idle(8);
+
+        // Every line kept and both new lines hit
+        push_load(half_of(first_line, 1));
+        push_load(half_of(second_line, 0));
+        for (int w = 0; w < 4; w++)
+          if (!invalid[pattern][w] && w != between[pattern]) begin
+            push_load(half_of(ways[w], 0));
+            push_load(half_of(ways[w], 1));
+          end
+        wait_idle(8);
+        expect_misses(first_line, 1, {what, ", first miss"});
+        expect_misses(second_line, 1, {what, ", second miss"});
+        for (int w = 0; w < 4; w++)
+          if (!invalid[pattern][w] && w != between[pattern])
+            expect_misses(ways[w], 1, $sformatf("%s, line kept in way %0d", what, w));
+      end
+  endtask
+
   task automatic run_fills();
     clear_counters();
+    fill_victim_choice();
     fill_victim_ways();
     fill_ways_reserved_release();
     fill_orders();
@@ -2670,6 +2911,62 @@ module tb_tunduru_l1d;
     log_link = 1'b0;
   endtask
 
+  // Probes around the assertion of a core reset
+
+  task automatic reset_probe_sweep();
+    bit covered[2][11];
+    string outcome[2] = '{"", ""};
+    note("core reset: a probe accepted at every edge from 6 before to 4 after rst_n falls, two in the queue");
+    foreach (covered[h, k])
+      covered[h][k] = 1'b0;
+    probe_bound = PROBE_BOUND;
+    log_probes = 1'b1;
+    for (int hold = 0; hold < 2; hold++)
+      for (int offset = -7; offset <= 4; offset++) begin
+        line_t valid_line;
+        line_t absent_line;
+        longint fall;
+        int accepted_offset;
+        valid_line = new_line(40 + offset + 7);
+        absent_line = new_line(40 + offset + 7);
+        push_load(half_of(valid_line, offset & 1));
+        wait_idle();
+        probe_log.delete();
+
+        // Edge fall is the first rising edge with rst_n low; probes accept one edge after their valid rises
+        fall = edge_count + 10;
+        push_probe(valid_line, fall + offset - 1);
+        push_probe(absent_line, fall + offset);
+        if (hold == 1) begin
+          ack_low_from = fall - 2;
+          ack_low_to = fall + 8;
+        end
+        wait_edges(int'(fall - 2 - edge_count));
+        core_reset(16);
+        wait_edges(8);
+        wait_idle();
+        ack_low_from = -1;
+        ack_low_to = -1;
+
+        if (probe_log.size() != 2 || probe_log[0].line != valid_line || probe_log[1].line != absent_line) begin
+          fail($sformatf("core reset with probes at offset %0d, acknowledgement hold %0d: %0d acknowledgements logged, expected two in probe order",
+                         offset, hold, probe_log.size()));
+          continue;
+        end
+        accepted_offset = int'(probe_log[0].accepted - fall);
+        if (accepted_offset >= -6 && accepted_offset <= 4)
+          covered[hold][accepted_offset + 6] = 1'b1;
+        outcome[hold] = {outcome[hold], $sformatf(" %0d:%0d/%0d", accepted_offset, probe_log[0].hit, probe_log[0].acknowledged - probe_log[0].accepted)};
+      end
+    note($sformatf("core reset: offset:hit/cycles of the first probe, acknowledgements ready:%s", outcome[0]));
+    note($sformatf("core reset: the same with probe_ack_ready low from 2 before to 8 after rst_n falls:%s", outcome[1]));
+    foreach (covered[h, k])
+      if (!covered[h][k])
+        fail($sformatf("bench: no probe accepted %0d edges from rst_n falling with acknowledgement hold %0d", k - 6, h));
+    probe_bound = 0;
+    log_probes = 1'b0;
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] status;
     make_random_pool();
@@ -2738,6 +3035,7 @@ module tb_tunduru_l1d;
 
     reset_with_owed_fill();
     reset_owed_then_power_on();
+    reset_probe_sweep();
 
     note("a core reset clears the counters");
     wait_idle();
@@ -2902,7 +3200,297 @@ module tb_tunduru_l1d;
     wait_idle();
   endtask
 
+  // Clock phase of the AHB start
+
+  // Find the hclk falling-edge phases, in ps after a clk rising edge, at which the next 24 hclk
+  // rising edges all stay on one side of every clk rising edge
+  function automatic void find_phase_window();
+    int period_ps;
+    int hclk_ps;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    hclk_ps = $rtoi(hclk_period_ns * 1000.0 + 0.5);
+    phase_low = 0;
+    phase_width = -1;
+    for (int p = 0; p < period_ps; p++) begin
+      int room;
+      room = period_ps;
+      for (int k = 0; k < 24; k++) begin
+        int r;
+        r = (p + hclk_ps / 2 + k * hclk_ps) % period_ps;
+        if (r == 0)
+          room = -1;
+        else if (period_ps - 1 - r < room)
+          room = period_ps - 1 - r;
+      end
+      if (room > phase_width) begin
+        phase_width = room;
+        phase_low = p;
+      end
+    end
+  endfunction
+
+  // Stop at an hclk falling edge in the window, so that the crossing of a write that starts there
+  // lands on the same clk edge every time; reference is the last clk edge before it
+  task automatic align_to_clk(output longint reference);
+    int period_ps;
+    int rise_ps;
+    int phase;
+    if (phase_low < 0)
+      find_phase_window();
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    rise_ps = $rtoi(clk_low_ns * 1000.0 + 0.5);
+    do begin
+      @(negedge hclk);
+      phase = int'(($rtoi($realtime * 1000.0 + 0.5) - rise_ps) % period_ps);
+    end while (phase < phase_low || phase > phase_low + phase_width);
+    reference = edge_count;
+  endtask
+
+  // One MBIST run with a pair of probes near its start or near its end. Start probes go at a fixed
+  // offset from the aligned write. End probes go at a fixed offset from the first request after the
+  // run, which comes a fixed number of edges after req_ready falls under a stream of hits.
+  task automatic mbist_sweep_run(bit at_end, int group, int offset, bit hold, line_t pair[2]);
+    longint reference;
+    longint deadline;
+    longint fall;
+    longint ended;
+    logic [31:0] status;
+    int misses_before[2];
+    line_t stream_line;
+    bit calibrating;
+    calibrating = at_end && sweep_end_span < 0;
+    if (group == 2) begin
+      push_load(half_of(pair[0], 0));
+      push_load(half_of(pair[1], 1));
+    end
+    stream_line = new_line(33);
+    if (at_end)
+      push_load(half_of(stream_line, 0));
+    wait_idle();
+    probe_log.delete();
+    acceptance_log.delete();
+    log_probes = 1'b1;
+    probe_bound = PROBE_BOUND;
+    mbist_window = 1'b1;
+
+    align_to_clk(reference);
+    if (at_end) begin
+      for (int i = 0; i < 40; i++)
+        push_load(half_of(stream_line, i % 2), reference + 2);
+    end else begin
+      push_probe(pair[0], reference + offset - 1);
+      push_probe(pair[1], reference + offset);
+      if (hold) begin
+        ack_low_from = reference + offset;
+        ack_low_to = reference + offset + 8;
+      end
+      push_load(half_of(stream_line, 1), reference + 400);
+    end
+    log_acceptance = 1'b1;
+    ahb_write(REG_CTRL, 32'h0000_0005);
+
+    // Find where the stream of hits stopped, and place the end probes from there
+    wait_edges(int'(reference + 60 - edge_count));
+    fall = -1;
+    if (at_end) begin
+      foreach (acceptance_log[i])
+        if (acceptance_log[i] == reference + 3 + i)
+          fall = acceptance_log[i] + 1;
+      if (fall < 0 || acceptance_log[acceptance_log.size() - 1] != fall - 1) begin
+        fail($sformatf("bench: the stream of hits before the MBIST start is not back to back (%0d accepted)", acceptance_log.size()));
+        stop_requested = 1'b1;
+        return;
+      end
+      if (!calibrating) begin
+        push_probe(pair[0], fall + sweep_end_span + offset - 1);
+        push_probe(pair[1], fall + sweep_end_span + offset);
+        if (hold) begin
+          ack_low_from = fall + sweep_end_span + offset;
+          ack_low_to = fall + sweep_end_span + offset + 8;
+        end
+      end
+    end
+
+    // The request held at the port is accepted once the run has ended
+    deadline = reference + 8000;
+    while (edge_count < deadline && (acceptance_log.size() == 0 || acceptance_log[acceptance_log.size() - 1] < reference + 300))
+      wait_edges(1);
+    log_acceptance = 1'b0;
+    ended = -1;
+    foreach (acceptance_log[i])
+      if (acceptance_log[i] >= reference + 300 && ended < 0)
+        ended = acceptance_log[i];
+    if (ended < 0) begin
+      fail("MBIST sweep: the request held at the port is not accepted within 8000 cycles of the start");
+      stop_requested = 1'b1;
+      return;
+    end
+    if (calibrating) begin
+      sweep_end_span = ended - fall;
+      note($sformatf("MBIST sweep: the first request after the run is accepted %0d edges after req_ready fell", sweep_end_span));
+    end
+    if (!at_end && sweep_run_length < 0)
+      sweep_run_length = ended - reference;
+    wait_probes_answered(200);
+    wait_idle();
+    ack_low_from = -1;
+    ack_low_to = -1;
+    ahb_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b110 || status[28:16] !== '0)
+      fail($sformatf("STATUS %h after an MBIST sweep run, expected DONE and PASS", status));
+    model.cache_cleared();
+    mbist_window = 1'b0;
+    log_probes = 1'b0;
+    probe_bound = 0;
+
+    // Sort the acknowledgements by offset: from the write, from the first request after the run
+    // less the first start run's length, and from the first request after an undisturbed run
+    if (probe_log.size() != (calibrating ? 0 : 2))
+      fail($sformatf("MBIST sweep %s group %0d offset %0d: %0d acknowledgements, expected 2", at_end ? "end" : "start", group, offset, probe_log.size()));
+    foreach (probe_log[k]) begin
+      int corner;
+      int index;
+      corner = group == 2 ? 4 : -1;
+      foreach (corner_lines[c])
+        if (probe_log[k].line == corner_lines[c])
+          corner = c;
+      if (corner < 0)
+        continue;
+      if (corner < 4 && probe_log[k].hit)
+        fail($sformatf("probe to line %h, not loaded since the last MBIST run, accepted %0d edges after the aligned write acknowledged with hit 1",
+                       probe_log[k].line, probe_log[k].accepted - reference));
+      if (at_end) begin
+        if (probe_log[k].hit)
+          fail($sformatf("probe to line %h accepted %0d edges from the end of MBIST acknowledged with hit 1",
+                         probe_log[k].line, probe_log[k].accepted - fall - sweep_end_span));
+        index = int'(probe_log[k].accepted - fall - sweep_end_span) - SWEEP_END + SWEEP_MARGIN;
+        if (index >= 0 && index < SWEEP_SPAN)
+          sweep_end_seen[corner][index] = 1'b1;
+      end else begin
+        index = int'(probe_log[k].accepted - reference) - SWEEP_START + SWEEP_MARGIN;
+        if (index >= 0 && index < SWEEP_SPAN) begin
+          sweep_write_seen[corner][index] = 1'b1;
+          if (corner == 4)
+            sweep_valid_write_hit[index] = probe_log[k].hit ? 1 : 0;
+        end
+        index = int'(probe_log[k].accepted - ended + sweep_run_length) - SWEEP_START + SWEEP_MARGIN;
+        if (index >= 0 && index < SWEEP_SPAN) begin
+          if (corner == 4)
+            sweep_valid_hit[index] = probe_log[k].hit ? 1 : 0;
+          else
+            sweep_select_seen[corner][index] = 1'b1;
+        end
+      end
+    end
+
+    // Later traffic: each probed line misses once, then hits, then a probe invalidates it
+    foreach (pair[k]) begin
+      misses_before[k] = model.misses_for(pair[k]);
+      push_load(half_of(pair[k], k));
+    end
+    wait_idle();
+    foreach (pair[k]) begin
+      push_load(half_of(pair[k], 0));
+      push_load(half_of(pair[k], 1));
+    end
+    wait_idle();
+    foreach (pair[k]) begin
+      expect_misses(pair[k], misses_before[k] + 1, $sformatf("line %h loaded after an MBIST sweep run", pair[k]));
+      push_probe(pair[k]);
+    end
+    wait_idle();
+  endtask
+
+  function automatic int sweep_cleared();
+    foreach (sweep_valid_hit[k])
+      if (sweep_valid_hit[k] == 0)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic void sweep_pair(int group, int index, output line_t pair[2]);
+    if (group < 2) begin
+      pair[0] = corner_lines[2 * group];
+      pair[1] = corner_lines[2 * group + 1];
+    end else begin
+      pair[0] = new_line(5 + index % 8);
+      pair[1] = new_line(20 + index % 8);
+    end
+  endfunction
+
+  task automatic mbist_probe_sweep();
+    line_t pair[2];
+    int cleared;
+    int reached;
+    note("MBIST: probes at every edge offset from the write to past the select rise, and around the end");
+    foreach (sweep_valid_hit[k]) begin
+      sweep_valid_hit[k] = -1;
+      sweep_valid_write_hit[k] = -1;
+    end
+    foreach (sweep_write_seen[c, k])
+      sweep_write_seen[c][k] = 1'b0;
+    foreach (sweep_select_seen[c, k])
+      sweep_select_seen[c][k] = 1'b0;
+    foreach (sweep_end_seen[c, k])
+      sweep_end_seen[c][k] = 1'b0;
+    sweep_run_length = -1;
+    sweep_end_span = -1;
+
+    // Start: every offset from before the write to past the select rise
+    for (int index = 0; index < SWEEP_COUNT; index++)
+      for (int group = 0; group < 3; group++) begin
+        sweep_pair(group, index, pair);
+        mbist_sweep_run(1'b0, group, SWEEP_START + index, index % 2 == 1, pair);
+        if (stop_requested)
+          return;
+      end
+
+    // End: every offset from the first request after the run
+    sweep_pair(2, 0, pair);
+    mbist_sweep_run(1'b1, 2, 0, 1'b0, pair);
+    for (int offset = SWEEP_END; offset <= 4; offset++)
+      for (int group = 0; group < 3; group++) begin
+        sweep_pair(group, offset, pair);
+        mbist_sweep_run(1'b1, group, offset, offset % 2 == 0, pair);
+        if (stop_requested)
+          return;
+      end
+
+    // Valid lines hit until the core clears the valid bits and miss from then on
+    cleared = sweep_cleared();
+    reached = 0;
+    for (int c = 0; c < 4; c++)
+      for (int k = cleared - 6; k <= cleared + 4; k++)
+        if (k >= 0 && k < SWEEP_SPAN && sweep_select_seen[c][k])
+          reached++;
+    note($sformatf("MBIST sweep: %0d start runs and %0d end runs; valid lines miss from %0d edges after the write of the first run; corner lines reached %0d of the 44 offsets from 6 before to 4 after that",
+                   3 * SWEEP_COUNT, 3 * (5 - SWEEP_END) + 1, cleared - SWEEP_MARGIN + SWEEP_START, reached));
+    if (cleared < 0)
+      fail("no probe of a line valid before MBIST was acknowledged with hit 0 after the start");
+    foreach (sweep_valid_hit[k])
+      if (cleared >= 0 && k > cleared && sweep_valid_hit[k] == 1)
+        fail($sformatf("probe of a valid line accepted %0d edges after the write of the first run acknowledged with hit 1, after one at %0d missed",
+                       k - SWEEP_MARGIN + SWEEP_START, cleared - SWEEP_MARGIN + SWEEP_START));
+    if (sweep_valid_write_hit[SWEEP_MARGIN] != 1)
+      fail($sformatf("probe of a valid line accepted %0d edges after the aligned edge, ahead of the MBIST write, not acknowledged with hit 1", SWEEP_START));
+    for (int k = SWEEP_MARGIN + SWEEP_COUNT - 4; k < SWEEP_MARGIN + SWEEP_COUNT; k++)
+      if (sweep_valid_write_hit[k] != 0)
+        fail($sformatf("bench: the MBIST sweep ends before valid lines miss (probe %0d edges after the write)", k - SWEEP_MARGIN + SWEEP_START));
+    for (int c = 0; c < 5; c++) begin
+      for (int k = SWEEP_MARGIN + 1; k < SWEEP_MARGIN + SWEEP_COUNT; k++)
+        if (!sweep_write_seen[c][k])
+          fail($sformatf("bench: no probe to %s accepted %0d edges after the aligned MBIST write",
+                         c < 4 ? $sformatf("line %h", corner_lines[c]) : "a line valid before the run", k - SWEEP_MARGIN + SWEEP_START));
+      for (int offset = SWEEP_END + 1; offset <= 4; offset++)
+        if (!sweep_end_seen[c][offset - SWEEP_END + SWEEP_MARGIN])
+          fail($sformatf("bench: no probe to %s accepted %0d edges from the first request after MBIST",
+                         c < 4 ? $sformatf("line %h", corner_lines[c]) : "a line valid before the run", offset));
+    end
+  endtask
+
   task automatic run_mbist();
+    // Each MBIST sweep run takes about 2,900 cycles
+    edge_limit = 500000;
     make_random_pool();
     random_request_percent = 60;
     random_store_percent = 30;
@@ -2921,6 +3509,7 @@ module tb_tunduru_l1d;
     check_counters("after MBIST");
     for (int offset = 1; offset <= 12; offset++)
       mbist_burst(offset, offset % 4);
+    mbist_probe_sweep();
 
     note("a core reset clears the MBIST result");
     core_reset(6);
@@ -3084,6 +3673,109 @@ module tb_tunduru_l1d;
     push_probe(loaded[2]);
     push_probe(new_line(63));
     check_counters("after counting again");
+    registers_capture_mode();
+  endtask
+
+  // Capture mode: with test_mode high and scan_en low the resets bypass their synchronizers
+
+  task automatic capture_core_reset(int cycles, line_t probed);
+    @(negedge clk);
+    #0.020;
+    rst_n = 1'b0;
+    note($sformatf("core reset asserted for %0d cycles in capture mode", cycles));
+    push_probe(probed, edge_count + 3);
+    repeat (cycles) @(negedge clk);
+    #0.020;
+    rst_n = 1'b1;
+    core_release_edge = edge_count + 1;
+    note("core reset released");
+  endtask
+
+  task automatic registers_capture_mode();
+    line_t lines[4];
+    note("registers: capture mode (test_mode 1, scan_en 0) with traffic");
+    wait_idle();
+    @(negedge clk);
+    #0.020;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    wait_edges(4);
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = new_line(10 + i);
+      push_load(half_of(lines[i], i % 2));
+    end
+    wait_idle();
+    foreach (lines[i])
+      push_load(half_of(lines[i], 1 - i % 2));
+    push_store(half_of(new_line(14), 0));
+    push_probe(new_line(15));
+    wait_idle();
+    foreach (lines[i])
+      expect_misses(lines[i], 1, "capture mode, second load of a line");
+    ahb_expect(REG_ID, ID_VALUE, "ID in capture mode");
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h0, "CTRL written in capture mode");
+
+    // Fabric reset alone returns the registers to their reset values
+    note("registers: hresetn pulsed alone in capture mode");
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5) @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after a fabric reset in capture mode");
+    ahb_expect(REG_ID, ID_VALUE, "ID after a fabric reset in capture mode");
+    settle_registers();
+    model.clear_counts();
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after a fabric reset in capture mode");
+    check_counters("after a fabric reset in capture mode");
+
+    // The cache kept running through it
+    foreach (lines[i]) begin
+      push_load(half_of(lines[i], 0));
+      push_load(half_of(lines[i], 1));
+    end
+    wait_idle();
+    foreach (lines[i])
+      expect_misses(lines[i], 1, "capture mode, load after the fabric reset");
+    check_counters("after hits behind a fabric reset in capture mode");
+    ahb_expect(REG_HIT, 32'd8, "HIT_COUNT after 8 hits behind a fabric reset in capture mode");
+
+    // Core reset alone empties the cache and still acknowledges probes
+    note("registers: rst_n pulsed alone in capture mode, with a probe during it");
+    probe_bound = PROBE_BOUND;
+    capture_core_reset(16, lines[0]);
+    wait_probes_answered(100);
+    wait_edges(8);
+    if (last_ack_hit !== 1'b0)
+      fail("probe during a core reset in capture mode acknowledged with hit 1");
+    model.clear_counts();
+    foreach (lines[i])
+      push_load(half_of(lines[i], i % 2));
+    wait_idle();
+    foreach (lines[i])
+      expect_misses(lines[i], 2, "capture mode, load after the core reset");
+    push_probe(lines[1]);
+    wait_idle();
+    if (last_ack_hit !== 1'b1)
+      fail("probe of a line loaded after the core reset in capture mode acknowledged with hit 0");
+    check_counters("after a core reset in capture mode");
+    probe_bound = 0;
+
+    // Functional mode again
+    @(negedge clk);
+    #0.020;
+    test_mode = 1'b0;
+    wait_edges(4);
+    note("registers: test_mode 0 again");
+    push_load(half_of(lines[2], 0));
+    push_load(half_of(lines[3], 1));
+    push_store(half_of(lines[2], 1));
+    wait_idle();
+    expect_misses(lines[2], 2, "after capture mode, hit");
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h0, "CTRL written after capture mode");
+    ahb_write(REG_CTRL, CTRL_RESET);
+    check_counters("after capture mode");
   endtask
 
   // Mixed random traffic
