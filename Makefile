@@ -61,3 +61,18 @@ model:
 # Flow through placement with its checks
 ci-flow: place
 	$(MAKE) report-place check-floorplan
+
+# Sign-off groups that need only the sources
+SIGNOFF_CONFIG = signoff/tunduru_l1d.toml
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
+
+# Constraints and taps on the placed database
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
+
+# Continuous integration
+ci: ci-signoff ci-flow ci-early
+
+.PHONY: ci ci-signoff ci-early

@@ -7,13 +7,25 @@ package tunduru_l1d_model_pkg;
   typedef logic [511:0] beat_t;
   typedef logic [63:0]  mask_t;
 
-  localparam int PMT_ENTRIES = 32;
+  localparam int PMT_ENTRIES = 48;
   localparam int HIT_LATENCY = 6;
   localparam int PROBE_LATENCY = 5;
   localparam int L2_LATENCY = 4;
 
-  // A store acknowledgement waits at most 24 cycles plus one for each replay ahead (at most 128), and two to the port
-  localparam int ACK_LIMIT = 24 + 128 + 8;
+  // Merged-load rows per entry, the largest power of two not above 128 / PMT_ENTRIES
+  function automatic int merge_rows(int entries);
+    int rows;
+    rows = 1;
+    while (rows * 2 * entries <= 128)
+      rows = rows * 2;
+    return rows;
+  endfunction
+
+  localparam int MERGE_ROWS = merge_rows(PMT_ENTRIES);
+
+  // A store acknowledgement waits at most 24 cycles plus one for each replay ahead (one per
+  // merged-load row), and two to the port
+  localparam int ACK_LIMIT = 24 + PMT_ENTRIES * MERGE_ROWS + 8;
 
   function automatic line_t line_of(half_t address);
     return address[41:1];

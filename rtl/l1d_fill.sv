@@ -86,8 +86,8 @@ module l1d_fill
   logic                  written_q;
   logic [COUNT_BITS-1:0] slot_q;
   logic                  row_valid_q;
-  logic [4:0]            write_wait_q;
-  logic [4:0]            replay_wait_q;
+  logic [4:0]            beat_age_q;
+  logic                  waiting_q;
 
   logic                  write_now;
   logic                  row_half;
@@ -235,25 +235,27 @@ module l1d_fill
     end
   end
 
-  // Count cycles spent waiting for a write slot, an install or a return slot
+  // Age the held beat from the edge it reached the fill registers. Its write,
+  // its replays and its install all wait from that edge, so once it is 16
+  // cycles old every further wait of the beat stops issue at once.
   always_ff @(posedge gated_clk) begin
-    if (core_reset) begin
-      write_wait_q <= 5'd0;
-      replay_wait_q <= 5'd0;
-    end else begin
-      if ((held_q && !written_q && !write_now) || (install_ready && install_hold)) begin
-        write_wait_q <= write_wait_q + {4'd0, !write_wait_q[4]};
-      end else begin
-        write_wait_q <= 5'd0;
-      end
-      if (replay_request && !replay_grant) begin
-        replay_wait_q <= replay_wait_q + {4'd0, !replay_wait_q[4]};
-      end else begin
-        replay_wait_q <= 5'd0;
-      end
+    if (core_reset || transfer) begin
+      beat_age_q <= 5'd0;
+    end else if (held_q) begin
+      beat_age_q <= beat_age_q + {4'd0, !beat_age_q[4]};
     end
   end
 
-  assign fill_starving = write_wait_q[4] || replay_wait_q[4];
+  always_ff @(posedge gated_clk) begin
+    if (core_reset) begin
+      waiting_q <= 1'b0;
+    end else begin
+      waiting_q <= (held_q && !written_q && !write_now)
+                || (install_ready && install_hold)
+                || (replay_request && !replay_grant);
+    end
+  end
+
+  assign fill_starving = beat_age_q[4] && waiting_q;
 
 endmodule

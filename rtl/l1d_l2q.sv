@@ -47,7 +47,7 @@ module l1d_l2q
   logic [511:0] middle_data_q;
   logic [63:0]  middle_mask_q;
 
-  // Four requests in commit order
+  // Requests behind the output register, in commit order
   logic         write_q [4];
   logic [47:6]  address_q [4];
   logic [7:0]   id_q [4];
@@ -55,32 +55,44 @@ module l1d_l2q
   logic [63:0]  mask_q [4];
   logic [1:0]   read_q;
   logic [1:0]   write_index_q;
+  logic [2:0]   waiting_q;
   logic [2:0]   count_q;
+
+  // Output register at the east pins
+  logic         out_valid_q;
+  logic         out_write_q;
+  logic [47:6]  out_address_q;
+  logic [7:0]   out_id_q;
+  logic [511:0] out_data_q;
+  logic [63:0]  out_mask_q;
 
   // Acknowledgements owed for stores that L2 has taken
   logic [7:0]   ack_id_q [4];
+  logic [4:0]   ack_age_q [4];
   logic [1:0]   ack_head_q;
   logic [1:0]   ack_tail_q;
   logic [2:0]   ack_count_q;
-  logic [4:0]   ack_age_q [4];
   logic         pop_event_q;
 
-  logic         head_valid;
-  logic         head_write;
-  logic [7:0]   head_id;
   logic         push;
   logic         pop;
-  logic         sendable;
+  logic         take;
+  logic         advance;
+  logic         candidate_ready;
+  logic         candidate_write;
+  logic         next_write;
+  logic [47:6]  next_address;
+  logic [7:0]   next_id;
+  logic [511:0] next_data;
+  logic [63:0]  next_mask;
   logic         ack_push;
+  logic [2:0]   ack_reserved;
   logic [7:0]   push_id;
   logic [2:0]   count_next;
   logic [2:0]   ack_count_next;
 
-  assign head_valid = (count_q != 3'd0);
-  assign head_write = write_q[read_q];
-  assign head_id = id_q[read_q];
-  assign nonempty = head_valid;
-  assign idle = !head_valid && (ack_count_q == 3'd0);
+  assign nonempty = (count_q != 3'd0);
+  assign idle = (count_q == 3'd0) && (ack_count_q == 3'd0);
   assign gate_enable = core_reset || !idle || d_allocate || d_store || store_in_t || pop_event_q;
 
   l1d_clock_gate u_gate (
@@ -98,20 +110,6 @@ module l1d_l2q
     end
   end
 
-  // Send from the oldest entry. A store waits for room to record its acknowledgement.
-  // The outputs come straight from the entries through the read pointer, so the
-  // late ready from the east pins reaches only the pointers and counts, never a
-  // wide register's enable.
-  assign sendable = head_valid && (!head_write || (ack_count_q != 3'd4));
-  assign l2req_valid = sendable;
-  assign l2req_write = head_write;
-  assign l2req_addr = address_q[read_q];
-  assign l2req_id = head_write ? 6'd0 : head_id[5:0];
-  assign l2req_wdata = data_q[read_q];
-  assign l2req_wmask = mask_q[read_q];
-  assign pop = sendable && l2req_ready;
-  assign ack_push = pop && head_write;
-
   // Misses and write-throughs enter in commit order. A miss carries its
   // entry as the L2 id, a store keeps its request id for the acknowledgement.
   assign push = d_allocate || d_store;
@@ -126,6 +124,57 @@ module l1d_l2q
         data_q[i] <= middle_data_q;
         mask_q[i] <= middle_mask_q;
       end
+    end
+  end
+
+  // Pick the next request: the oldest waiting entry, else the one D pushes now.
+  // A store moves up only when its acknowledgement has room.
+  always_comb begin
+    if (waiting_q != 3'd0) begin
+      candidate_ready = 1'b1;
+      candidate_write = write_q[read_q];
+    end else begin
+      candidate_ready = push;
+      candidate_write = d_store;
+    end
+  end
+
+  assign next_write = (waiting_q != 3'd0) ? write_q[read_q] : d_store;
+  assign next_address = (waiting_q != 3'd0) ? address_q[read_q] : d_address;
+  assign next_id = (waiting_q != 3'd0) ? id_q[read_q] : push_id;
+  assign next_data = (waiting_q != 3'd0) ? data_q[read_q] : middle_data_q;
+  assign next_mask = (waiting_q != 3'd0) ? mask_q[read_q] : middle_mask_q;
+
+  // Send from the output register. The late ready from the east pins selects
+  // the register's next value directly and reaches no enable, so the port
+  // path ends on registers and the wide mux select stays one gate from the pin.
+  assign l2req_valid = out_valid_q;
+  assign l2req_write = out_write_q;
+  assign l2req_addr = out_address_q;
+  assign l2req_id = out_write_q ? 6'd0 : out_id_q[5:0];
+  assign l2req_wdata = out_data_q;
+  assign l2req_wmask = out_mask_q;
+  assign pop = out_valid_q && l2req_ready;
+  assign ack_push = pop && out_write_q;
+  assign advance = !out_valid_q || l2req_ready;
+  assign ack_reserved = ack_count_q + {2'd0, out_valid_q && out_write_q};
+  assign take = advance && candidate_ready && (!candidate_write || (ack_reserved < 3'd4));
+
+  always_ff @(posedge gated_clk) begin
+    if (core_reset) begin
+      out_valid_q <= 1'b0;
+    end else if (advance) begin
+      out_valid_q <= take;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (advance) begin
+      out_write_q <= next_write;
+      out_address_q <= next_address;
+      out_id_q <= next_id;
+      out_data_q <= next_data;
+      out_mask_q <= next_mask;
     end
   end
 
@@ -158,18 +207,20 @@ module l1d_l2q
     if (core_reset) begin
       read_q <= 2'd0;
       write_index_q <= 2'd0;
+      waiting_q <= 3'd0;
       count_q <= 3'd0;
       ack_head_q <= 2'd0;
       ack_tail_q <= 2'd0;
       ack_count_q <= 3'd0;
       pop_event_q <= 1'b0;
     end else begin
-      if (pop) begin
+      if (take && (waiting_q != 3'd0)) begin
         read_q <= read_q + 2'd1;
       end
-      if (push) begin
+      if (push && !(take && (waiting_q == 3'd0))) begin
         write_index_q <= write_index_q + 2'd1;
       end
+      waiting_q <= waiting_q + {2'd0, push} - {2'd0, take};
       count_q <= count_next;
       if (ack_push) begin
         ack_tail_q <= ack_tail_q + 2'd1;
@@ -185,7 +236,7 @@ module l1d_l2q
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (ack_push && (ack_tail_q == 2'(i))) begin
-        ack_id_q[i] <= head_id;
+        ack_id_q[i] <= out_id_q;
       end
     end
   end

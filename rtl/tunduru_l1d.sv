@@ -2,7 +2,7 @@
 module tunduru_l1d
   import l1d_pkg::*;
 #(
-  parameter int PMT_ENTRIES = 32
+  parameter int PMT_ENTRIES = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,

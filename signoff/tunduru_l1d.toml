@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/tunduru_l1d/base/1_synth.v"
+synth = "build/flow/results/asap7/tunduru_l1d/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/tunduru_l1d/base/6_final.odb"
 gds = "build/flow/results/asap7/tunduru_l1d/base/6_final.gds"
 

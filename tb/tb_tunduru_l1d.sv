@@ -21,10 +21,13 @@ module tb_tunduru_l1d;
   // Directed bounds. A probe gets twice its uncontended latency. A store acknowledgement gets the
   // specification's 22 cycles from the later of its L2 handshake and the slot of the acknowledgement
   // before it. A replay gets its uncontended seven cycles, a 16-cycle wait and two cycles to drain
-  // issue for its beat's write and again for its own slot, and three replays ahead.
+  // issue for its beat's write and again for its own slot, and one cycle for each other row of its entry.
   localparam int PROBE_BOUND = 8;
   localparam int STORE_ACK_BOUND = 22;
-  localparam int REPLAY_BOUND = 7 + 2 * (16 + 2) + 3;
+  localparam int REPLAY_BOUND = 7 + 2 * (16 + 2) + MERGE_ROWS - 1;
+
+  // Loads on one pending line in the stream cases, the missing one and up to two merged
+  localparam int STREAM_MERGE_LOADS = MERGE_ROWS < 3 ? MERGE_ROWS : 3;
 
   typedef struct {
     bit      write;
@@ -815,10 +818,12 @@ module tb_tunduru_l1d;
                        rsp_valid, l2req_valid, req_ready, l2fill_ready));
       if (core_low_edges == 6)
         model.cache_cleared();
-      // A probe accepted at the edge rst_n fell may look up as the reset acts, so either result is right
+      // The internal reset asserts two or three edges after rst_n falls. A probe accepted one edge
+      // before the fall, or at it, writes its result in D at an edge where the reset may act, so
+      // either result is right.
       if (core_low_edges == 1)
         foreach (model.probes[i])
-          if (model.probes[i].accepted >= t - 1)
+          if (model.probes[i].accepted >= t - 2)
             model.probes[i].expect_hit = 1'b0;
       if (power_on_active && core_low_edges >= 8 && (probe_ready || probe_ack_valid))
         fail($sformatf("power-on reset: probe port not closed (probe_ready %0b probe_ack_valid %0b)", probe_ready, probe_ack_valid));
@@ -1475,9 +1480,15 @@ module tb_tunduru_l1d;
   // Store acknowledgements and replays that wait for a free return slot during a continuous hit stream
 
   task automatic stream_waiting_returns(line_t lines[$]);
-    string names[6] = '{"one store, L2 at once", "four stores, L2 at once", "four stores, L2 ready 40 cycles into the stream",
-                        "a miss with two merged loads, hits to both halves", "a miss with two merged loads, hits to the same half",
-                        "two stores and a miss, L2 ready 20 cycles into the stream"};
+    string merged;
+    string names[6];
+    if (STREAM_MERGE_LOADS == 2)
+      merged = "a miss with one merged load";
+    else
+      merged = $sformatf("a miss with %0d merged loads", STREAM_MERGE_LOADS - 1);
+    names = '{"one store, L2 at once", "four stores, L2 at once", "four stores, L2 ready 40 cycles into the stream",
+              {merged, ", hits to both halves"}, {merged, ", hits to the same half"},
+              "two stores and a miss, L2 ready 20 cycles into the stream"};
     note("stream: store acknowledgements and replays wait at most the specification's bound while hits go on");
     for (int variant = 0; variant < 6; variant++) begin
       line_t pending;
@@ -1500,7 +1511,8 @@ module tb_tunduru_l1d;
             push_store(half_of(new_line(6), 0));
             push_store(half_of(new_line(7), 1));
           end
-          // Loads of one half only, whose beat comes first and the other half's long after
+          // Loads of one half only, whose beat comes first and the other half's long after. A load
+          // beyond the entry's rows would wait for the install and hold the stream behind it.
           pending = new_line(8 + variant);
           bound_line = pending;
           bound_beat_at[0] = -1;
@@ -1508,7 +1520,7 @@ module tb_tunduru_l1d;
           replay_bound = REPLAY_BOUND;
           fill_plans.delete();
           push_plan(half, 30, 120);
-          for (int i = 0; i < 3; i++)
+          for (int i = 0; i < STREAM_MERGE_LOADS; i++)
             push_load(half_of(pending, half));
         end
       endcase
@@ -1531,7 +1543,7 @@ module tb_tunduru_l1d;
       last = acceptance_log[acceptance_log.size() - 1];
       note($sformatf("%s: %0d requests accepted over %0d edges, %0d responses held to the bound, the latest %0d cycles after it started",
                      names[variant], acceptance_log.size(), last - first + 1, bounded_responses - base_bounded, bound_worst));
-      if (bounded_responses - base_bounded != (variant == 0 ? 1 : variant < 3 ? 4 : variant == 5 ? 5 : 3))
+      if (bounded_responses - base_bounded != (variant == 0 ? 1 : variant < 3 ? 4 : variant == 5 ? 2 + STREAM_MERGE_LOADS : STREAM_MERGE_LOADS))
         fail($sformatf("bench: %s, %0d responses held to the bound", names[variant], bounded_responses - base_bounded));
       ack_bound = 0;
       replay_bound = 0;
@@ -1687,8 +1699,8 @@ module tb_tunduru_l1d;
   endtask
 
   task automatic race_merge_rows_full();
-    note("races: merged-load rows full");
-    for (int count = 5; count <= 8; count++) begin
+    note($sformatf("races: merged-load rows full, %0d rows an entry", MERGE_ROWS));
+    for (int count = MERGE_ROWS + 1; count <= MERGE_ROWS + 4; count++) begin
       line_t line;
       longint base;
       line = new_line(20 + count);
@@ -2125,18 +2137,18 @@ module tb_tunduru_l1d;
       if (variant == 0) begin
         // Fill every entry's rows, then overflow them
         for (int k = 0; k < 8; k++)
-          for (int j = 1; j < 4; j++)
+          for (int j = 1; j < MERGE_ROWS; j++)
             push_load(half_of(lines[k], (k + j) % 2));
         for (int k = 0; k < 8; k++)
-          for (int j = 4; j < 7; j++)
+          for (int j = MERGE_ROWS; j < MERGE_ROWS + 3; j++)
             push_load(half_of(lines[k], j % 2));
       end else begin
         // Take the last row and overflow back to back
         for (int k = 0; k < 8; k++)
-          for (int j = 1; j < 3; j++)
+          for (int j = 1; j < MERGE_ROWS - 1; j++)
             push_load(half_of(lines[k], (k + j) % 2));
         for (int k = 0; k < 8; k++)
-          for (int j = 3; j < 6; j++)
+          for (int j = MERGE_ROWS - 1; j < MERGE_ROWS + 2; j++)
             push_load(half_of(lines[k], j % 2));
       end
       wait_edges(80);
@@ -3229,8 +3241,8 @@ module tb_tunduru_l1d;
     end
   endfunction
 
-  // Stop at an hclk falling edge in the window, so that the crossing of a write that starts there
-  // lands on the same clk edge every time; reference is the last clk edge before it
+  // Stop at an hclk falling edge in the window, so that every AHB write started there keeps one
+  // order of hclk and clk edges; reference is the last clk edge before it
   task automatic align_to_clk(output longint reference);
     int period_ps;
     int rise_ps;
