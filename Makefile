@@ -54,13 +54,17 @@ check-floorplan-bad:
 	! CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/check_floorplan_bad.mk $(OPENROAD) scripts/check_floorplan.tcl
 	! CHECK_ODB=build/flow/bad/missing.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# No flop with an asynchronous set or clear, so every reset asserts on a clock edge
+check-resets:
+	python3 scripts/check_sync_resets.py $(RESULTS)/1_2_yosys.v
+
 # Protocol models
 model:
 	$(MAKE) -C proto
 
 # Flow through placement with its checks
 ci-flow: place
-	$(MAKE) report-place check-floorplan
+	$(MAKE) report-place check-floorplan check-resets
 
 # Sign-off groups that need only the sources
 SIGNOFF_CONFIG = signoff/tunduru_l1d.toml
@@ -75,4 +79,4 @@ ci-early:
 # Continuous integration
 ci: ci-signoff ci-flow ci-early
 
-.PHONY: ci ci-signoff ci-early
+.PHONY: ci ci-signoff ci-early check-resets

@@ -85,7 +85,7 @@ Units
      - Fill beat buffer, data macro write scheduling, replay of merged loads and install.
    * - L2 request queue
      - ``l1d_l2q``
-     - Misses and write-through stores in one FIFO, in commit order, with its head in an output register and three entries behind it. Store acknowledgement queue of four entries.
+     - Misses and write-through stores in one FIFO of four entries, in commit order, feeding two send slots at the east pins. One slot drives the link while the other is loaded, and a one-bit send pointer that ``l2req_ready`` flips selects between them. Store acknowledgement queue of four entries.
    * - Probe unit
      - ``l1d_probe``
      - Probe queue of two entries. Acknowledgements leave in probe order. Reset only at power-on.

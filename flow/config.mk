@@ -62,3 +62,10 @@ export PROJECT_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock gate sizing and branch balancing
+# These are read from the clock tree stage on, never by placement.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_pre.tcl
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
+export CLOCK_BALANCE_PASSES = 6
+export SRAM_CLOCK_OFFSET = 0

@@ -308,6 +308,15 @@ package tunduru_l1d_model_pkg;
           probes[i].could_hit = 1'b1;
     endfunction
 
+    // A line known to be invalid holds no way of its set any more
+    function void line_evicted(line_t line);
+      int set_index;
+      set_index = int'(set_of(line));
+      forget_line(line);
+      if (set_lines.exists(set_index))
+        set_lines[set_index].delete(line);
+    endfunction
+
     // Lines answered by a load with nothing invalidating them since are now installed
     function void settle();
       foreach (candidate[line])

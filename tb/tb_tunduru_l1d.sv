@@ -276,6 +276,10 @@ module tb_tunduru_l1d;
   link_event_t   link_log[$];
   bit            log_acceptance = 1'b0;
   longint        acceptance_log[$];
+  logic [7:0]    acceptance_id_log[$];
+  longint        response_edge_of[256];
+  longint        last_beat_of[line_t];
+  line_t         resident[64][4];
   logic          last_ack_hit = 1'b0;
   bit            log_probes = 1'b0;
   probe_record_t probe_log[$];
@@ -937,8 +941,11 @@ module tb_tunduru_l1d;
       model.accept_request(t, req_write, req_addr, req_id, req_wdata, req_wmask,
                            core_low_edges == 0 && !mbist_window && ((fills_quiet(t) && !l2req_valid) || model.time_all_hits));
       req_fire = 1'b1;
-      if (log_acceptance)
+      response_edge_of[req_id] = -1;
+      if (log_acceptance) begin
         acceptance_log.push_back(t);
+        acceptance_id_log.push_back(req_id);
+      end
       total_requests++;
       if (req_write)
         total_stores++;
@@ -955,6 +962,7 @@ module tb_tunduru_l1d;
       model.response(t, rsp_id, rsp_store, rsp_data);
       if (owed)
         id_busy[rsp_id] = 1'b0;
+      response_edge_of[rsp_id] = t;
       total_responses++;
       response_edges.push_back(t);
       if (response_edges.size() > 4096)
@@ -980,6 +988,7 @@ module tb_tunduru_l1d;
       model.fill_beat(t, l2fill_id);
       if (presented_fill != null) begin
         presented_fill.sent[l2fill_half] = 1'b1;
+        last_beat_of[presented_fill.line] = t;
         if (presented_fill.sent[0] && presented_fill.sent[1])
           foreach (fills[i])
             if (fills[i] == presented_fill) begin
@@ -1475,6 +1484,8 @@ module tb_tunduru_l1d;
     $display("FIGURE hit_return_gbps %0.1f", gbps);
     check_counters("after the stream");
     stream_waiting_returns(lines);
+    stream_valid_clears(lines);
+    check_counters("after the valid clears");
   endtask
 
   // Store acknowledgements and replays that wait for a free return slot during a continuous hit stream
@@ -1549,6 +1560,238 @@ module tb_tunduru_l1d;
       replay_bound = 0;
       fill_plans.delete();
     end
+  endtask
+
+  // Valid bits cleared in D by a probe, a store hit and a victim
+
+  function automatic bit listed(line_t line, line_t lines[$]);
+    foreach (lines[i])
+      if (lines[i] == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The resident line of this way in the set, or in the next set that is neither avoided nor cleared
+  function automatic line_t usable_line(int set_index, int way, int avoided_set, line_t cleared[$]);
+    for (int k = 0; k < 64; k++) begin
+      int s;
+      s = (set_index + k) % 64;
+      if (s != avoided_set && !listed(resident[s][way], cleared))
+        return resident[s][way];
+    end
+    return resident[set_index % 64][way];
+  endfunction
+
+  // Load every resident line but those skipped, back to back; each must hit 6 cycles after acceptance
+  task automatic resident_burst(line_t skipped[$], line_t added[$], string what);
+    longint base_expected;
+    longint base_misses;
+    int count;
+    base_expected = model.expected_hits;
+    base_misses = total_misses;
+    count = 0;
+    hold_requests = 1'b1;
+    for (int s = 0; s < 64; s++)
+      for (int w = 0; w < 4; w++)
+        if (!listed(resident[s][w], skipped)) begin
+          push_load(half_of(resident[s][w], rng.below(2)));
+          count++;
+        end
+    foreach (added[i]) begin
+      push_load(half_of(added[i], rng.below(2)));
+      count++;
+    end
+    wait_edges(2);
+    hold_requests = 1'b0;
+    wait_idle();
+    note($sformatf("%s: %0d loads to resident lines, %0d timed as hits, %0d miss requests", what, count,
+                   model.expected_hits - base_expected, total_misses - base_misses));
+    if (model.expected_hits - base_expected != count)
+      fail($sformatf("bench: %s, only %0d of %0d loads to resident lines were timed as hits", what, model.expected_hits - base_expected, count));
+    if (total_misses != base_misses)
+      fail($sformatf("%s: %0d miss requests on the L2 link during loads to %0d resident lines", what, total_misses - base_misses, count));
+  endtask
+
+  task automatic stream_valid_clears(line_t way_zero[$]);
+    line_t extra[$];
+    int targets[4][3] = '{'{0, 63, 1}, '{62, 1, 0}, '{1, 0, 63}, '{63, 62, 31}};
+    note("valid clears: every way of every set resident, then a probe, a store hit and a victim, each clearing its own set and way");
+
+    // Leave each set with its way-0 line only
+    for (int s = 0; s < 64; s++)
+      if (model.set_lines.exists(s))
+        foreach (model.set_lines[s][line])
+          if (line != way_zero[s])
+            extra.push_back(line);
+    foreach (extra[i])
+      push_probe(extra[i]);
+    wait_idle();
+    foreach (extra[i])
+      model.line_evicted(extra[i]);
+
+    // Fill ways 1 to 3 in order; each miss takes the lowest way neither valid nor reserved
+    for (int s = 0; s < 64; s++)
+      resident[s][0] = way_zero[s];
+    for (int w = 1; w < 4; w++)
+      for (int s = 0; s < 64; s++) begin
+        resident[s][w] = new_line(s);
+        push_load(half_of(resident[s][w], (s + w) % 2));
+      end
+    wait_idle();
+    resident_burst('{}, '{}, "valid clears, every way of every set");
+
+    for (int r = 0; r < 4; r++) begin
+      int probe_set;
+      int store_set;
+      int victim_set;
+      int probe_way;
+      int store_way;
+      int evicted;
+      int hits;
+      int offsets[$];
+      line_t probed;
+      line_t stored;
+      line_t fresh;
+      line_t cleared[$];
+      line_t skipped[$];
+      line_t reloaded[$];
+      int misses_before[$];
+      longint first;
+      longint deadline;
+      longint base_expected;
+      int timed;
+      string what;
+
+      probe_set = targets[r][0];
+      store_set = targets[r][1];
+      victim_set = targets[r][2];
+      probe_way = r;
+      store_way = (r + 2) % 4;
+      probed = resident[probe_set][probe_way];
+      stored = resident[store_set][store_way];
+      fresh = new_line(victim_set);
+      what = $sformatf("probe in set %0d way %0d, store hit in set %0d way %0d, victim in set %0d",
+                       probe_set, probe_way, store_set, store_way, victim_set);
+
+      // Clear the three bits with hits right behind each, in the same set and the neighbouring sets.
+      // The slot after the probe's acceptance edge stays free so that no request waits behind it in I.
+      fill_plans.delete();
+      push_plan(0, 40, 42);
+      model.time_all_hits = 1'b1;
+      base_expected = model.expected_hits;
+      acceptance_log.delete();
+      acceptance_id_log.delete();
+      log_acceptance = 1'b1;
+      probe_log.delete();
+      log_probes = 1'b1;
+      push_load(half_of(resident[store_set][(store_way + 1) % 4], 0));
+      offsets.push_back(0);
+      deadline = edge_count + 100;
+      while (acceptance_log.size() == 0 && edge_count < deadline)
+        wait_edges(1);
+      if (acceptance_log.size() == 0) begin
+        fail($sformatf("%s: the first load is not accepted within 100 cycles", what));
+        stop_requested = 1'b1;
+        return;
+      end
+      first = acceptance_log[0];
+      push_load(half_of(stored, 0), first + 1);
+      push_store(half_of(stored, r % 2), first + 2);
+      cleared.push_back(stored);
+      push_load(half_of(resident[store_set][(store_way + 3) % 4], 1), first + 3);
+      push_load(half_of(usable_line(store_set + 1, store_way, -1, cleared), 0), first + 4);
+      push_load(half_of(resident[victim_set][r], 1), first + 5);
+      push_load(half_of(fresh, r % 2), first + 6);
+      push_load(half_of(usable_line(victim_set + 1, r, victim_set, cleared), 1), first + 7);
+      push_load(half_of(usable_line(victim_set + 63, (r + 1) % 4, victim_set, cleared), 0), first + 8);
+      push_load(half_of(probed, 1), first + 9);
+      push_probe(probed, first + 9);
+      cleared.push_back(probed);
+      push_load(half_of(resident[probe_set][(probe_way + 1) % 4], 0), first + 11);
+      push_load(half_of(usable_line(probe_set + 1, probe_way, victim_set, cleared), 1), first + 12);
+      push_load(half_of(usable_line(probe_set + 63, probe_way, victim_set, cleared), 0), first + 13);
+      push_load(half_of(resident[probe_set][(probe_way + 2) % 4], 1), first + 14);
+      push_load(half_of(resident[store_set][(store_way + 2) % 4], 0), first + 15);
+      push_load(half_of(usable_line(store_set + 63, store_way, victim_set, cleared), 1), first + 16);
+      for (int k = 1; k <= 16; k++)
+        if (k != 10)
+          offsets.push_back(k);
+      timed = offsets.size() - 2;
+      wait_accepted();
+      model.time_all_hits = 1'b0;
+      log_acceptance = 1'b0;
+      wait_probes_answered();
+      log_probes = 1'b0;
+
+      // Every request on its planned edge, the probe alone on the free one
+      if (acceptance_log.size() != offsets.size())
+        fail($sformatf("%s: %0d requests accepted, expected %0d", what, acceptance_log.size(), offsets.size()));
+      else
+        foreach (offsets[i])
+          if (acceptance_log[i] != first + offsets[i]) begin
+            fail($sformatf("%s: request %0d accepted at edge %0d, expected %0d; no reject condition holds and the port is awake",
+                           what, i, acceptance_log[i], first + offsets[i]));
+            break;
+          end
+      if (probe_log.size() != 1)
+        fail($sformatf("%s: %0d probes acknowledged, expected one", what, probe_log.size()));
+      else if (probe_log[0].accepted != first + 10)
+        fail($sformatf("%s: probe accepted at edge %0d, expected %0d (one cycle after its valid, the port waking from idle)",
+                       what, probe_log[0].accepted, first + 10));
+      else if (probe_log[0].hit !== 1'b1)
+        fail($sformatf("%s: probe of a valid line acknowledged with hit 0", what));
+      wait_idle();
+      if (model.expected_hits - base_expected != timed)
+        fail($sformatf("bench: %s, %0d of %0d hits around the clears were timed", what, model.expected_hits - base_expected, timed));
+
+      // Every other resident line and the new one still hit
+      skipped = cleared;
+      for (int w = 0; w < 4; w++)
+        skipped.push_back(resident[victim_set][w]);
+      resident_burst(skipped, '{fresh}, $sformatf("valid clears round %0d (%s)", r, what));
+
+      // Exactly one of the four old lines of the victim set has gone
+      probe_log.delete();
+      log_probes = 1'b1;
+      for (int w = 0; w < 4; w++)
+        push_probe(resident[victim_set][w]);
+      wait_idle();
+      log_probes = 1'b0;
+      hits = 0;
+      evicted = -1;
+      foreach (probe_log[i])
+        for (int w = 0; w < 4; w++)
+          if (probe_log[i].line == resident[victim_set][w]) begin
+            if (probe_log[i].hit)
+              hits++;
+            else
+              evicted = w;
+          end
+      if (probe_log.size() != 4 || hits != 3 || evicted < 0) begin
+        fail($sformatf("%s: after the miss to a full set, %0d of its four old lines were valid, expected 3", what, hits));
+        stop_requested = 1'b1;
+        return;
+      end
+      model.line_evicted(resident[victim_set][evicted]);
+
+      // Reload the cleared lines into their own ways; the new line keeps the evicted line's way
+      reloaded.push_back(probed);
+      reloaded.push_back(stored);
+      for (int w = 0; w < 4; w++)
+        if (w != evicted)
+          reloaded.push_back(resident[victim_set][w]);
+      foreach (reloaded[i]) begin
+        misses_before.push_back(model.misses_for(reloaded[i]));
+        push_load(half_of(reloaded[i], i % 2));
+      end
+      wait_idle();
+      foreach (reloaded[i])
+        expect_misses(reloaded[i], misses_before[i] + 1, $sformatf("%s, cleared line reloaded", what));
+      resident[victim_set][evicted] = fresh;
+      note($sformatf("valid clears round %0d: the miss to set %0d evicted way %0d", r, victim_set, evicted));
+    end
+    fill_plans.delete();
+    resident_burst('{}, '{}, "valid clears, every way of every set after the rounds");
   endtask
 
   // Races on one line
@@ -2320,6 +2563,248 @@ module tb_tunduru_l1d;
     fill_gap_max = 3;
   endtask
 
+  // Rows full seen one cycle behind the merge that took the last row
+
+  task automatic race_rows_full_behind_merge();
+    int cases;
+    int adjacent;
+    string gaps;
+    note($sformatf("races: a load in T while the merge that takes the last of %0d rows is in D, with entries pending on both sides", MERGE_ROWS));
+    cases = 0;
+    adjacent = 0;
+    gaps = "";
+    for (int gap = MERGE_ROWS - 1; gap <= MERGE_ROWS + 5; gap++)
+      for (int order = 0; order < 4; order++) begin
+        line_t before_line;
+        line_t line;
+        line_t after_line;
+        half_t between[$];
+        int miss_half;
+        int merged_half;
+        int rejected_half;
+        int requests;
+        int merged_index;
+        int rejected_index;
+        int entry[3];
+        longint first;
+        longint deadline;
+        logic [7:0] rejected_id;
+        string what;
+
+        before_line = new_line(cases % 64);
+        line = new_line((cases + 21) % 64);
+        after_line = new_line((cases + 42) % 64);
+        miss_half = cases % 2;
+        merged_half = (cases / 2) % 2;
+        rejected_half = (cases / 4) % 2;
+        what = $sformatf("rows full behind a merge, gap %0d, release order %0d", gap, order);
+        cases++;
+
+        // Hold every fill so that the entries stay open
+        held_lines[before_line] = 1'b1;
+        held_lines[line] = 1'b1;
+        held_lines[after_line] = 1'b1;
+        fill_plans.delete();
+        link_log.delete();
+        log_link = 1'b1;
+        acceptance_log.delete();
+        acceptance_id_log.delete();
+        log_acceptance = 1'b1;
+
+        // Allocate the entry before, then place the rest from its acceptance edge
+        push_load(half_of(before_line, order % 2));
+        deadline = edge_count + 100;
+        while (acceptance_log.size() == 0 && edge_count < deadline)
+          wait_edges(1);
+        if (acceptance_log.size() == 0) begin
+          fail($sformatf("%s: the first load is not accepted within 100 cycles", what));
+          stop_requested = 1'b1;
+          return;
+        end
+        first = acceptance_log[0];
+
+        // Between the miss and the pair go the loads that leave one free row, the entry after,
+        // and a merge onto each neighbour that takes its last row; what does not fit follows the pair
+        for (int i = 2; i < MERGE_ROWS; i++)
+          between.push_back(half_of(line, i % 2));
+        between.push_back(half_of(after_line, gap % 2));
+        between.push_back(half_of(before_line, 1 - order % 2));
+        between.push_back(half_of(after_line, 1 - gap % 2));
+        push_load(half_of(line, miss_half), first + 1);
+        requests = 2;
+        for (int slot = 1; slot < gap; slot++)
+          if (between.size() > 0) begin
+            push_load(between.pop_front(), first + 1 + slot);
+            requests++;
+          end
+        merged_index = requests;
+        rejected_index = requests + 1;
+        push_load(half_of(line, merged_half), first + 1 + gap);
+        push_load(half_of(line, rejected_half), first + 2 + gap);
+        while (between.size() > 0)
+          push_load(between.pop_front(), first + 3 + gap);
+
+        // The pair must be accepted on consecutive edges while every fill is still held
+        deadline = edge_count + 200;
+        while (acceptance_log.size() <= rejected_index && edge_count < deadline)
+          wait_edges(1);
+        if (acceptance_log.size() <= rejected_index) begin
+          fail($sformatf("%s: only %0d of the first %0d loads accepted within 200 cycles", what, acceptance_log.size(), rejected_index + 1));
+          stop_requested = 1'b1;
+          return;
+        end
+        if (acceptance_log[rejected_index] != acceptance_log[merged_index] + 1)
+          fail($sformatf("bench: %s, the pair was accepted at edges %0d and %0d, not on consecutive edges",
+                         what, acceptance_log[merged_index], acceptance_log[rejected_index]));
+        gaps = {gaps, $sformatf(" %0d", acceptance_log[merged_index] - acceptance_log[1])};
+        rejected_id = acceptance_id_log[rejected_index];
+        log_acceptance = 1'b0;
+        wait_edges(20);
+
+        // Release the fills in this case's order
+        held_lines.delete(before_line);
+        held_lines.delete(line);
+        held_lines.delete(after_line);
+        case (order)
+          0: begin
+            release_line_fills(line, merged_half, 1, 30);
+            release_line_fills(before_line, 0, 2, 3);
+            release_line_fills(after_line, 1, 4, 5);
+          end
+          1: begin
+            release_line_fills(after_line, 0, 1, 2);
+            release_line_fills(before_line, 1, 3, 4);
+            release_line_fills(line, 1 - merged_half, 6, 7);
+          end
+          2: begin
+            release_line_fills(before_line, 0, 1, 40);
+            release_line_fills(line, 0, 2, 3);
+            release_line_fills(after_line, 1, 5, 6);
+          end
+          default: begin
+            release_line_fills(line, 0, 1, 4);
+            release_line_fills(after_line, 1, 2, 5);
+            release_line_fills(before_line, 0, 3, 6);
+          end
+        endcase
+
+        // Every load is answered; a lost row would leave one waiting for ever
+        deadline = edge_count + 800;
+        while (model.outstanding_count() > 0 && edge_count < deadline)
+          wait_edges(1);
+        if (model.outstanding_count() > 0) begin
+          foreach (model.outstanding[id])
+            fail($sformatf("%s: load id %0d to %h accepted at edge %0d is not answered 800 cycles after the fills were released",
+                           what, id, model.outstanding[id].address, model.outstanding[id].accepted));
+          stop_requested = 1'b1;
+          return;
+        end
+        wait_idle(8);
+        log_link = 1'b0;
+
+        // The rejected load hits after the install, so it is answered after the line's last beat
+        if (!last_beat_of.exists(line) || response_edge_of[rejected_id] <= last_beat_of[line])
+          fail($sformatf("%s: the load rejected for a full entry (id %0d) was answered at edge %0d, not after the line's last beat at edge %0d",
+                         what, rejected_id, response_edge_of[rejected_id], last_beat_of.exists(line) ? last_beat_of[line] : -1));
+        expect_misses(before_line, 1, {what, ", entry before"});
+        expect_misses(line, 1, what);
+        expect_misses(after_line, 1, {what, ", entry after"});
+
+        // Count the cases in which the three entries took neighbouring indices
+        foreach (entry[k])
+          entry[k] = -1;
+        foreach (link_log[i])
+          if (!link_log[i].write) begin
+            if (line_of(link_log[i].address) == before_line)
+              entry[0] = int'(link_log[i].id);
+            if (line_of(link_log[i].address) == line)
+              entry[1] = int'(link_log[i].id);
+            if (line_of(link_log[i].address) == after_line)
+              entry[2] = int'(link_log[i].id);
+          end
+        if (entry[1] == entry[0] + 1 && entry[2] == entry[1] + 1)
+          adjacent++;
+      end
+    note($sformatf("%0d rows-full cases, pair accepted this many edges after the miss:%s; entries before and after at the neighbouring indices in %0d",
+                   cases, gaps, adjacent));
+    fill_plans.delete();
+  endtask
+
+  // Back-to-back misses with free entries leave on the L2 link one per cycle
+
+  task automatic race_miss_pairs_on_link();
+    note("races: two and four misses accepted on consecutive edges leave on consecutive edges of the L2 link");
+    for (int count = 2; count <= 4; count += 2)
+      for (int occupancy = 0; occupancy < 3; occupancy++)
+        for (int same_set = 0; same_set < 2; same_set++) begin
+          line_t lines[$];
+          longint base;
+          longint t0;
+          int occupied;
+          string what;
+          occupied = occupancy == 0 ? 0 : occupancy == 1 ? 9 : PMT_ENTRIES - count;
+          what = $sformatf("%0d misses to %s with %0d of %0d entries pending", count, same_set == 1 ? "one set" : "different sets",
+                           occupied, PMT_ENTRIES);
+
+          // Keep some entries pending in sets 16 to 63
+          if (occupied > 0) begin
+            base = total_misses;
+            hold_new_fills = 1'b1;
+            for (int i = 0; i < occupied; i++)
+              push_load(half_of(new_line(16 + i % 48), i % 2));
+            wait_until_misses(base + occupied);
+            wait_edges(8);
+            hold_new_fills = 1'b0;
+          end
+
+          // Misses queued together, so the port takes them on consecutive edges
+          fill_plans.delete();
+          for (int i = 0; i < count; i++)
+            push_plan(i % 2, 12, 14);
+          base = total_misses;
+          link_log.delete();
+          log_link = 1'b1;
+          acceptance_log.delete();
+          acceptance_id_log.delete();
+          log_acceptance = 1'b1;
+          t0 = edge_count + 4;
+          for (int i = 0; i < count; i++) begin
+            lines.push_back(new_line(same_set == 1 ? 12 + occupancy : 4 * occupancy + i));
+            push_load(half_of(lines[i], (i + same_set) % 2), t0);
+          end
+          wait_accepted();
+          wait_until_misses(base + count);
+          log_acceptance = 1'b0;
+          log_link = 1'b0;
+
+          // Each miss leaves in cycle 4 after its acceptance, one per cycle
+          if (acceptance_log.size() != count || acceptance_log[count - 1] - acceptance_log[0] != count - 1)
+            fail($sformatf("%s: %0d acceptances from edge %0d to %0d, expected %0d on consecutive edges", what, acceptance_log.size(),
+                           acceptance_log.size() > 0 ? acceptance_log[0] : -1,
+                           acceptance_log.size() > 0 ? acceptance_log[acceptance_log.size() - 1] : -1, count));
+          else if (link_log.size() != count)
+            fail($sformatf("%s: %0d transfers on the L2 link, expected %0d misses", what, link_log.size(), count));
+          else
+            for (int i = 0; i < count; i++) begin
+              if (link_log[i].write || line_of(link_log[i].address) != lines[i]) begin
+                fail($sformatf("%s: transfer %0d on the L2 link is not the miss of load %0d", what, i, i));
+                break;
+              end
+              if (link_log[i].at != acceptance_log[i] + L2_LATENCY) begin
+                fail($sformatf("%s: miss %0d accepted at edge %0d left on the L2 link at edge %0d, expected edge %0d (cycle 4 after acceptance, one miss per cycle, earlier miss at edge %0d)",
+                               what, i, acceptance_log[i], link_log[i].at, acceptance_log[i] + L2_LATENCY, i > 0 ? link_log[i - 1].at : -1));
+                break;
+              end
+            end
+
+          release_all_fills(2);
+          wait_idle();
+          foreach (lines[i])
+            expect_misses(lines[i], 1, what);
+        end
+    fill_plans.delete();
+  endtask
+
   task automatic run_races();
     clear_counters();
     race_single_ops();
@@ -2335,8 +2820,10 @@ module tb_tunduru_l1d;
     race_two_misses_one_set();
     race_last_entry();
     race_miss_stream();
+    race_miss_pairs_on_link();
     race_merge_rows_full();
     race_merge_rows_neighbours();
+    race_rows_full_behind_merge();
     race_l2_queue_full();
     race_probe_behind_rejected_store();
     race_load_probe_load();
