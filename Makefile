@@ -14,16 +14,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 RESULTS = build/flow/results/asap7/tunduru_l1d/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/tunduru_l1d/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route final model ci-flow check-floorplan check-floorplan-bad report-place
+.PHONY: stamps synth floorplan place cts route final model ci-flow check-floorplan check-floorplan-bad report-place
+
+# Clear the results whose inputs changed
+LOGS = build/flow/logs/asap7/tunduru_l1d/$(FLOW_VARIANT)
+
+stamps:
+	sh flow/stamps.sh $(RESULTS) $(LOGS)
 
 # Flow stages
-synth:
+synth: stamps
 	$(ORFS) synth
 
-floorplan:
+floorplan: stamps
 	$(ORFS) floorplan
 
-place:
+place: stamps
 	$(ORFS) place
 
 cts:
@@ -37,6 +43,7 @@ final:
 
 # Placement report and picture
 report-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_shares.tcl RUN_LOG_NAME_STEM=3_report_shares
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture OR_ARGS=-gui
 

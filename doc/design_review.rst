@@ -3,7 +3,7 @@ Tunduru-L1D design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". A later change to the architecture gets the same review, and the third table holds those.
 
-Coverage names the testbench runs by their ``+test`` argument, and ``make model`` runs the message model and the pipeline model. Every testbench run named here passes on the RTL as built, and the models pass as listed in the document "Protocol models". The sign-off runs, the four-state reset simulation, the netlist runs of the testbench and the build with ``PMT_ENTRIES`` = 48 have not been run yet, so they are marked as planned.
+Coverage names the testbench runs by their ``+test`` argument, and ``make model`` runs the message model and the pipeline model. Every testbench run named here passes on the RTL as built, and the models pass as listed in the document "Protocol models". The sign-off runs, the four-state reset simulation and the netlist runs of the testbench have not been run yet, so they are marked as planned. The design is built with ``PMT_ENTRIES`` = 48, and the testbench passes at 48 and at 32 entries.
 
 First review
 ------------
@@ -51,7 +51,7 @@ First review
      - After two core resets a one-bit fill epoch repeats, and an old fill answers a new miss with the same id. At 48 entries the 6-bit id has no bit for the epoch.
      - high
      - Fill-owed flags for each pending-miss index, reset only at power-on. Owed beats are discarded and owed indices are not allocated.
-     - ``core_reset`` with one and two resets. Planned: a build with ``PMT_ENTRIES`` = 48.
+     - ``core_reset`` with one and two resets, on the 48-entry build.
    * - DR-8
      - With L2 idle at power-on the fill unit's clock gate stays closed through reset, so its flops keep their power-up state and it replays rows nobody wrote.
      - high
@@ -145,7 +145,7 @@ No deadlock or starvation was found in these cases:
 - An MBIST drain. The waiting load keeps the core from being quiet, so probes are still served and the acknowledgement arrives.
 - A core reset. The waiting load is dropped, and probes that were looked up before the reset stay marked until their acknowledgement.
 
-The rule is redundant when L2 follows the hold rule of the protocol models (PC-1), which the specification requires, and neither row below fails then. Every miss that the rule holds back would reach L2 after the directory sent its probe, and L2 then holds it until the directory's write, so the fill carries the new data. With the testbench's L2, which follows the hold rule, a directed load behind a probe with a held acknowledgement returns correct data with the rule removed. The rule does not replace the hold rule, because a miss sent after the acknowledgement and served before the write still leaves a stale line (PC-1). The rule is only needed for an L2 that holds misses from the acknowledgement instead of from the probe, and for such an L2 it leaves the gap in the last row. Directed cases with such an L2 reproduce LC-1 with the rule removed and the core reset form of LC-2 with the rule in place. They are not yet part of the testbench, and the MBIST form of LC-2 follows from the same probe queue logic without a run.
+The rule is redundant when L2 follows the hold rule of the protocol models (PC-1), which the specification requires, and neither row below fails then. Every miss that the rule holds back would reach L2 after the directory sent its probe, and L2 then holds it until the directory's write, so the fill carries the new data. With the testbench's L2, which follows the hold rule, a directed load behind a probe with a held acknowledgement returns correct data with the rule removed. The rule does not replace the hold rule, because a miss sent after the acknowledgement and served before the write still leaves a stale line (PC-1). The rule is only needed for an L2 that holds misses from the acknowledgement instead of from the probe, and for such an L2 it leaves the gap in the last row. Directed cases with such an L2 reproduce LC-1 with the rule removed and the core reset form of LC-2 with the rule in place. They are not yet part of the testbench, and the MBIST form of LC-2 follows from the same probe queue logic without a run. The probe unit now covers both forms of LC-2.
 
 .. list-table::
    :header-rows: 1
@@ -164,5 +164,5 @@ The rule is redundant when L2 follows the hold rule of the protocol models (PC-1
    * - LC-2
      - A probe to line X is accepted during a core reset, or waits unissued when the reset starts, and is acknowledged as a miss without a lookup. The directory holds ``probe_ack_ready`` low past the reset. A load of X accepted after the reset is not compared with that probe, misses, and L2 takes the miss before the acknowledgement. A load accepted after the acknowledgement then merges and returns the old data, and X is installed stale. A probe accepted while MBIST runs is answered the same way and leaves the same gap after the run.
      - medium, with an L2 that holds misses from the acknowledgement
-     - Proposed, not in the RTL: compare loads with every probe in the queue that is not yet acknowledged, not only with probes that have been looked up. A probe that waits for I issues ahead of every request, so the wider compare cannot hold a load forever. With the hold rule no fix is needed.
+     - Fixed in the probe unit: loads are compared with every probe that has been looked up or answered as a miss without a lookup, until its acknowledgement is taken. A probe that waits for I issues ahead of every request, so the wider compare cannot hold a load forever. With the hold rule no fix would be needed.
      - Planned: ``core_reset`` and ``mbist`` with a held acknowledgement and an L2 that holds from the acknowledgement

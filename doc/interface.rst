@@ -544,7 +544,7 @@ The registers are 32-bit words on the AHB-Lite slave, selected by ``ahb_haddr[11
 =======  ===================  ======  ======================
 Offset   Name                 Access  Reset value
 =======  ===================  ======  ======================
-0x000    ``ID``               RO      0x4C3144 followed by ``PMT_ENTRIES`` (0x4C314420 at 32)
+0x000    ``ID``               RO      0x4C3144 followed by ``PMT_ENTRIES`` (0x4C314430 at the default of 48)
 0x004    ``CTRL``             RW      0x0000_0004
 0x008    ``STATUS``           RO      0x0000_0000
 0x00C    ``MBIST_FAIL_ADDR``  RO      0x0000_0000

@@ -3,7 +3,7 @@ Tunduru-L1D specification
 
 Tunduru-L1D is the vector L1 data cache of one compute unit. It holds 32 KB in four ways of 64 sets, with 128-byte lines and 48-bit physical addresses. The cache is write-through with no write allocate, and a store that hits invalidates its line. Lines are held shared and are tracked by the system directory, whose probes invalidate them. The block is implemented flat in ASAP7 at 1.06 GHz (0.943 ns), with about 50,000 cells and 13 SRAM macros. Most of the 228 compute units of the chip are idle or lightly loaded, so the block is built for low idle and partial-load power.
 
-The design has one level. Its top module is ``tunduru_l1d``, and it has one parameter, ``PMT_ENTRIES``, the number of pending-miss entries (32 by default, legal from 16 to 48). The ports and registers are specified in the document "Tunduru-L1D interface".
+The design has one level. Its top module is ``tunduru_l1d``, and it has one parameter, ``PMT_ENTRIES``, the number of pending-miss entries (48 by default, legal from 16 to 48). The first synthesis gave 36,176 cells at 32 entries, below the planned 50,000, so the default is the largest legal size, which comes nearest it. The ports and registers are specified in the document "Tunduru-L1D interface".
 
 Organization
 ------------
@@ -85,7 +85,7 @@ Units
      - Fill beat buffer, data macro write scheduling, replay of merged loads and install.
    * - L2 request queue
      - ``l1d_l2q``
-     - Misses and write-through stores in one FIFO of four entries, in commit order, feeding two send slots at the east pins. One slot drives the link while the other is loaded, and a one-bit send pointer that ``l2req_ready`` flips selects between them. Store acknowledgement queue of four entries.
+     - Misses and write-through stores in one FIFO of four entries, in commit order, behind an output register at the east pins. The output register takes the next request when ``l2req_ready`` is high or it is empty, and the ready reaches that 628-bit load select through one gate. Store acknowledgement queue of four entries.
    * - Probe unit
      - ``l1d_probe``
      - Probe queue of two entries. Acknowledgements leave in probe order. Reset only at power-on.

@@ -10,6 +10,7 @@ namespace eval ::clock_balance {
   variable dead_band 4e-12
   variable change_cost 3e-12
   variable pins {}
+  variable target {}
   variable serial 0
 }
 
@@ -66,7 +67,11 @@ proc ::clock_balance::leaves { net } {
 # counts as the branch of its own gate.
 proc ::clock_balance::measure { clock macro_offset } {
   variable pins
+  variable target
   lassign [::clock_arrival::measure $clock] name pins means
+  if { [dict size $target] } {
+    set means $target
+  }
   set sums [dict create]
   set counts [dict create]
   dict for {pin corners} $pins {
@@ -254,6 +259,7 @@ proc ::clock_balance::pass { clock macro_offset threshold } {
       if { [tcl::mathfunc::max {*}[lmap value [dict values $need] { expr { abs($value) } }]] < $threshold } {
         continue
       }
+      set late 0
       if { $gate eq "@root" } {
         set late [expr { [tcl::mathfunc::max {*}[dict values $need]] < 0 }]
         set iterms [root_pins $late]
@@ -262,7 +268,11 @@ proc ::clock_balance::pass { clock macro_offset threshold } {
       }
       set changed 0
       foreach iterm $iterms {
-        lassign [plan $clock $iterm $need] up count
+        set own $need
+        if { $gate eq "@root" && $late } {
+          set own [register_need $iterm $means]
+        }
+        lassign [plan $clock $iterm $own] up count
         if { $up == 0 && $count == 0 } {
           continue
         }
@@ -297,6 +307,15 @@ proc ::clock_balance::apply_moves { removals additions } {
     incr changes $count
   }
   return $changes
+}
+
+# Offset of one register from the target, as a need
+# Root registers are moved one by one, and each is taken by its own arrival, because moving all of
+# them by the branch average left the far ones 45 ps early.
+proc ::clock_balance::register_need { iterm means } {
+  variable pins
+  set corners [dict get $pins [pin_of $iterm]]
+  return [dict map {corner mean} $means { expr { $mean - [dict get $corners $corner] } }]
 }
 
 # Find the pins that shift the registers on the root
@@ -366,8 +385,13 @@ proc ::clock_balance::report { clock label limit } {
 }
 
 # Balance until every register is within the limit at every corner
+# The target stays at the first mean, since branches chasing a mean that they move themselves
+# never settle.
 proc ::clock_balance::run { clock passes macro_offset } {
+  variable target
+  set target {}
   set outside [report $clock before 30e-12]
+  set target [lindex [::clock_arrival::measure $clock] 2]
   for { set i 1 } { $i <= $passes && $outside > 0 } { incr i } {
     set changes [pass $clock $macro_offset 10e-12]
     detailed_placement

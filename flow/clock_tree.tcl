@@ -12,6 +12,7 @@ estimate_parasitics -placement
 foreach clock {clk hclk} {
   ::clock_balance::run $clock $::env(CLOCK_BALANCE_PASSES) [expr { $::env(SRAM_CLOCK_OFFSET) * 1e-12 }]
 }
+write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # Read the constraints again with the tree built
 # Port delays count from the mean clock arrival at the registers, which only a built tree gives,
@@ -21,8 +22,18 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup at the slow corner, then hold at the fast one
+# The setup pass is bounded because the L2 request outputs miss by about 200 ps from placement on,
+# which the tree does not change, and an open-ended pass spends its time there.
+repair_timing -setup -setup_margin 0 -repair_tns [expr { [info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100 }] \
+  -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
+
+# Free the kit's hold buffers for hold repair
+# The platform bars every *xp* cell, the HB delay cells among them. Each input port path needs
+# about 50 ps at FF (the reference register's early arrival against the capturing register's late
+# one), and BUFx2 gives about 12 ps a stage there.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -63,9 +63,15 @@ export HOLD_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Clock gate sizing and branch balancing
-# These are read from the clock tree stage on, never by placement.
+# Clock gate sizing, branch balancing and repair after the tree
+# Settings from here on are read from the clock tree stage on, never by placement.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_pre.tcl
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 export CLOCK_BALANCE_PASSES = 6
 export SRAM_CLOCK_OFFSET = 0
+export CTS_SETUP_ITERATIONS = 1000
+export CTS_HOLD_MARGIN = 5
+
+# Global route with its own bounded repair
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl

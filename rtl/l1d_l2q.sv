@@ -58,16 +58,13 @@ module l1d_l2q
   logic [2:0]   waiting_q;
   logic [2:0]   count_q;
 
-  // Two send slots at the east pins. One is on the port while the other is
-  // loaded, so the late ready reaches only the slot valids and the send
-  // pointer, and every wide register loads on registered state alone.
-  logic [1:0]   slot_valid_q;
-  logic         slot_write_q [2];
-  logic [47:6]  slot_address_q [2];
-  logic [7:0]   slot_id_q [2];
-  logic [511:0] slot_data_q [2];
-  logic [63:0]  slot_mask_q [2];
-  logic         send_q;
+  // Output register at the east pins
+  logic         out_valid_q;
+  logic         out_write_q;
+  logic [47:6]  out_address_q;
+  logic [7:0]   out_id_q;
+  logic [511:0] out_data_q;
+  logic [63:0]  out_mask_q;
 
   // Acknowledgements owed for stores that L2 has taken
   logic [7:0]   ack_id_q [4];
@@ -80,10 +77,9 @@ module l1d_l2q
   logic         push;
   logic         pop;
   logic         take;
-  logic         target;
-  logic         target_free;
-  logic [1:0]   store_slots;
-  logic [7:0]   send_id;
+  // Kept as a net of its own so that synthesis puts nothing between the ready
+  // pin and the buffer tree that carries it to the 628-bit load select.
+  (* keep *) logic advance;
   logic         candidate_ready;
   logic         candidate_write;
   logic         next_write;
@@ -151,52 +147,36 @@ module l1d_l2q
   assign next_data = (waiting_q != 3'd0) ? data_q[read_q] : middle_data_q;
   assign next_mask = (waiting_q != 3'd0) ? mask_q[read_q] : middle_mask_q;
 
-  // Send from the slot that the pointer selects
-  assign l2req_valid = slot_valid_q[send_q];
-  assign l2req_write = slot_write_q[send_q];
-  assign l2req_addr = slot_address_q[send_q];
-  assign send_id = slot_id_q[send_q];
-  assign l2req_id = slot_write_q[send_q] ? 6'd0 : send_id[5:0];
-  assign l2req_wdata = slot_data_q[send_q];
-  assign l2req_wmask = slot_mask_q[send_q];
-  assign pop = l2req_valid && l2req_ready;
-  assign ack_push = pop && l2req_write;
-
-  // Load the slot after the one on the port, or the one on the port when both
-  // are empty. A store moves up only when its acknowledgement has room.
-  assign target = slot_valid_q[send_q] ? !send_q : send_q;
-  assign target_free = !slot_valid_q[target];
-  assign store_slots = {1'b0, slot_valid_q[0] && slot_write_q[0]} + {1'b0, slot_valid_q[1] && slot_write_q[1]};
-  assign ack_reserved = ack_count_q + {1'b0, store_slots};
-  assign take = target_free && candidate_ready && (!candidate_write || (ack_reserved < 3'd4));
+  // Send from the output register. The late ready from the east pins selects
+  // the register's next value directly and reaches no enable, so the port
+  // path ends on registers and the wide mux select stays one gate from the pin.
+  assign l2req_valid = out_valid_q;
+  assign l2req_write = out_write_q;
+  assign l2req_addr = out_address_q;
+  assign l2req_id = out_write_q ? 6'd0 : out_id_q[5:0];
+  assign l2req_wdata = out_data_q;
+  assign l2req_wmask = out_mask_q;
+  assign pop = out_valid_q && l2req_ready;
+  assign ack_push = pop && out_write_q;
+  assign advance = !out_valid_q || l2req_ready;
+  assign ack_reserved = ack_count_q + {2'd0, out_valid_q && out_write_q};
+  assign take = advance && candidate_ready && (!candidate_write || (ack_reserved < 3'd4));
 
   always_ff @(posedge gated_clk) begin
     if (core_reset) begin
-      slot_valid_q <= 2'b00;
-      send_q <= 1'b0;
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (take && (target == 1'(i))) begin
-          slot_valid_q[i] <= 1'b1;
-        end else if (pop && (send_q == 1'(i))) begin
-          slot_valid_q[i] <= 1'b0;
-        end
-      end
-      if (pop) begin
-        send_q <= !send_q;
-      end
+      out_valid_q <= 1'b0;
+    end else if (advance) begin
+      out_valid_q <= take;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (take && (target == 1'(i))) begin
-        slot_write_q[i] <= next_write;
-        slot_address_q[i] <= next_address;
-        slot_id_q[i] <= next_id;
-        slot_data_q[i] <= next_data;
-        slot_mask_q[i] <= next_mask;
-      end
+    if (advance) begin
+      out_write_q <= next_write;
+      out_address_q <= next_address;
+      out_id_q <= next_id;
+      out_data_q <= next_data;
+      out_mask_q <= next_mask;
     end
   end
 
@@ -258,7 +238,7 @@ module l1d_l2q
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (ack_push && (ack_tail_q == 2'(i))) begin
-        ack_id_q[i] <= send_id;
+        ack_id_q[i] <= out_id_q;
       end
     end
   end

@@ -1,0 +1,29 @@
+# Tunduru-L1D timing repair on global routes
+
+# Read timing with global-route parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold, and route the changed nets again
+# The setup pass is bounded for the same reason as after the tree.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns [expr { [info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100 }] \
+  -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Report timing and clock spread on the repaired routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+source [file join [file dirname [info script]] clock_balance.tcl]
+source /opt/signoff/sdc.tcl
+foreach clock {clk hclk} {
+  ::clock_balance::report $clock "global route" 30e-12
+}

@@ -1,0 +1,118 @@
+Run table
+=========
+
+One row for each run that decided something. Placement runs are ``make ci-flow`` (synthesis, floorplan, power grid, scan, global and detailed placement) timed at SS in func mode with 5% OCV, 10% on the macros and 28 ps of setup uncertainty, with ideal clocks and placement parasitics. Cells are synthesized standard cells plus the 13 macros. Overflow is the global placer's share of overflowed tiles at its last iteration. Hold, DRC and routing overflow are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - synth-1
+     - before 85ef353, 32 entries
+     - synthesis
+     - 36,176
+     -
+     -
+     -
+     -
+     -
+     -
+     - place-1-first.rst
+   * - place-1
+     - before 85ef353, 32 entries, port enables gated
+     - placement
+     - 36,443
+     - +22.0
+     - 0
+     - not run
+     - not read
+     - not run
+     - 52.9%
+     - place-1-first.rst
+   * - place-2
+     - before 85ef353, 32 entries, port enables ungated
+     - placement
+     - 42,025
+     - -48.1
+     - -13.2
+     - not run
+     - 2.5%
+     - not run
+     - 52.9%
+     - place-1-first.rst
+   * - cts-trial-1
+     - as place-2
+     - clock tree, stock settings
+     - 42,025
+     - -48.75
+     -
+     - -98.8 ps, 1,091 endpoints after 21 min of repair
+     -
+     - not run
+     -
+     - cts-trial.rst
+   * - place-3
+     - d1ca4be with 48 entries
+     - placement
+     - 38,656
+     - -212.2
+     - -97.8
+     - not run
+     - 2.45%
+     - not run
+     - 53.7%
+     - place-2-pmt48.rst
+   * - place-4a
+     - 9bfa587
+     - placement
+     - 42,487
+     - -73.5
+     - -14.1
+     - not run
+     - 2.40%
+     - not run
+     - 53.2%
+     - place-2-pmt48.rst
+   * - place-4b
+     - 29b3f58
+     - placement
+     - 42,591
+     - -241.2
+     - -89.7
+     - not run
+     - 2.14%
+     - not run
+     - 53.7%
+     - place-2-pmt48.rst
+   * - place-4c
+     - 29b3f58 with the output register restored, no repair at placement
+     - placement
+     - 42,871
+     - -112.8
+     - -41.7
+     - not run
+     - 2.42%
+     - not run
+     - 53.1%
+     - place-2-pmt48.rst
+   * - place-5
+     - the commit that adds flow/place.tcl's repair (see the README)
+     - placement with setup repair
+     - 42,871
+     - -0.6
+     - -0.0007
+     - not run
+     - 2.42%
+     - not run
+     - 53.1%
+     - place-2-pmt48.rst
