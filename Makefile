@@ -77,7 +77,7 @@ ci-flow: place
 SIGNOFF_CONFIG = signoff/tunduru_l1d.toml
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 
 # Constraints and taps on the placed database
 ci-early:

@@ -121,7 +121,7 @@ A second review worked six more cases through the plan. Every one of them fails 
      - Synchronizers with asynchronous clear assert the internal reset in the middle of a cycle. Gated and ungated flops can then leave or enter reset one cycle apart, and the assertion path is not timed.
      - medium
      - The reset synchronizers are plain flops without asynchronous clear, so both edges of an internal reset fall on a clock edge.
-     - Planned: the four-state reset simulation
+     - ``make check-resets`` (no flop with an asynchronous set or clear in the synthesized netlist, run by CI). Planned: the four-state reset simulation
    * - 6
      - One fill-owed flag for each index, cleared by the first beat, lets the index be allocated again while the second beat of the old miss is still owed. That beat then answers the new miss with another line.
      - high

@@ -75,3 +75,4 @@ export CTS_HOLD_MARGIN = 5
 # Global route with its own bounded repair
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
+export GRT_SETUP_ITERATIONS = 200

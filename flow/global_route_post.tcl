@@ -7,11 +7,12 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold, and route the changed nets again
-# The setup pass is bounded for the same reason as after the tree.
+# The setup pass is bounded for the same reason as after the tree, and more tightly, because each
+# move here costs an incremental route.
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns [expr { [info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100 }] \
-  -max_iterations $::env(CTS_SETUP_ITERATIONS) -verbose
+  -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement

@@ -8,7 +8,7 @@ The picture is the placed design of run place-5 (white: standard cells; outlines
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless the run says otherwise. "Placed" figures are at global and detailed placement with ideal clocks and placement parasitics; no clock tree, routing or sign-off timing has been run in the committed flow yet.
+Figures come from commit 9eb2da4 (runs place-5 and the CI run on a clean checkout of it, which reproduced the placed slack exactly) unless the run says otherwise. "Placed" figures are at global and detailed placement with ideal clocks and placement parasitics; no clock tree, routing or sign-off timing has been run in the committed flow yet.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -16,7 +16,7 @@ Figures come from commit `COMMIT` unless the run says otherwise. "Placed" figure
 | Setup within 5% of the period at placement | >= -47 ps | -0.6 ps | place-5 | met |
 | Hold at FF | slack >= 0 | not measured | none | open |
 | Fabric clock | 2.5 ns | +774.2 ps worst slack of the hclk group, placed, func | place-5 | open: not routed |
-| Port budgets (380, 520, 1,250 ps from the mean clock arrival) | as specified | constraints accepted by `signoff --early` in all three modes | ci-early | constraints closed; l2req link open |
+| Port budgets (380, 520, 1,250 ps from the mean clock arrival) | as specified | constraints accepted by `signoff --early` in all three modes (sdc, constrained, exceptions pass); placed port paths meet setup but the two l2req_ready paths at -0.6 ps | place-5, ci-early | constraints closed; timing open until routed |
 | Hit return bandwidth | 67.8 GB/s | 67.9 GB/s (64 bytes every cycle at 0.943 ns) | bench `+test=stream` | met on RTL |
 | Full load sustained | a request every cycle but probes | 0.931 of 0.937 requests per cycle at 25% stores | bench `+test=workload` | met at this mix; 77% at 0% stores (listed) |
 | Cells | about 50,000 (limit 100,000) | 42,871 synthesized (13 of them macros), 46,200 standard cells placed with taps, scan and repair | place-5 | met |
@@ -35,15 +35,15 @@ Figures come from commit `COMMIT` unless the run says otherwise. "Placed" figure
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review documents; the two Murphi protocol models (`make model`, all four configurations pass, about 5 minutes); the RTL at full size with `PMT_ENTRIES` = 48; the self-checking testbench, whose 12 runs pass on the RTL in about 4 seconds; coverage and mutants (26 of 30 and 18 of 20 caught, commit 29b3f58); the constraints for func, shift and mbist, accepted by `signoff run --early`; the flow through placement with scan flops and clock gates in; the floorplan, pin, layer, M7 and scan checks.
+Closed: the specification, interface and design review documents; the two Murphi protocol models (`make model`, all four configurations pass, about 5 minutes); the RTL at full size with `PMT_ENTRIES` = 48; the self-checking testbench, whose 12 runs pass on the RTL in about 4 seconds; coverage (90% of lines and branches required) and mutants (26 of 30 and 18 of 20 caught, commit 9eb2da4); the constraints for func, shift and mbist, accepted by `signoff run --early`; the flow through placement with scan flops and clock gates in; the floorplan, pin, layer, M7 and scan checks.
 
-Open: the clock tree, routing, GDS and every sign-off check that needs them (listed in `signoff/pending`); the power and IR figures; the SLVT share; the scan shift simulation and the four-state reset simulation; gate-level runs of the bench; six mutant survivors (doc/design_review.rst); full-load throughput when stores are rare. The design is not signed off.
+Open: the clock tree, routing, GDS and every sign-off check that needs them (listed in `signoff/pending`). The clock tree and routing scripts (flow/clock_tree_pre.tcl, flow/clock_tree.tcl, flow/clock_balance.tcl, flow/global_route_post.tcl) are a trial, recorded in runs/cts-trial.rst, and are not yet run by CI; the power and IR figures; the SLVT share; the scan shift simulation and the four-state reset simulation; gate-level runs of the bench; six mutant survivors (doc/design_review.rst); full-load throughput when stores are rare. The design is not signed off.
 
 ## Using the repository
 
-The test command is `.ci/run`, which runs `make ci`:
+The test command is `.ci/run`, which runs `make ci` (about 28 minutes on 8 cores from a clean checkout):
 
-- `signoff run signoff/tunduru_l1d.toml --only lock,design,bench,mutants`
+- `signoff run signoff/tunduru_l1d.toml --only lock,design,bench,coverage,mutants`
 - `make ci-flow`: synthesis, floorplan, power grid, scan insertion, placement, the placement report, the floorplan and scan check, and the reset check
 - `signoff run signoff/tunduru_l1d.toml --early` on the placed database, which fails on an unconstrained endpoint or a constraint that matches nothing
 
