@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 RESULTS = build/flow/results/asap7/tunduru_l1d/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/tunduru_l1d/$(FLOW_VARIANT)
 
-.PHONY: stamps synth floorplan place cts route final model ci-flow check-floorplan check-floorplan-bad report-place
+.PHONY: stamps synth floorplan place cts route final model ci-flow check-floorplan check-floorplan-bad report-place do-cts do-grt do-route do-finish
 
 # Clear the results whose inputs changed
 LOGS = build/flow/logs/asap7/tunduru_l1d/$(FLOW_VARIANT)
@@ -40,6 +40,10 @@ route:
 
 final:
 	$(ORFS) finish
+
+# Later stages on the results already in place, without rebuilding the earlier ones
+do-cts do-grt do-route do-finish:
+	$(ORFS) $@
 
 # Placement report and picture
 report-place:

@@ -1,9 +1,5 @@
 # Tunduru-L1D clock gate balancing
 
-# The tree builder balances each gated net by its own delay model and leaves whole branches 30 to
-# 60 ps off the mean. These procedures measure every branch with the port budget's own mean
-# (clock_arrival in the sign-off SDC helper) and shift it at its gate's clock pin.
-
 namespace eval ::clock_balance {
   variable delay_cell BUFx2_ASAP7_75t_R
   variable stage_delay {slow 18e-12 fast 10e-12}
@@ -63,8 +59,10 @@ proc ::clock_balance::leaves { net } {
 }
 
 # Measure the mean offset of each branch at each corner
-# A branch is the set of registers right below one gate (or the root), and each SRAM clock pin
-# counts as the branch of its own gate.
+# The tree builder balances each gated net by its own delay model and leaves whole branches 30 to
+# 60 ps off the mean, so every branch is measured with the port budget's own mean (clock_arrival
+# in the sign-off SDC helper). A branch is the set of registers right below one gate (or the
+# root), and each SRAM clock pin counts as the branch of its own gate.
 proc ::clock_balance::measure { clock macro_offset } {
   variable pins
   variable target

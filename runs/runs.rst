@@ -116,3 +116,25 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - not run
      - 53.1%
      - place-2-pmt48.rst
+   * - cts-trial-2
+     - d1ca4be with 48 entries (placement of 07:16)
+     - clock tree with ICGx4 gates and branch balancing
+     -
+     - -156.8
+     -
+     - -6.6 ps SS, -6.2 ps FF, 6,671 hold buffers
+     -
+     - not run
+     - 58%
+     - cts-trial.rst
+   * - grt-trial-1
+     - as cts-trial-2
+     - global route
+     -
+     - -386.4
+     -
+     - -2.2 ps SS, -3.2 ps FF, 8,166 hold buffers
+     - 0
+     - not run
+     -
+     - cts-trial.rst

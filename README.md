@@ -20,7 +20,7 @@ Figures come from commit 9eb2da4 (runs place-5 and the CI run on a clean checkou
 | Hit return bandwidth | 67.8 GB/s | 67.9 GB/s (64 bytes every cycle at 0.943 ns) | bench `+test=stream` | met on RTL |
 | Full load sustained | a request every cycle but probes | 0.931 of 0.937 requests per cycle at 25% stores | bench `+test=workload` | met at this mix; 77% at 0% stores (listed) |
 | Cells | about 50,000 (limit 100,000) | 42,871 synthesized (13 of them macros), 46,200 standard cells placed with taps, scan and repair | place-5 | met |
-| PMT entries | 16 to 48 | 48 | runs/place-1-first.rst | chosen |
+| PMT entries | 16 to 48 | 48 | synth-1, record "First synthesis and placement at 32 entries" | chosen |
 | Floorplan | 3:2 at 52% | 1.5000, 52.0% at the floorplan, 53.1% after placement and repair | place-5, `make check-floorplan` | met |
 | Pin sides, macro orientation, keep-outs | as specified | 0 misplaced pins, macros R0 or MY only | place-5, `make check-floorplan` | met |
 | Signals M1 to M7, a third of M7 reserved | as specified | 33.3% of M7 tracks (1,137 of 3,410) blocked between straps | place-5, `make check-floorplan` | met at placement |
@@ -37,7 +37,7 @@ Figures come from commit 9eb2da4 (runs place-5 and the CI run on a clean checkou
 
 Closed: the specification, interface and design review documents; the two Murphi protocol models (`make model`, all four configurations pass, about 5 minutes); the RTL at full size with `PMT_ENTRIES` = 48; the self-checking testbench, whose 12 runs pass on the RTL in about 4 seconds; coverage (90% of lines and branches required) and mutants (26 of 30 and 18 of 20 caught, commit 9eb2da4); the constraints for func, shift and mbist, accepted by `signoff run --early`; the flow through placement with scan flops and clock gates in; the floorplan, pin, layer, M7 and scan checks.
 
-Open: the clock tree, routing, GDS and every sign-off check that needs them (listed in `signoff/pending`). The clock tree and routing scripts (flow/clock_tree_pre.tcl, flow/clock_tree.tcl, flow/clock_balance.tcl, flow/global_route_post.tcl) are a trial, recorded in runs/cts-trial.rst, and are not yet run by CI; the power and IR figures; the SLVT share; the scan shift simulation and the four-state reset simulation; gate-level runs of the bench; six mutant survivors (doc/design_review.rst); full-load throughput when stores are rare. The design is not signed off.
+Open: the clock tree, routing, GDS and every sign-off check that needs them (listed in `signoff/pending`). The clock tree and routing scripts (flow/clock_tree_pre.tcl, flow/clock_tree.tcl, flow/clock_balance.tcl, flow/global_route_post.tcl) are a trial, recorded in the run record "Clock tree trial", and are not yet run by CI. Also open: the power and IR figures; the SLVT share after routing; the scan shift simulation and the four-state reset simulation; gate-level runs of the bench; six mutant survivors: three show nothing at the ports (a merge-slot bit that is constant with two rows per entry, one data-macro address bit inverted on every functional access, and a clock gate's test enable stuck on, which costs only power), and three still need a better test (a probe in T when the MBIST drain completes, the rows-full look-ahead for a merge in D, and the free-entry choice two cycles behind an allocation); full-load throughput when stores are rare. The design is not signed off.
 
 ## Using the repository
 
@@ -51,4 +51,4 @@ Other targets: `make synth`, `floorplan`, `place`, `report-place`, `check-floorp
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Python 3, and rumur for `make model`. `build/` is a scratch folder and can be a link to a cache.
 
-Documents: doc/specification.rst, doc/interface.rst, doc/integration.rst, doc/design_review.rst and doc/protocol_models.rst. Run records are in runs/.
+The documents in doc/ are the specification, the interface, the integration notes, the design review and the protocol models, with a title page. The run table and the run records are in runs/.
