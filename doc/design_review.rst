@@ -197,3 +197,23 @@ With the clock tree built, ``l2req_ready`` missed setup by 92.6 ps at SS into th
      - The reset clears both slot flags and both pointers, and no request is presented after it.
      - ``core_reset`` passes, but whether it resets with both slots full is not measured
 
+
+Head pointer copies
+~~~~~~~~~~~~~~~~~~~
+
+With the tree built and the design routed, the L2 request outputs missed setup by 103.6 ps at SS (239 endpoints). The slot head pointer drove the select of all 626 output pins through five buffer levels, which took 234 ps, and it is a port register, so the tree cannot clock it earlier. The pointer now has copies, one for each group of 32 data pins, two for the mask pins and one for the address and identifier pins. Each copy is reset with the pointer and toggles on the same sends. Synthesis keeps every copy, because each is marked to be kept and is loaded from its own output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - LC-6
+     - A copy disagrees with the head pointer, so one group of pins shows the other slot.
+     - high, if it happened
+     - Every copy and the pointer are cleared by the same core reset and toggle on the same send condition in the same clock domain, so they are equal after every edge. No other logic writes them.
+     - ``workload``, ``stream``, ``fills``, ``core_reset`` (each request's address, data and mask pins are compared with the reference model)

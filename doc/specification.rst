@@ -366,7 +366,7 @@ M7 carries VDD and VSS straps 0.544 um wide across the whole width, alternating 
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails follow the cell rows. M5 straps run north and south, and more densely over the macro row, where they pick up the macros' M4 power bars. M6 straps run east and west, M7 straps as above, and wide M8 and M9 straps carry power from the bumps. Each rail has bumps at a 50 um pitch. The IR analysis places each rail's bumps on a 50 um grid starting 25 um from the lower-left die corner, with the other rail offset by 25 um in both directions, which puts 15 VDD and 12 VSS bumps over the die. Each bump feeds the grid at several points under its pad, and those points are the analysis's sources.
+M1 and M2 rails follow the cell rows. M5 straps run north and south, and more densely over the macro row, where they pick up the macros' M4 power bars. M6 straps run east and west, M7 straps as above, and M8 and M9 straps 1.5 um wide, VDD and VSS alternating every 2.5 um, carry power from the bumps. They cover 60% of both layers, because M9 is thin and spreading the bump currents takes most of the static drop. Each rail has bumps at a 50 um pitch. The IR analysis places each rail's bumps on a 50 um grid starting 25 um from the lower-left die corner, with the other rail offset by 25 um in both directions, which puts 15 VDD and 12 VSS bumps over the die. Each bump feeds the grid at several points under its pad, and those points are the analysis's sources.
 
 Timing budget
 -------------

@@ -14,6 +14,12 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_pre.tcl
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 
+# Leaf clusters of at most 12 registers within 20 um
+# Global route puts leaf clock nets on the signal layers. With the tool's clusters of 20 registers
+# over up to 50 um, leaf nets took 4.7 kOhm on M2 and M3, and 89 clock pins saw up to 149 ps of slew.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
+
 export CLOCK_BALANCE_PASSES = 6
 export SRAM_CLOCK_OFFSET = 0
 export CTS_SETUP_ITERATIONS = 1000
@@ -23,3 +29,5 @@ export CTS_HOLD_MARGIN = 8
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 export GRT_SETUP_ITERATIONS = 200
+export GRT_HOLD_MARGIN = 15
+export GRT_SLEW_MARGIN = 25

@@ -19,8 +19,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.43
 
 # Wide M8 and M9 straps from the bumps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# Straps of 1.5 um every 5 um cover 60% of both layers, because M9 is thin and most of the static
+# drop lies in spreading the bump currents. The 1 um spacing is the wide-metal rule for straps wider
+# than 1 um, and the 2 um maximum width rules out fewer, wider straps.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
 
 # Vias
 # M6 to M7 and M8 to M9 via arrays need wider cut pitches than pdngen's default to meet the

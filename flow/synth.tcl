@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep registers whose signal carries a keep attribute
+# Synthesis merges registers with equal inputs, which would undo the copies that the RTL makes to
+# split a wide fanout, so their flops are marked before the first merge. Aliases are followed,
+# because a register's output wire often survives only under the name of the port it drives.
+setattr -set keep 1 a:keep w:* %i %a {%ci1:+[Q]} {t:$dff} %i
+
 # Elaborate and flatten
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args

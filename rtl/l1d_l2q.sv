@@ -67,6 +67,17 @@ module l1d_l2q
   logic [63:0]  slot_mask_q [2];
   logic         head_q;
   logic         tail_q;
+
+  // Copies of the head pointer for the output selects
+  // The pointer selects 626 output pins. Each copy selects one group of
+  // pins that lie together on the east edge, so that no copy needs more than
+  // a short buffer tree. Each copy toggles on its own output, so that
+  // synthesis cannot merge the copies.
+  localparam int DATA_GROUPS = 16;
+  localparam int MASK_GROUPS = 2;
+  (* keep *) logic [DATA_GROUPS-1:0] head_data_q;
+  (* keep *) logic [MASK_GROUPS-1:0] head_mask_q;
+  (* keep *) logic head_address_q;
   logic         out_valid;
   logic         out_write;
   logic [7:0]   out_id;
@@ -157,10 +168,8 @@ module l1d_l2q
   assign out_id = slot_id_q[head_q];
   assign l2req_valid = out_valid;
   assign l2req_write = out_write;
-  assign l2req_addr = slot_address_q[head_q];
-  assign l2req_id = out_write ? 6'd0 : out_id[5:0];
-  assign l2req_wdata = slot_data_q[head_q];
-  assign l2req_wmask = slot_mask_q[head_q];
+  assign l2req_addr = slot_address_q[head_address_q];
+  assign l2req_id = slot_write_q[head_address_q] ? 6'd0 : slot_id_q[head_address_q][5:0];
   assign pop = out_valid && l2req_ready;
   assign ack_push = pop && out_write;
   assign ack_reserved = ack_count_q + {2'd0, slot_valid_q[0] && slot_write_q[0]} + {2'd0, slot_valid_q[1] && slot_write_q[1]};
@@ -187,6 +196,38 @@ module l1d_l2q
         head_q <= !head_q;
       end
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (core_reset) begin
+      head_address_q <= 1'b0;
+    end else if (pop) begin
+      head_address_q <= !head_address_q;
+    end
+  end
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : data_group
+    always_ff @(posedge gated_clk) begin
+      if (core_reset) begin
+        head_data_q[g] <= 1'b0;
+      end else if (pop) begin
+        head_data_q[g] <= !head_data_q[g];
+      end
+    end
+
+    assign l2req_wdata[32*g +: 32] = slot_data_q[head_data_q[g]][32*g +: 32];
+  end
+
+  for (genvar g = 0; g < MASK_GROUPS; g++) begin : mask_group
+    always_ff @(posedge gated_clk) begin
+      if (core_reset) begin
+        head_mask_q[g] <= 1'b0;
+      end else if (pop) begin
+        head_mask_q[g] <= !head_mask_q[g];
+      end
+    end
+
+    assign l2req_wmask[32*g +: 32] = slot_mask_q[head_mask_q[g]][32*g +: 32];
   end
 
   always_ff @(posedge gated_clk) begin
