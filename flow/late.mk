@@ -14,11 +14,15 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_pre.tcl
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 
-# Leaf clusters of at most 12 registers within 20 um
-# Global route puts leaf clock nets on the signal layers. With the tool's clusters of 20 registers
-# over up to 50 um, leaf nets took 4.7 kOhm on M2 and M3, and 89 clock pins saw up to 149 ps of slew.
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 20
+# Leaf clusters of at most 20 registers within 30 um, and tree buffers every 30 um
+# Global route puts leaf clock nets on the signal layers. With the tool's clusters of up to 50 um,
+# leaf nets took 4.7 kOhm on M2 and M3, and 89 clock pins saw up to 149 ps of slew. Smaller
+# clusters alone left long unbuffered wires above the leaves: the fill buffer's branch came out
+# 86 ps late at FF, where wire delay does not shrink with the cells, and its input hold could not
+# be repaired. Buffers every 30 um keep each level's wire short.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 30
 
 export CLOCK_BALANCE_PASSES = 6
 export SRAM_CLOCK_OFFSET = 0
