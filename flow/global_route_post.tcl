@@ -16,10 +16,6 @@ repair_timing -setup -setup_margin 0 -repair_tns [expr { [info exists ::env(TNS_
 # Detailed routing moved the fill inputs' hold by up to 37 ps against these parasitics.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 40 -verbose
-
-# Drive the long wires behind hold buffers
-# A delay cell at an input pin drove the wire across to its register with 254 ps of slew at SS.
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 

@@ -35,10 +35,3 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 export GRT_SETUP_ITERATIONS = 200
 export GRT_HOLD_MARGIN = 15
 export GRT_SLEW_MARGIN = 25
-
-# Repair on the routed database, ahead of the filler cells
-# Hold and slew are repaired once more on extracted wires, because global-route parasitics missed
-# the fill inputs' hold by up to 37 ps and left 41 pins over the slew limit.
-export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
-export ECO_SLEW_MARGIN = 10
-export ECO_HOLD_MARGIN = 8

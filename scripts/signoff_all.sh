@@ -31,8 +31,8 @@ if [ "${LAYOUT:-}" = keep ]; then
   echo "signoff_all: layout of $variant taken as built"
   [ -f "$results/6_final.odb" ] || { echo "signoff_all: $results/6_final.odb is missing"; exit 1; }
 else
-  # Build the layout on 12 threads, a fixed count, so that a rebuild repeats it exactly
-  step final NUM_CORES=12 || { echo "signoff_all: the layout did not build"; exit 1; }
+  # Build the layout on 14 threads, a fixed count, so that a rebuild repeats it exactly
+  step final NUM_CORES=14 || { echo "signoff_all: the layout did not build"; exit 1; }
 fi
 
 # Start the sign-off command beside the views and the project's own checks
