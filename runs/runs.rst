@@ -182,3 +182,36 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - not run
      -
      - route-1-first-pass.rst
+   * - route-5
+     - b201767 (head pointer copies), clean checkout, ``make signoff``
+     - global route, stopped with GRT-0228
+     - 44,233
+     - -223.5 at global route
+     -
+     - -29.2 ps at global route, fill inputs
+     - 0
+     - not run
+     - 58% at global route
+     - route-5-clean-rebuild.rst
+   * - c0, c1, c2, r3b
+     - b201767's placement, clock tree trials
+     - clock tree
+     - 44,233
+     - +0.2 to +1.1 after the tree
+     -
+     - -27.9, -9.1, -1.0 and -3.2 ps after the tree
+     -
+     - not run
+     -
+     - route-5-clean-rebuild.rst
+   * - route-6
+     - 5c6eed8 (RTL of b201767), clean checkout, ``make signoff``
+     - GDS, views, own checks and the whole sign-off (SIGNOFF FAIL)
+     - 44,220
+     - -86.7 sign-off (-58.9 at global route)
+     - -2.70 registers, -0.90 outputs, sign-off
+     - -11.9 ps at FF, sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58.8%
+     - route-5-clean-rebuild.rst
