@@ -82,6 +82,18 @@ module l1d_l2q
   logic         out_write;
   logic [7:0]   out_id;
 
+  // Copies of the read pointer and the waiting flag for the slot load selects
+  // Both select 627 slot inputs between a queue entry and the midway register.
+  // Each copy selects one group of them, kept apart from the others by the
+  // keep attribute, so that no copy needs more than a short buffer tree.
+  (* keep *) logic [1:0] read_data_q [DATA_GROUPS];
+  (* keep *) logic [1:0] read_mask_q [MASK_GROUPS];
+  (* keep *) logic [1:0] read_address_q;
+  (* keep *) logic [DATA_GROUPS-1:0] waiting_data_q;
+  (* keep *) logic [MASK_GROUPS-1:0] waiting_mask_q;
+  (* keep *) logic waiting_address_q;
+  logic         waiting_after;
+
   // Acknowledgements owed for stores that L2 has taken
   logic [7:0]   ack_id_q [4];
   logic [4:0]   ack_age_q [4];
@@ -154,11 +166,17 @@ module l1d_l2q
     end
   end
 
-  assign next_write = (waiting_q != 3'd0) ? write_q[read_q] : d_store;
-  assign next_address = (waiting_q != 3'd0) ? address_q[read_q] : d_address;
-  assign next_id = (waiting_q != 3'd0) ? id_q[read_q] : push_id;
-  assign next_data = (waiting_q != 3'd0) ? data_q[read_q] : middle_data_q;
-  assign next_mask = (waiting_q != 3'd0) ? mask_q[read_q] : middle_mask_q;
+  assign next_write = waiting_address_q ? write_q[read_address_q] : d_store;
+  assign next_address = waiting_address_q ? address_q[read_address_q] : d_address;
+  assign next_id = waiting_address_q ? id_q[read_address_q] : push_id;
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : next_data_group
+    assign next_data[32*g +: 32] = waiting_data_q[g] ? data_q[read_data_q[g]][32*g +: 32] : middle_data_q[32*g +: 32];
+  end
+
+  for (genvar g = 0; g < MASK_GROUPS; g++) begin : next_mask_group
+    assign next_mask[32*g +: 32] = waiting_mask_q[g] ? mask_q[read_mask_q[g]][32*g +: 32] : middle_mask_q[32*g +: 32];
+  end
 
   // Send from the head slot. A slot is loaded only while it is empty, so
   // the late ready from the east pins reaches the slot flags, the pointers and
@@ -294,6 +312,37 @@ module l1d_l2q
       end
       ack_count_q <= ack_count_next;
       pop_event_q <= pop;
+    end
+  end
+
+  // Pointer and flag copies, stepped exactly as read_q and waiting_q
+  assign waiting_after = (waiting_q + {2'd0, push} - {2'd0, take}) != 3'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (core_reset) begin
+      for (int g = 0; g < DATA_GROUPS; g++) begin
+        read_data_q[g] <= 2'd0;
+      end
+      for (int g = 0; g < MASK_GROUPS; g++) begin
+        read_mask_q[g] <= 2'd0;
+      end
+      read_address_q <= 2'd0;
+      waiting_data_q <= '0;
+      waiting_mask_q <= '0;
+      waiting_address_q <= 1'b0;
+    end else begin
+      if (take && (waiting_q != 3'd0)) begin
+        for (int g = 0; g < DATA_GROUPS; g++) begin
+          read_data_q[g] <= read_data_q[g] + 2'd1;
+        end
+        for (int g = 0; g < MASK_GROUPS; g++) begin
+          read_mask_q[g] <= read_mask_q[g] + 2'd1;
+        end
+        read_address_q <= read_address_q + 2'd1;
+      end
+      waiting_data_q <= {DATA_GROUPS{waiting_after}};
+      waiting_mask_q <= {MASK_GROUPS{waiting_after}};
+      waiting_address_q <= waiting_after;
     end
   end
 

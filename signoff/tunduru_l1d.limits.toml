@@ -94,3 +94,8 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_hit_return_gbps"
 min = 67.8
+
+# Outline fixed at RTL freeze, a 3:2 die of 246.24 x 164.16 um around the 52% core
+[[goal]]
+figure = "die_area_um2"
+max = 40423
