@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] clock_balance.tcl]
 source /opt/signoff/sdc.tcl
 
+# Bound every register's distance from its leaf buffer
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # Balance the gated branches against the mean arrival
 # Port budgets count from the mean arrival at the registers, and sign-off wants every register on
 # a port path within 30 ps of it at both corners, so each branch is measured the same way.
@@ -12,6 +15,11 @@ estimate_parasitics -placement
 foreach clock {clk hclk} {
   ::clock_balance::run $clock $::env(CLOCK_BALANCE_PASSES) [expr { $::env(SRAM_CLOCK_OFFSET) * 1e-12 }]
 }
+
+# Stitch the chains again along the leaves
+# The chains were stitched by location before the tree. In route-6, 7,187 of the 11,087 hold
+# buffers ended on scan inputs, because neighbours in a chain hung on different leaves.
+source [file join [file dirname [info script]] clock_scan_order.tcl]
 write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 
 # Read the constraints again with the tree built

@@ -15,7 +15,8 @@ repair_timing -setup -setup_margin 0 -repair_tns [expr { [info exists ::env(TNS_
 # Repair hold with a wider margin than after the tree
 # Detailed routing moved the fill inputs' hold by up to 37 ps against these parasitics.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) \
+  -max_buffer_percent 40 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 

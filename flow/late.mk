@@ -24,6 +24,12 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 30
 
+# Registers within 15 um of their leaf buffer
+# Leaf clock nets are routed on M2 and M3 but estimated on M5. In route-6 every clock pin above 60 ps
+# of slew at TT was 10 um or more from its leaf buffer or hung on a trunk net, while pins within
+# 10 um stayed under 45 ps. The tree builder leaves about 1,400 registers beyond 15 um.
+export CLOCK_LEAF_REACH = 15
+
 export CLOCK_BALANCE_PASSES = 6
 export SRAM_CLOCK_OFFSET = 0
 export CTS_SETUP_ITERATIONS = 1000
@@ -34,4 +40,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 export GRT_SETUP_ITERATIONS = 200
 export GRT_HOLD_MARGIN = 15
+# Hold buffers only where 50 ps of setup slack stays at the slow corner
+# In route-6, hold buffers placed on global-route estimates took 360 ps at SS out of the L2 queue's
+# slot load and 220 ps out of the fill inputs, while sign-off found those paths' hold met by 67 and
+# 95 ps with them. What stays unrepaired here is repaired on the routed database.
+export GRT_HOLD_SETUP_MARGIN = 50
 export GRT_SLEW_MARGIN = 25
