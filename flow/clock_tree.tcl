@@ -30,6 +30,11 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Let setup repair size the scan flops
+# Scan insertion leaves every flop an SDFHx1, whose QN took 100 to 110 ps at SS into the 2 to 4 fF
+# of route-6's worst paths. The stronger sizes cost 4 to 24% more area and keep the same pins.
+unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_R */SDFHx3_ASAP7_75t_R */SDFHx4_ASAP7_75t_R}]
+
 # Repair setup at the slow corner, then hold at the fast one
 # The setup pass is bounded, because an open-ended pass spends its time on paths that the tree
 # cannot mend, as the first trials did on the L2 request outputs.

@@ -6,6 +6,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Let setup repair size the scan flops
+# Scan insertion leaves every flop an SDFHx1, whose QN took 100 to 110 ps at SS into the 2 to 4 fF
+# of route-6's worst paths. The stronger sizes cost 4 to 24% more area and keep the same pins.
+unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_R */SDFHx3_ASAP7_75t_R */SDFHx4_ASAP7_75t_R}]
+
 # Repair setup, then hold, and route the changed nets again
 # The setup pass is bounded because each move here costs an incremental route.
 global_route -start_incremental
