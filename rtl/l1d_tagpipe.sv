@@ -94,6 +94,8 @@ module l1d_tagpipe
 
   logic                  gated_clk;
   logic                  gate_enable;
+  logic                  valid_gated_clk;
+  logic                  valid_gate_enable;
 
   // Issue
   logic                  stall;
@@ -472,8 +474,18 @@ module l1d_tagpipe
     end
   end
 
-  // Valid bits, cleared by reset, the drain for MBIST and the D stage, set by install
-  always_ff @(posedge gated_clk) begin
+  // Valid bits, cleared by reset, the drain for MBIST and the D stage, set by install.
+  // Their own gate opens only in the cycles that can change one of them.
+  assign valid_gate_enable = core_reset || drained_q || mbist_active || d_clear_q || install_valid;
+
+  l1d_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (valid_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (valid_gated_clk)
+  );
+
+  always_ff @(posedge valid_gated_clk) begin
     for (int s = 0; s < 64; s++) begin
       for (int w = 0; w < 4; w++) begin
         if (core_reset || drained_q || mbist_active) begin
