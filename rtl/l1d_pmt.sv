@@ -77,6 +77,8 @@ module l1d_pmt
 
   logic                   gated_clk;
   logic                   owed_gated_clk;
+  logic                   entry_gated_clk;
+  logic                   entry_gate_enable;
   logic                   owed_gate_enable;
 
   logic [PMT_ENTRIES-1:0] cam_match;
@@ -237,8 +239,18 @@ module l1d_pmt
   assign alloc_available = first_taken ? second_valid_q : first_valid_q;
   assign alloc_index = first_taken ? second_index_q : first_index_q;
 
-  // Entry state
-  always_ff @(posedge gated_clk) begin
+  // Entry state, behind a gate of its own that opens only in the cycles that
+  // can change an entry
+  assign entry_gate_enable = core_reset || d_allocate || d_mark || d_merge || free_valid || close_valid;
+
+  l1d_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_gated_clk)
+  );
+
+  always_ff @(posedge entry_gated_clk) begin
     for (int e = 0; e < PMT_ENTRIES; e++) begin
       if (core_reset) begin
         valid_q[e] <= 1'b0;
