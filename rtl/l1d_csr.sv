@@ -61,6 +61,7 @@ module l1d_csr #(
   logic              slave_ready_q;
   logic [2:0]        command_q;
   logic              snapshot_clk;
+  logic              snapshot_count_clk;
   logic [3:0][31:0]  snapshot_count_q;
   logic [29:0]       snapshot_status_q;
 
@@ -84,8 +85,12 @@ module l1d_csr #(
   logic [3:0]        event_q;
   logic [3:0][31:0]  count_value;
   logic              held_clk;
+  logic              held_count_clk;
+  logic              count_change;
+  logic              count_dirty_q;
+  logic              count_refresh;
   logic [3:0][31:0]  held_count_q;
-  logic [29:0]       held_status_q;
+  logic [30:0]       held_status_q;
 
   // decode the address phase
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -141,7 +146,8 @@ module l1d_csr #(
     end
   end
 
-  // capture the core snapshot of an acknowledged command
+  // capture the core snapshot of an acknowledged command, the counters only
+  // when the core side took new counts for it (held_status_q[30])
   l1d_clock_gate u_snapshot_clock_gate (
     .clk         (hclk),
     .enable      (capture),
@@ -149,9 +155,19 @@ module l1d_csr #(
     .gated_clk   (snapshot_clk)
   );
 
+  l1d_clock_gate u_snapshot_count_clock_gate (
+    .clk         (hclk),
+    .enable      (capture & held_status_q[30]),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_count_clk)
+  );
+
   always_ff @(posedge snapshot_clk) begin
+    snapshot_status_q <= held_status_q[29:0];
+  end
+
+  always_ff @(posedge snapshot_count_clk) begin
     snapshot_count_q <= held_count_q;
-    snapshot_status_q <= held_status_q;
   end
 
   assign status_busy = snapshot_status_q[0];
@@ -268,6 +284,17 @@ module l1d_csr #(
   end
 
   // Hold a snapshot for the fabric side. A start shows as busy in its own snapshot because the MBIST sees it a cycle later.
+  // The held counts are taken again only when a counter has changed since they were last taken, or are cleared, and
+  // held_status_q[30] tells the fabric side whether they were, so that an idle cache moves no count flop.
+  assign count_change = core_reset | clear_command
+                      | (|(event_q & {4{core_count_enable_q}}));
+  assign count_refresh = count_dirty_q | core_reset | clear_command;
+
+  // A change at the edge that takes the counts is taken at the next request.
+  always_ff @(posedge clk) begin
+    count_dirty_q <= (count_dirty_q & ~new_request) | count_change;
+  end
+
   l1d_clock_gate u_held_clock_gate (
     .clk         (clk),
     .enable      (new_request),
@@ -275,11 +302,22 @@ module l1d_csr #(
     .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge held_clk) begin
+  l1d_clock_gate u_held_count_clock_gate (
+    .clk         (clk),
+    .enable      (new_request & count_refresh),
+    .test_enable (scan_en),
+    .gated_clk   (held_count_clk)
+  );
+
+  always_ff @(posedge held_count_clk) begin
     for (int i = 0; i < 4; i++) begin
       held_count_q[i] <= (core_reset | clear_command) ? 32'd0 : count_value[i];
     end
+  end
+
+  always_ff @(posedge held_clk) begin
     held_status_q <= {
+      count_refresh,
       mbist_fail_valid,
       mbist_fail_macro,
       mbist_fail_row,
