@@ -58,7 +58,6 @@ module l1d_csr #(
   logic              launched_q;
   logic              capture;
   logic              snapshot_valid_q;
-  logic              slave_ready_q;
   logic [2:0]        command_q;
   logic              snapshot_clk;
   logic              snapshot_count_clk;
@@ -92,8 +91,8 @@ module l1d_csr #(
   logic [3:0][31:0]  held_count_q;
   logic [30:0]       held_status_q;
 
-  // decode the address phase
-  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  // decode the address phase; no transfer is taken while the slave is in reset
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready & ~fabric_reset;
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00) & (ahb_haddr[11:5] == 7'd0);
   assign register_index = ahb_haddr[4:2];
 
@@ -220,13 +219,10 @@ module l1d_csr #(
     read_data_q <= read_data;
   end
 
-  // Hold HREADYOUT low while the slave is in reset, so that no transfer is taken before its registers can act on it.
-  always_ff @(posedge hclk) begin
-    slave_ready_q <= ~fabric_reset;
-  end
-
+  // HREADYOUT is high in reset, as AHB-Lite requires, and the slave never inserts a wait state.
+  // A transfer whose address phase falls in the reset is not taken (see transfer).
   assign ahb_hrdata = read_data_q;
-  assign ahb_hreadyout = slave_ready_q;
+  assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
 
   // Take commands and acknowledge them through a core reset too, so the fabric side never waits on the core.

@@ -3574,8 +3574,14 @@ module tb_tunduru_l1d;
     ahb_write(REG_CTRL, 32'h0000_0002);
     @(negedge hclk);
     hresetn = 1'b0;
-    repeat (5) @(negedge hclk);
-    note("fabric reset released at the next hclk edge, with a write of CTRL waiting");
+    // HREADYOUT stays high in reset, as AHB-Lite requires
+    repeat (5) begin
+      @(negedge hclk);
+      #0.010;
+      if (ahb_hreadyout !== 1'b1)
+        fail("AHB: hreadyout low while the slave is in reset");
+    end
+    note("fabric reset released at the next hclk edge, with a write of CTRL at the first edge after it");
     fork
       begin
         @(negedge hclk);
@@ -3584,7 +3590,11 @@ module tb_tunduru_l1d;
       end
       ahb_write(REG_CTRL, 32'h0);
     join
-    ahb_expect(REG_CTRL, 32'h0, "CTRL written in the first cycle after the fabric reset");
+    // The slave is still in reset at the first two edges after hresetn rises, so that write was dropped,
+    // and this read, taken at the third edge, is served.
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after a write at the first edge after the fabric reset");
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_expect(REG_CTRL, 32'h0, "CTRL written after the fabric reset");
     ahb_expect(REG_ID, ID_VALUE, "ID after the fabric reset");
     ahb_write(REG_CTRL, CTRL_RESET);
     ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after the fabric reset");
@@ -4221,6 +4231,8 @@ module tb_tunduru_l1d;
     hresetn = 1'b0;
     repeat (5) @(negedge hclk);
     hresetn = 1'b1;
+    // The first transfer is taken at the third hclk edge after the release
+    @(negedge hclk);
     ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after a fabric reset in capture mode");
     ahb_expect(REG_ID, ID_VALUE, "ID after a fabric reset in capture mode");
     settle_registers();
