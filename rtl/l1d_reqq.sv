@@ -92,13 +92,12 @@ module l1d_reqq (
   assign req_ready = !core_reset && ((count_q != 3'd0) || wake_q) && !full && !mbist_block;
   assign accept = req_valid && req_ready;
 
-  // Load the tail entry in every cycle with room and a valid request, so
-  // that the ready output does not drive the wide enable. A request that is
-  // not taken only writes the free tail entry. The room flop repeats the
+  // Load the tail entry in every cycle with room, so that neither the valid
+  // nor the ready output drives the wide enable. The room flop repeats the
   // count decode for the enable alone.
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (req_valid && room_q && (tail_q == 2'(i))) begin
+      if (room_q && (tail_q == 2'(i))) begin
         write_q[i] <= req_write;
         address_q[i] <= req_addr;
         id_q[i] <= req_id;
