@@ -217,3 +217,39 @@ With the tree built and the design routed, the L2 request outputs missed setup b
      - high, if it happened
      - Every copy and the pointer are cleared by the same core reset and toggle on the same send condition in the same clock domain, so they are equal after every edge. No other logic writes them.
      - ``workload``, ``stream``, ``fills``, ``core_reset`` (each request's address, data and mask pins are compared with the reference model)
+
+
+Finer clock gates and the register slave's reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route-6's power check gave 12.43 mW of standard-cell power at quarter load against 30.44 mW at full load, 40.8% against a limit of 40%. The unit gates of the tag stage, the pending-miss table, the request queue and the return unit stay open for whole request flights (78 to 88% of cycles at quarter load), and registers behind them that change only in a few cycles of a flight were clocked in all of them. Each change below moves such registers behind a gate opened by the event that changes them, without changing a latency, the protocol or any port. The request queue's entries are left as they are: a tail entry must be able to take a request in every cycle in which ``req_ready`` is high, and only ``req_valid`` could narrow that, which synthesis keeps off clock gate enables (a port path must end on a register). A review of the AHB-Lite slave found that it held ``ahb_hreadyout`` low in reset, which AHB-Lite does not allow. The cases were worked through against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - LC-7
+     - Valid bits of the tag stage behind their own gate (``l1d_tagpipe``). A clear, an install, a core reset or an MBIST drain in a cycle in which the new gate is closed.
+     - high, if a valid bit were missed
+     - The gate opens at a core reset, while the drain is done or MBIST runs, at a D-stage clear and at every install, the only conditions that change a valid bit. The drain now clears the bits even where the unit gate was closed, which leaves them cleared as before.
+     - ``races``, ``fills``, ``core_reset``, ``mbist`` (hits, misses after clears, probes and resets checked against the model)
+   * - LC-8
+     - Pending-miss entry state behind its own gate (``l1d_pmt``). An allocate, mark, merge, close or free in a cycle in which the new gate is closed.
+     - high, if an entry kept a stale state
+     - The gate opens at a core reset and at each of the five events, the only conditions that change valid, closed, no-install or the merge count. Line and way keep their per-entry gates.
+     - ``fills``, ``races``, ``random``, ``core_reset`` (merges, replays and installs checked against the model)
+   * - LC-9
+     - Counter snapshot carried across only when a count changed (``l1d_csr``). A count that changes at the edge at which the held counts are taken, a clear, a core or fabric reset.
+     - medium, a counter read would be stale
+     - A dirty flag on the free clock is set by every counter gate enable and cleared by a request only if no count changes at that edge, so the change is taken at the next request. A clear or core reset forces the take. The flag travels in ``held_status_q[30]`` under the same handshake. After a fabric reset the first round carries a clear, so the first snapshot that a read can see is fresh. Read values are the same in every cycle.
+     - ``registers``, ``fabric_reset``, ``core_reset``, ``idle`` (counters compared with the model after idle, traffic, clears and both resets)
+   * - LC-10
+     - ``ahb_hreadyout`` low in reset (``l1d_csr``), against AHB-Lite. A transfer in the reset or at the first two ``hclk`` edges after ``hresetn`` rises.
+     - medium, a bus master could hang or violate the protocol
+     - ``ahb_hreadyout`` is always high. A transfer whose address phase is sampled while the slave is in reset is not performed (write dropped, read 0), with OKAY and no wait state. The first transfer taken is at the third edge after the release, one edge earlier than before.
+     - ``fabric_reset`` (HREADYOUT high in reset, a write at the first edge after the release dropped, a read at the third edge served), ``registers``

@@ -269,7 +269,7 @@ Budgets are the external delays, counted from the mean clock arrival, that the b
      - 1
      - hclk
      - 1.25 ns
-     - Low while the slave is in reset, otherwise 1 (no wait states)
+     - Always 1: the slave inserts no wait state, and HREADYOUT is high in reset as AHB-Lite requires
    * - ``ahb_hresp``
      - out
      - 1
@@ -521,10 +521,10 @@ Resets
 Each reset must be held low for at least 4 cycles of its clock with that clock running. Internal resets assert and release on a clock edge of their own domain, two or three edges after the port changes.
 
 Core reset alone (``rst_n``)
-   ``req_ready``, ``rsp_valid`` and ``l2fill_ready`` are low while the core is in reset, and ``l2req_valid`` falls without a transfer. Accepted requests that were not answered get no response. A store that was not acknowledged may or may not have reached L2. Every valid bit is cleared and every pending miss is abandoned. The probe port keeps working. A probe whose lookup finished before the reset acts keeps its result, which includes an acknowledgement already presented on the port, and every other probe waiting or accepted during the reset is acknowledged with hit 0. After the reset, beats owed to misses sent before it are accepted and discarded, and the indices they belong to are not reused until both of their beats have arrived. The AHB registers keep their values, the counters are cleared and ``STATUS.CORE_RESET`` reads 1 during the reset.
+   ``req_ready``, ``rsp_valid`` and ``l2fill_ready`` are low while the core is in reset, and ``l2req_valid`` falls without a transfer. Accepted requests that were not answered get no response. A store that was not acknowledged may or may not have reached L2. Every valid bit is cleared and every pending miss is abandoned. The probe port keeps working. A probe whose lookup finished before the reset acts keeps its result, which includes an acknowledgement already presented on the port, and every other probe waiting or accepted during the reset is acknowledged with hit 0. After the reset, beats owed to misses sent before it are accepted and discarded, and the indices they belong to are not reused until both of their beats have arrived. The AHB registers keep their values, the counters are cleared and ``STATUS.CORE_RESET`` reads 1 during the reset. The register slave keeps serving transfers with no wait state while the core alone is in reset: ``ID`` and ``CTRL`` read as usual and a write of ``CTRL`` takes effect on the slave at once, ``STATUS.CORE_RESET`` reads 1 and the counters read 0 once a snapshot taken inside the reset has crossed (at most 10 ``hclk`` cycles), ``COUNT_CLEAR`` is performed, and ``MBIST_START`` is dropped: ``MBIST_BUSY`` reads 1 from the write until a snapshot taken after it arrives and then 0, with ``MBIST_DONE`` 0.
 
 Fabric reset alone (``hresetn``)
-   The registers return to their reset values and the cache keeps running. The slave holds ``ahb_hreadyout`` low during the reset, so no transfer is taken before its registers can act on it, and drives ``ahb_hresp`` low. This holds off a transfer only where ``ahb_hreadyout`` drives the bus's HREADY at that time, and a transfer whose address phase is taken during the reset is not performed (a write is dropped and a read returns no valid data). After the reset the slave sends a clear to the counters and sets ``COUNT_ENABLE`` to 1, so the counters restart from 0. A command (``MBIST_START`` or ``COUNT_CLEAR``) written in the last few ``hclk`` cycles before the reset is either performed once or lost, and no command is performed twice. A running MBIST and its results are not affected.
+   The registers return to their reset values and the cache keeps running. The slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low during the reset, as AHB-Lite requires. It takes no transfer while it is in reset, that is while ``hresetn`` is low and at the first two ``hclk`` edges after it rises (its synchronizer): a transfer whose address phase is sampled then completes with OKAY and no wait state but is not performed, so a write is dropped and a read returns 0. After the reset the slave sends a clear to the counters and sets ``COUNT_ENABLE`` to 1, so the counters restart from 0. A command (``MBIST_START`` or ``COUNT_CLEAR``) written in the last few ``hclk`` cycles before the reset is either performed once or lost, and no command is performed twice. A running MBIST and its results are not affected.
 
 Power-on
    Both resets are low together for at least 4 ``hclk`` cycles. Every port is closed, ``probe_ready`` included, and the probe unit and the fill-owed flags are reset as well.
@@ -534,7 +534,7 @@ First access after a reset
 
 A request, probe or fill beat whose valid is already high when ``rst_n`` rises is accepted at the third ``clk`` edge after the rise, as the testbench measures. Two edges go to the synchronizer and one to the wake rule. After power-on, the probe port opens when the earlier of ``rst_n`` and ``hresetn`` is released, with the same latency counted in ``clk`` edges. The first load after a core reset misses, because the cache is empty. A fill beat accepted right after a core reset has no valid entry and is discarded.
 
-``ahb_hreadyout`` rises at the third ``hclk`` edge after ``hresetn`` rises, two edges for the synchronizer and one for its register, so the first AHB transfer is taken at the fourth edge at the earliest. It is served with no wait state, and a write takes effect as usual. A read of ``STATUS``, ``MBIST_FAIL_ADDR`` or a counter returns 0 until the first snapshot has crossed, which takes at most 12 ``hclk`` cycles after the reset is released.
+The first AHB transfer that the slave performs is one whose address phase is sampled at the third ``hclk`` edge after ``hresetn`` rises or later, after the two edges of the synchronizer. A master that leaves reset with ``hresetn`` must wait for that edge; transfers at the first two edges complete with OKAY and are not performed. The first transfer taken is served with no wait state, and a write takes effect as usual. A read of ``STATUS``, ``MBIST_FAIL_ADDR`` or a counter returns 0 until the first snapshot has crossed, which takes at most 12 ``hclk`` cycles after the reset is released.
 
 Registers
 ---------
@@ -635,7 +635,7 @@ Macro index i is 2b+h for the data macro of bank b and half h (0 to 7), 8 to 11 
 
 The counters are 32 bits wide, wrap, and count on ``clk``. A merge and a rejected request are counted nowhere. A core reset clears the counters and the MBIST results. A fabric reset clears the counters but not the MBIST results.
 
-Status and counters reach the ``hclk`` side through a snapshot that is refreshed continuously, so a read returns a value at most 10 ``hclk`` cycles old. A start is shown as ``MBIST_BUSY`` from the write on, with ``MBIST_DONE`` and ``MBIST_PASS`` at 0, until a snapshot taken after the start has arrived. ``MBIST_START`` and ``COUNT_CLEAR`` reach the core a few ``clk`` cycles after the write. A second write of the same command before the first has been taken is merged with it.
+Status and counters reach the ``hclk`` side through a snapshot whose handshake runs continuously, so a read returns a value at most 10 ``hclk`` cycles old. The counters are carried across again only when one of them has changed since they were last carried, which gives the same read values and keeps the count flops still while the cache is idle. A start is shown as ``MBIST_BUSY`` from the write on, with ``MBIST_DONE`` and ``MBIST_PASS`` at 0, until a snapshot taken after the start has arrived. ``MBIST_START`` and ``COUNT_CLEAR`` reach the core a few ``clk`` cycles after the write. A second write of the same command before the first has been taken is merged with it.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~

@@ -218,7 +218,7 @@ Fabric       ``hclk``  2.5 ns      AHB side of ``l1d_csr``, asynchronous to ``cl
 Scan shift   both      10 ns       Every scan flop, in mode ``shift``
 ===========  ========  ==========  ==============================================
 
-Clock uncertainty is 28 ps for setup and 10 ps for hold. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV on cells and 10% on the macros, whose views are typical only. Control crosses from ``hclk`` to ``clk`` by a toggle request and acknowledge handshake through ``l1d_sync``. Status and counters cross back through a snapshot register and the same kind of handshake, refreshed continuously.
+Clock uncertainty is 28 ps for setup and 10 ps for hold. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV on cells and 10% on the macros, whose views are typical only. Control crosses from ``hclk`` to ``clk`` by a toggle request and acknowledge handshake through ``l1d_sync``. Status and counters cross back through a snapshot register and the same kind of handshake, which runs continuously. The status is taken in every round, and the counters only when a counter has changed or been cleared since they were last taken; a flag that travels with the status (``held_status_q[30]``) tells the ``hclk`` side to capture them, so what a read returns is the same in every cycle and an idle cache moves no count flop.
 
 Resets
 ------
@@ -234,7 +234,7 @@ Fill-owed flags
    Each pending-miss index has two flags, one for each half. Both are set at the edge after L2 accepts the miss request, and each is cleared at the edge after its beat is accepted. After a core reset, beats still owed for misses sent before it are accepted and discarded, and an index is allocated only when its entry is free and both of its flags are clear. A beat whose index has no valid entry is dropped in its first cycle in the fill buffer, without a write or a replay.
 
 Fabric reset alone
-   The registers of ``l1d_csr`` return to their reset values and the cache keeps running. ``ahb_hreadyout`` is low while the slave is in reset and rises one ``hclk`` edge after the reset ends, at the third edge after ``hresetn`` rises, so no transfer is taken before the registers can act on it. ``CTRL`` reads its reset value at once. ``STATUS``, ``MBIST_FAIL_ADDR`` and the counters read 0 until the first fresh snapshot arrives from the core side. The counters count in the core domain, and the slave clears them by a command sent across after the reset, about one snapshot refresh after it ends. The MBIST state is kept. The handshakes between the domains recover without acting twice, although a command written just before the reset may be lost.
+   The registers of ``l1d_csr`` return to their reset values and the cache keeps running. ``ahb_hreadyout`` is high in reset, as AHB-Lite requires, and at all other times. The slave takes no transfer while it is in reset: one whose address phase is sampled while ``hresetn`` is low or at the first two ``hclk`` edges after it rises completes with OKAY and no wait state, but a write is dropped and a read returns 0. The first transfer taken is at the third edge after ``hresetn`` rises. ``CTRL`` reads its reset value at once. ``STATUS``, ``MBIST_FAIL_ADDR`` and the counters read 0 until the first fresh snapshot arrives from the core side. The counters count in the core domain, and the slave clears them by a command sent across after the reset, about one snapshot refresh after it ends. The MBIST state is kept. The handshakes between the domains recover without acting twice, although a command written just before the reset may be lost.
 
 Power-on
    Both resets are asserted together and overlap for at least 4 ``hclk`` cycles. This also resets the probe unit and the fill-owed flags.
@@ -258,6 +258,15 @@ Power
 -----
 
 Every unit has its own root clock gate, an ICG whose test enable is tied to ``scan_en``. Root enables come from registered state only. The gate of the request queue opens when it holds an entry, or when a free-running wake flop saw ``req_valid`` at the previous edge. The probe and fill gates work the same way with ``probe_valid`` and ``l2fill_valid``. This costs one cycle when a unit wakes from idle, and it keeps the late valids away from the clock gate enables. Wide registers with enables get their own gates at synthesis.
+
+A unit gate stays open for whole request flights, so registers that change only in some cycles of a flight sit behind gates of their own, opened by the event that changes them. These enables come from registered state through logic and never from a port, and each gate with a reset flop behind it is forced on in reset:
+
+- The 256 valid bits of the tag stage have their own gate, open at a core reset, the MBIST drain and run, a D-stage clear and an install.
+- The state of the pending-miss entries (valid, closed, no-install, merge count) has its own gate, open at a core reset, an allocate, a mark, a merge, a close and a free.
+- The return register loads only in cycles that return load data, and each T and D register only behind its stage's valid.
+- The register slave's counter snapshot is carried across only when a count has changed (see Clocks).
+
+The request queue's entries are the exception that remains: the tail entry is loaded in every cycle in which the queue's gate is open and it has room, because a request can be taken in any such cycle and ``req_valid``, a port, is kept off clock gate enables.
 
 Each SRAM clock pin has its own gate, enabled only by an access in that cycle, so no macro is enabled or clocked at idle. A load hit enables four data macros and the four tag macros. A probe enables the four tag macros only.
 
