@@ -92,19 +92,40 @@ module l1d_reqq (
   assign req_ready = !core_reset && ((count_q != 3'd0) || wake_q) && !full && !mbist_block;
   assign accept = req_valid && req_ready;
 
-  // Load the tail entry in every cycle with room, so that neither the valid
-  // nor the ready output drives the wide enable. The room flop repeats the
-  // count decode for the enable alone.
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (room_q && (tail_q == 2'(i))) begin
-        write_q[i] <= req_write;
-        address_q[i] <= req_addr;
-        id_q[i] <= req_id;
-        data_q[i] <= req_wdata;
-        mask_q[i] <= req_wmask;
-      end
+  // Load the tail entry only in a cycle with room and a valid request, each
+  // entry behind a gate of its own. A request that is not taken writes only
+  // the free tail entry. The ready output stays out of the enable, and the
+  // room flop repeats the count decode for the enables alone. req_valid is the
+  // only port that reaches a clock gate enable (see the specification, Power).
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic entry_clk;
+
+    l1d_clock_gate u_entry_gate (
+      .clk         (gated_clk),
+      .enable      (req_valid && room_q && (tail_q == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic         entry_write_q;
+    logic [47:6]  entry_address_q;
+    logic [7:0]   entry_id_q;
+    logic [511:0] entry_data_q;
+    logic [63:0]  entry_mask_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_write_q <= req_write;
+      entry_address_q <= req_addr;
+      entry_id_q <= req_id;
+      entry_data_q <= req_wdata;
+      entry_mask_q <= req_wmask;
     end
+
+    assign write_q[i] = entry_write_q;
+    assign address_q[i] = entry_address_q;
+    assign id_q[i] = entry_id_q;
+    assign data_q[i] = entry_data_q;
+    assign mask_q[i] = entry_mask_q;
   end
 
   // Rewind to the head after a reject
