@@ -222,7 +222,7 @@ With the tree built and the design routed, the L2 request outputs missed setup b
 Finer clock gates and the register slave's reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Route-6's power check gave 12.43 mW of standard-cell power at quarter load against 30.44 mW at full load, 40.8% against a limit of 40%. The unit gates of the tag stage, the pending-miss table, the request queue and the return unit stay open for whole request flights (78 to 88% of cycles at quarter load), and registers behind them that change only in a few cycles of a flight were clocked in all of them. Each change below moves such registers behind a gate opened by the event that changes them, without changing a latency, the protocol or any port. The request queue's entries are left as they are: a tail entry must be able to take a request in every cycle in which ``req_ready`` is high, and only ``req_valid`` could narrow that, which synthesis keeps off clock gate enables (a port path must end on a register). A review of the AHB-Lite slave found that it held ``ahb_hreadyout`` low in reset, which AHB-Lite does not allow. The cases were worked through against the RTL.
+Route-6's power check gave 12.43 mW of standard-cell power at quarter load against 30.44 mW at full load, 40.8% against a limit of 40%. The unit gates of the tag stage, the pending-miss table, the request queue and the return unit stay open for whole request flights (78 to 88% of cycles at quarter load), and registers behind them that change only in a few cycles of a flight were clocked in all of them. Each change below moves such registers behind a gate opened by the event that changes them, without changing a latency, the protocol or any port. A review of the AHB-Lite slave found that it held ``ahb_hreadyout`` low in reset, which AHB-Lite does not allow. The cases were worked through against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +253,8 @@ Route-6's power check gave 12.43 mW of standard-cell power at quarter load again
      - medium, a bus master could hang or violate the protocol
      - ``ahb_hreadyout`` is always high. A transfer whose address phase is sampled while the slave is in reset is not performed (write dropped, read 0), with OKAY and no wait state. The first transfer taken is at the third edge after the release, one edge earlier than before.
      - ``fabric_reset`` (HREADYOUT high in reset, a write at the first edge after the release dropped, a read at the third edge served), ``registers``
+   * - LC-11
+     - Request queue entries behind explicit gates opened by ``req_valid``, room and the tail pointer (``l1d_reqq``). A request offered while the queue is full, blocked by MBIST or not yet woken; the new port path into a gate enable.
+     - high, if an entry in use were written; medium for timing
+     - Only the free tail entry can be written by a request that is not taken, as before the change in every cycle with room. The ready output stays out of the enable. The path from ``req_valid`` to the entry gates is the one port path into a gate enable; on route-6's database at SS the ``req_valid`` paths have 597 ps of slack and an entry gate's clock pin is about 160 ps ahead of the queue's registers, so the path keeps about 400 ps, to be confirmed by the next layout run.
+     - ``workload``, ``quarter``, ``stream``, ``random`` (every request's address, data and mask are compared with the reference model at L2 and at the return port), ``mbist`` with requests queued

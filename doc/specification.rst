@@ -259,14 +259,13 @@ Power
 
 Every unit has its own root clock gate, an ICG whose test enable is tied to ``scan_en``. Root enables come from registered state only. The gate of the request queue opens when it holds an entry, or when a free-running wake flop saw ``req_valid`` at the previous edge. The probe and fill gates work the same way with ``probe_valid`` and ``l2fill_valid``. This costs one cycle when a unit wakes from idle, and it keeps the late valids away from the clock gate enables. Wide registers with enables get their own gates at synthesis.
 
-A unit gate stays open for whole request flights, so registers that change only in some cycles of a flight sit behind gates of their own, opened by the event that changes them. These enables come from registered state through logic and never from a port, and each gate with a reset flop behind it is forced on in reset:
+A unit gate stays open for whole request flights, so registers that change only in some cycles of a flight sit behind gates of their own, opened by the event that changes them. These enables come from registered state through logic, except ``req_valid`` at the request queue's entries, and each gate with a reset flop behind it is forced on in reset:
 
+- Each request queue entry has its own gate under the queue's gate, open in a cycle with ``req_valid`` high, room and the tail pointer on it. A request that is not taken writes only the free tail entry. This is the one port that reaches a clock gate enable: an entry can take a request in every cycle in which ``req_ready`` is high, and only ``req_valid`` tells the cycles that carry one. On route-6's routed database at SS the port paths from ``req_valid`` have about 600 ps of slack, and an entry gate's clock arrives about 160 ps ahead of the queue's registers, so the path keeps a wide margin. Synthesis still keeps ports off inferred gates.
 - The 256 valid bits of the tag stage have their own gate, open at a core reset, the MBIST drain and run, a D-stage clear and an install.
 - The state of the pending-miss entries (valid, closed, no-install, merge count) has its own gate, open at a core reset, an allocate, a mark, a merge, a close and a free.
 - The return register loads only in cycles that return load data, and each T and D register only behind its stage's valid.
 - The register slave's counter snapshot is carried across only when a count has changed (see Clocks).
-
-The request queue's entries are the exception that remains: the tail entry is loaded in every cycle in which the queue's gate is open and it has room, because a request can be taken in any such cycle and ``req_valid``, a port, is kept off clock gate enables.
 
 Each SRAM clock pin has its own gate, enabled only by an access in that cycle, so no macro is enabled or clocked at idle. A load hit enables four data macros and the four tag macros. A probe enables the four tag macros only.
 
