@@ -58,9 +58,9 @@ module l1d_csr #(
   logic              launched_q;
   logic              capture;
   logic              snapshot_valid_q;
-  logic              slave_ready_q;
   logic [2:0]        command_q;
   logic              snapshot_clk;
+  logic              snapshot_count_clk;
   logic [3:0][31:0]  snapshot_count_q;
   logic [29:0]       snapshot_status_q;
 
@@ -84,11 +84,15 @@ module l1d_csr #(
   logic [3:0]        event_q;
   logic [3:0][31:0]  count_value;
   logic              held_clk;
+  logic              held_count_clk;
+  logic              count_change;
+  logic              count_dirty_q;
+  logic              count_refresh;
   logic [3:0][31:0]  held_count_q;
-  logic [29:0]       held_status_q;
+  logic [30:0]       held_status_q;
 
-  // decode the address phase
-  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  // decode the address phase; no transfer is taken while the slave is in reset
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready & ~fabric_reset;
   assign word_access = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00) & (ahb_haddr[11:5] == 7'd0);
   assign register_index = ahb_haddr[4:2];
 
@@ -141,7 +145,8 @@ module l1d_csr #(
     end
   end
 
-  // capture the core snapshot of an acknowledged command
+  // capture the core snapshot of an acknowledged command, the counters only
+  // when the core side took new counts for it (held_status_q[30])
   l1d_clock_gate u_snapshot_clock_gate (
     .clk         (hclk),
     .enable      (capture),
@@ -149,9 +154,19 @@ module l1d_csr #(
     .gated_clk   (snapshot_clk)
   );
 
+  l1d_clock_gate u_snapshot_count_clock_gate (
+    .clk         (hclk),
+    .enable      (capture & held_status_q[30]),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_count_clk)
+  );
+
   always_ff @(posedge snapshot_clk) begin
+    snapshot_status_q <= held_status_q[29:0];
+  end
+
+  always_ff @(posedge snapshot_count_clk) begin
     snapshot_count_q <= held_count_q;
-    snapshot_status_q <= held_status_q;
   end
 
   assign status_busy = snapshot_status_q[0];
@@ -204,13 +219,10 @@ module l1d_csr #(
     read_data_q <= read_data;
   end
 
-  // Hold HREADYOUT low while the slave is in reset, so that no transfer is taken before its registers can act on it.
-  always_ff @(posedge hclk) begin
-    slave_ready_q <= ~fabric_reset;
-  end
-
+  // HREADYOUT is high in reset, as AHB-Lite requires, and the slave never inserts a wait state.
+  // A transfer whose address phase falls in the reset is not taken (see transfer).
   assign ahb_hrdata = read_data_q;
-  assign ahb_hreadyout = slave_ready_q;
+  assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
 
   // Take commands and acknowledge them through a core reset too, so the fabric side never waits on the core.
@@ -268,6 +280,17 @@ module l1d_csr #(
   end
 
   // Hold a snapshot for the fabric side. A start shows as busy in its own snapshot because the MBIST sees it a cycle later.
+  // The held counts are taken again only when a counter has changed since they were last taken, or are cleared, and
+  // held_status_q[30] tells the fabric side whether they were, so that an idle cache moves no count flop.
+  assign count_change = core_reset | clear_command
+                      | (|(event_q & {4{core_count_enable_q}}));
+  assign count_refresh = count_dirty_q | core_reset | clear_command;
+
+  // A change at the edge that takes the counts is taken at the next request.
+  always_ff @(posedge clk) begin
+    count_dirty_q <= (count_dirty_q & ~new_request) | count_change;
+  end
+
   l1d_clock_gate u_held_clock_gate (
     .clk         (clk),
     .enable      (new_request),
@@ -275,11 +298,22 @@ module l1d_csr #(
     .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge held_clk) begin
+  l1d_clock_gate u_held_count_clock_gate (
+    .clk         (clk),
+    .enable      (new_request & count_refresh),
+    .test_enable (scan_en),
+    .gated_clk   (held_count_clk)
+  );
+
+  always_ff @(posedge held_count_clk) begin
     for (int i = 0; i < 4; i++) begin
       held_count_q[i] <= (core_reset | clear_command) ? 32'd0 : count_value[i];
     end
+  end
+
+  always_ff @(posedge held_clk) begin
     held_status_q <= {
+      count_refresh,
       mbist_fail_valid,
       mbist_fail_macro,
       mbist_fail_row,
