@@ -54,8 +54,8 @@ reason = "outside reset pins, each synchronised into every domain that uses it"
 # Register slave ports that the register map leaves unused
 [[allow]]
 what = "constant_output"
-names = ["ahb_hresp"]
-reason = "every transfer completes with OKAY, so the register slave drives HRESP low"
+names = ["ahb_hresp", "ahb_hreadyout"]
+reason = "every transfer completes in its first data-phase cycle with OKAY, in reset too, so the register slave drives HREADYOUT high and HRESP low"
 
 [[allow]]
 what = "unread_input"
