@@ -357,6 +357,7 @@ module tb_tunduru_l1d;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("store_percent=%d", load_store_percent));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
