@@ -14,7 +14,6 @@ module l1d_bank (
   input  logic [127:0] fill_data,
 
   input  logic         output_load,
-  input  logic         output_replay,
   input  logic         output_half,
   output logic [127:0] output_data,
 
@@ -81,12 +80,10 @@ module l1d_bank (
     .mbist_write_data (mbist_write_data)
   );
 
-  // Output register: macro data for a hit, the fill register for a replay
+  // Output register, for hits and replays alike
   always_ff @(posedge gated_clk) begin
     if (output_load) begin
-      if (output_replay) begin
-        output_q <= fill_q;
-      end else if (output_half) begin
+      if (output_half) begin
         output_q <= half1_read_data;
       end else begin
         output_q <= half0_read_data;

@@ -12,6 +12,7 @@ module l1d_ret (
   input  logic [7:0]   replay_id,
   output logic         replay_grant,
   input  logic         replay_pending,
+  input  logic         replay_starving,
 
   input  logic         ack_request,
   input  logic [7:0]   ack_id,
@@ -19,7 +20,6 @@ module l1d_ret (
   output logic         ack_grant,
 
   output logic         bank_output_load,
-  output logic         bank_output_replay,
   output logic         bank_output_half,
   input  logic [511:0] bank_data,
 
@@ -36,7 +36,6 @@ module l1d_ret (
 
   logic         r_valid_q;
   logic         r_store_q;
-  logic         r_replay_q;
   logic         r_half_q;
   logic [7:0]   r_id_q;
   logic         x_valid_q;
@@ -60,9 +59,10 @@ module l1d_ret (
   );
 
   // Give a slot that no load hit uses to one replay or one store
-  // acknowledgement. Replays go first unless the acknowledgement starves.
+  // acknowledgement. Acknowledgements go first unless the replay has waited
+  // 16 cycles and the acknowledgement has not.
   assign slot_empty = !d_load_hit;
-  assign replay_grant = slot_empty && replay_request && !(ack_starving && ack_request);
+  assign replay_grant = slot_empty && replay_request && (!ack_request || (replay_starving && !ack_starving));
   assign ack_grant = slot_empty && ack_request && !replay_grant;
 
   // R and X stages
@@ -70,7 +70,6 @@ module l1d_ret (
     if (core_reset) begin
       r_valid_q <= 1'b0;
       r_store_q <= 1'b0;
-      r_replay_q <= 1'b0;
       r_id_q <= 8'd0;
       x_valid_q <= 1'b0;
       x_store_q <= 1'b0;
@@ -81,7 +80,6 @@ module l1d_ret (
     end else begin
       r_valid_q <= d_load_hit || replay_grant || ack_grant;
       r_store_q <= ack_grant;
-      r_replay_q <= replay_grant;
       if (d_load_hit) begin
         r_id_q <= d_id;
       end else if (replay_grant) begin
@@ -103,7 +101,6 @@ module l1d_ret (
   end
 
   assign bank_output_load = r_valid_q && !r_store_q;
-  assign bank_output_replay = r_replay_q;
   assign bank_output_half = r_half_q;
 
   // Return register at the west edge

@@ -160,14 +160,19 @@ module tunduru_l1d
   logic [7:0]             bank_write_row;
   logic                   replay_request;
   logic [7:0]             replay_id;
+  logic                   replay_half;
+  logic [7:0]             replay_row;
   logic                   replay_grant;
+  logic                   replay_starving;
   logic                   fill_starving;
   logic                   fill_idle;
   logic                   fill_busy;
 
   // Return unit and banks
+  logic                   bank_read_enable;
+  logic                   bank_read_half;
+  logic [7:0]             bank_read_row;
   logic                   bank_output_load;
-  logic                   bank_output_replay;
   logic                   bank_output_half;
   logic [511:0]           bank_data;
   logic                   return_idle;
@@ -475,26 +480,33 @@ module tunduru_l1d
     .bank_write_row          (bank_write_row),
     .replay_request          (replay_request),
     .replay_id               (replay_id),
+    .replay_half             (replay_half),
+    .replay_row              (replay_row),
     .replay_grant            (replay_grant),
+    .replay_starving         (replay_starving),
     .fill_starving           (fill_starving),
     .idle                    (fill_idle),
     .busy                    (fill_busy)
   );
 
+  // Read the data macros for a load hit in D, or for a replay in an empty slot
+  assign bank_read_enable = d_load_hit || replay_grant;
+  assign bank_read_half = d_load_hit ? d_address[6] : replay_half;
+  assign bank_read_row = d_load_hit ? {d_address[12:7], d_way} : replay_row;
+
   l1d_bank u_bank0 (
     .clk              (clk),
     .scan_en          (scan_en),
     .core_reset       (core_reset),
-    .read_enable      (d_load_hit),
-    .read_half        (d_address[6]),
-    .read_row         ({d_address[12:7], d_way}),
+    .read_enable      (bank_read_enable),
+    .read_half        (bank_read_half),
+    .read_row         (bank_read_row),
     .write_enable     (bank_write),
     .write_half       (bank_write_half),
     .write_row        (bank_write_row),
     .fill_load        (bank_fill_load),
     .fill_data        (bank_fill_data[127:0]),
     .output_load      (bank_output_load),
-    .output_replay    (bank_output_replay),
     .output_half      (bank_output_half),
     .output_data      (bank_data[127:0]),
     .mbist_select     (mbist_active),
@@ -510,16 +522,15 @@ module tunduru_l1d
     .clk              (clk),
     .scan_en          (scan_en),
     .core_reset       (core_reset),
-    .read_enable      (d_load_hit),
-    .read_half        (d_address[6]),
-    .read_row         ({d_address[12:7], d_way}),
+    .read_enable      (bank_read_enable),
+    .read_half        (bank_read_half),
+    .read_row         (bank_read_row),
     .write_enable     (bank_write),
     .write_half       (bank_write_half),
     .write_row        (bank_write_row),
     .fill_load        (bank_fill_load),
     .fill_data        (bank_fill_data[255:128]),
     .output_load      (bank_output_load),
-    .output_replay    (bank_output_replay),
     .output_half      (bank_output_half),
     .output_data      (bank_data[255:128]),
     .mbist_select     (mbist_active),
@@ -535,16 +546,15 @@ module tunduru_l1d
     .clk              (clk),
     .scan_en          (scan_en),
     .core_reset       (core_reset),
-    .read_enable      (d_load_hit),
-    .read_half        (d_address[6]),
-    .read_row         ({d_address[12:7], d_way}),
+    .read_enable      (bank_read_enable),
+    .read_half        (bank_read_half),
+    .read_row         (bank_read_row),
     .write_enable     (bank_write),
     .write_half       (bank_write_half),
     .write_row        (bank_write_row),
     .fill_load        (bank_fill_load),
     .fill_data        (bank_fill_data[383:256]),
     .output_load      (bank_output_load),
-    .output_replay    (bank_output_replay),
     .output_half      (bank_output_half),
     .output_data      (bank_data[383:256]),
     .mbist_select     (mbist_active),
@@ -560,16 +570,15 @@ module tunduru_l1d
     .clk              (clk),
     .scan_en          (scan_en),
     .core_reset       (core_reset),
-    .read_enable      (d_load_hit),
-    .read_half        (d_address[6]),
-    .read_row         ({d_address[12:7], d_way}),
+    .read_enable      (bank_read_enable),
+    .read_half        (bank_read_half),
+    .read_row         (bank_read_row),
     .write_enable     (bank_write),
     .write_half       (bank_write_half),
     .write_row        (bank_write_row),
     .fill_load        (bank_fill_load),
     .fill_data        (bank_fill_data[511:384]),
     .output_load      (bank_output_load),
-    .output_replay    (bank_output_replay),
     .output_half      (bank_output_half),
     .output_data      (bank_data[511:384]),
     .mbist_select     (mbist_active),
@@ -586,18 +595,18 @@ module tunduru_l1d
     .scan_en            (scan_en),
     .core_reset         (core_reset),
     .d_load_hit         (d_load_hit),
-    .d_half             (d_address[6]),
+    .d_half             (bank_read_half),
     .d_id               (d_id),
     .replay_request     (replay_request),
     .replay_id          (replay_id),
     .replay_grant       (replay_grant),
     .replay_pending     (fill_busy),
+    .replay_starving    (replay_starving),
     .ack_request        (ack_request),
     .ack_id             (ack_id),
     .ack_starving       (ack_starving),
     .ack_grant          (ack_grant),
     .bank_output_load   (bank_output_load),
-    .bank_output_replay (bank_output_replay),
     .bank_output_half   (bank_output_half),
     .bank_data          (bank_data),
     .rsp_valid          (rsp_valid),

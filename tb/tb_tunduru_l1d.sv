@@ -20,11 +20,11 @@ module tb_tunduru_l1d;
 
   // Directed bounds. A probe gets twice its uncontended latency. A store acknowledgement gets the
   // specification's 22 cycles from the later of its L2 handshake and the slot of the acknowledgement
-  // before it. A replay gets its uncontended seven cycles, a 16-cycle wait and two cycles to drain
+  // before it. A replay gets its uncontended eight cycles, a 16-cycle wait and two cycles to drain
   // issue for its beat's write and again for its own slot, and one cycle for each other row of its entry.
   localparam int PROBE_BOUND = 8;
   localparam int STORE_ACK_BOUND = 22;
-  localparam int REPLAY_BOUND = 7 + 2 * (16 + 2) + MERGE_ROWS - 1;
+  localparam int REPLAY_BOUND = 8 + 2 * (16 + 2) + MERGE_ROWS - 1;
 
   // Loads on one pending line in the stream cases, the missing one and up to two merged
   localparam int STREAM_MERGE_LOADS = MERGE_ROWS < 3 ? MERGE_ROWS : 3;
