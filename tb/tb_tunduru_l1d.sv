@@ -1793,6 +1793,22 @@ module tb_tunduru_l1d;
     end
     fill_plans.delete();
     resident_burst('{}, '{}, "valid clears, every way of every set after the rounds");
+
+    // Clear every way of every set with a probe, then probe each line again, which must miss
+    note("valid clears: a probe to each of the 256 resident lines, then a second probe to each");
+    for (int pass = 0; pass < 2; pass++) begin
+      longint base_hits;
+      base_hits = total_acks_hit;
+      for (int s = 0; s < 64; s++)
+        for (int w = 0; w < 4; w++)
+          push_probe(resident[s][w]);
+      wait_idle();
+      note($sformatf("valid clears, probe pass %0d: %0d of 256 probes acknowledged with hit 1", pass + 1, total_acks_hit - base_hits));
+      if (pass == 0 && total_acks_hit - base_hits != 256)
+        fail($sformatf("valid clears: only %0d of 256 probes to resident lines hit", total_acks_hit - base_hits));
+      if (pass == 1 && total_acks_hit != base_hits)
+        fail($sformatf("valid clears: %0d second probes hit a line that the first probe cleared", total_acks_hit - base_hits));
+    end
   endtask
 
   // Races on one line
