@@ -1976,6 +1976,27 @@ module tb_tunduru_l1d;
     end
   endtask
 
+  // Fill the rows of every entry index at once, so that each index's full check is used
+  task automatic race_merge_rows_full_every_entry();
+    line_t lines[$];
+    longint base;
+    note($sformatf("races: merged-load rows full in each of the %0d entries at once", PMT_ENTRIES));
+    base = total_misses;
+    fill_plans.delete();
+    for (int e = 0; e < PMT_ENTRIES; e++) begin
+      lines.push_back(new_line(e));
+      push_plan(e % 2, 200 + 20 * e, 202 + 20 * e);
+    end
+    for (int i = 0; i <= MERGE_ROWS; i++)
+      foreach (lines[e])
+        push_load(half_of(lines[e], i % 2));
+    wait_idle();
+    if (total_misses != base + PMT_ENTRIES)
+      fail($sformatf("%0d lines with one load more than their rows caused %0d misses, expected %0d",
+                     PMT_ENTRIES, total_misses - base, PMT_ENTRIES));
+    fill_plans.delete();
+  endtask
+
   task automatic race_l2_queue_full();
     line_t valid_line;
     line_t lines[$];
@@ -2839,6 +2860,7 @@ module tb_tunduru_l1d;
     race_miss_stream();
     race_miss_pairs_on_link();
     race_merge_rows_full();
+    race_merge_rows_full_every_entry();
     race_merge_rows_neighbours();
     race_rows_full_behind_merge();
     race_l2_queue_full();
