@@ -61,6 +61,8 @@ mutants:
 	  's/assert pmt\[e\].state = Open & !pmt\[e\].noInstall "merge/assert pmt[e].state = Open "merge/'
 	$(CHECK) mutant_l2_space_loose l1d_pipeline.m fail \
 	  's/^    if l2Count < L2QueueDepth then$$/    if l2Count <= L2QueueDepth then/'
+	$(CHECK) mutant_replay_row_not_held l1d_pipeline.m fail \
+	  's/^        & !(replayFull & replayRegister.way = pmt\[e\].way & replayRegister.half = h) then$$/        then/'
 	$(CHECK) mutant_owed_flags_ignored_pipeline l1d_pipeline.m fail \
 	  's/if !Live(e) & forall h: Half do isundefined(fillOwed\[e\]\[h\]) endforall then/if !Live(e) then/' \
 	  's/assert !Live(e) & forall h: Half do isundefined(fillOwed\[e\]\[h\]) endforall "allocation/assert !Live(e) "allocation/'

@@ -93,6 +93,14 @@ type
     value: Version;
   end;
 
+  -- a merged load taken off its entry's list, waiting for an empty return slot
+  ReplayRegister: record
+    id: Id;
+    way: Way;
+    half: Half;
+    value: Version;
+  end;
+
 var
   -- L2 and directory
   memory: array [Line] of array [Half] of Version;
@@ -123,6 +131,8 @@ var
   probeCount: ProbeCount;
   fillFull: boolean;
   fillBuffer: FillBeat;
+  replayFull: boolean;
+  replayRegister: ReplayRegister;
   resets: ResetCount;
 
 -- Lookup helpers
@@ -525,6 +535,7 @@ var
   -- fill unit decisions, taken on the registered state
   writeBeat: boolean;
   dropBeat: boolean;
+  replayGrant: boolean;
   replayEntry: EntrySearch;
   replayRow: RowSearch;
   ackId: IdSearch;
@@ -551,16 +562,31 @@ begin
     if !Live(e) then
       dropBeat := true;
     elsif !(dStage.decision = Hit & dStage.half = h)
-        & !(pmt[e].state = Open & TLoadTo(pmt[e].line)) then
+        & !(pmt[e].state = Open & TLoadTo(pmt[e].line))
+        & !(replayFull & replayRegister.way = pmt[e].way & replayRegister.half = h) then
       writeBeat := true;
     endif;
   endif;
 
-  -- Choose a replay or a store acknowledgement for an empty return slot
-  replayEntry := EntryCount;
-  replayRow := RowCount;
+  -- Give an empty return slot to the waiting replay or a store acknowledgement
+  replayGrant := false;
   ackId := IdCount;
   if dStage.decision != Hit then
+    if replayFull then
+      replayGrant := true;
+    else
+      for i: Id do
+        if ackId = IdCount & cu[i].status = AckOwed then
+          ackId := i;
+        endif;
+      endfor;
+    endif;
+  endif;
+
+  -- Take a merged load whose half is written into a free replay register
+  replayEntry := EntryCount;
+  replayRow := RowCount;
+  if !replayFull | replayGrant then
     for x: Entry do
       if replayEntry = EntryCount & Live(x) then
         if !TLoadTo(pmt[x].line) & !DLoadTo(pmt[x].line) then
@@ -575,13 +601,6 @@ begin
         endif;
       endif;
     endfor;
-    if replayEntry = EntryCount then
-      for i: Id do
-        if ackId = IdCount & cu[i].status = AckOwed then
-          ackId := i;
-        endif;
-      endfor;
-    endif;
   endif;
 
   -- Choose installs, held one cycle for a probe or store in T
@@ -611,11 +630,22 @@ begin
   -- Decide the T op
   Decide(next, commit, usedPointer);
 
-  -- Write the fill unit actions
+  -- Write the fill unit actions. The replay reads the data macros at the edge of its grant.
+  if replayGrant then
+    id := replayRegister.id;
+    assert cu[id].status = Waiting "replay of an id that is not waiting";
+    assert data[replayRegister.way][replayRegister.half] = replayRegister.value "replay read a row that another fill overwrote";
+    Respond(id, data[replayRegister.way][replayRegister.half]);
+    replayFull := false;
+    undefine replayRegister;
+  endif;
   if replayEntry != EntryCount then
     id := pmt[replayEntry].rows[replayRow];
-    assert cu[id].status = Waiting "replay of an id that is not waiting";
-    Respond(id, data[pmt[replayEntry].way][cu[id].half]);
+    replayFull := true;
+    replayRegister.id := id;
+    replayRegister.way := pmt[replayEntry].way;
+    replayRegister.half := cu[id].half;
+    replayRegister.value := data[pmt[replayEntry].way][cu[id].half];
     undefine pmt[replayEntry].rows[replayRow];
   endif;
   if ackId != IdCount then
@@ -859,6 +889,8 @@ begin
   l2Count := 0;
   fillFull := false;
   undefine fillBuffer;
+  replayFull := false;
+  undefine replayRegister;
   for id: Id do
     ClearRequest(id);
   endfor;
@@ -907,6 +939,8 @@ begin
   probeCount := 0;
   fillFull := false;
   undefine fillBuffer;
+  replayFull := false;
+  undefine replayRegister;
   resets := 0;
 endstartstate;
 
@@ -936,5 +970,5 @@ invariant "pending way left valid"
 liveness "every request and entry drains"
   (forall id: Id do cu[id].status = Idle endforall)
   & (forall e: Entry do !Live(e) endforall)
-  & l2Count = 0 & probeCount = 0 & !fillFull
+  & l2Count = 0 & probeCount = 0 & !fillFull & !replayFull
   & tStage = Empty & dStage.decision = NoOp;
