@@ -41,7 +41,7 @@ First review
      - At full load every issue slot is used, and a replay that stops issue after 4 cycles costs about 5.6 slots in 128 cycles, so the offered load cannot be taken.
      - medium
      - Fill beats, replays and acknowledgements wait for free cycles. Issue stops only after one has waited 16 cycles.
-     - ``workload`` at 25% stores (0.931 of 0.937 requests per cycle). The fix holds only for store-heavy mixes (specification, Known limitations).
+     - ``workload`` at 0, 10, 25 and 50% stores (0.928 to 0.935 of 0.937 requests per cycle), after LC-7.
    * - DR-6
      - A core reset clears a probe before its acknowledgement, and the directory waits forever. A store acknowledged before L2 took it is lost at the reset.
      - high
@@ -131,7 +131,7 @@ A second review worked six more cases through the plan. Every one of them fails 
 Later changes
 -------------
 
-Two changes to the architecture were made after the plan, and each was reviewed in the same way. The first, hazard rule 11, came while the RTL was written. The second, the two output slots of the L2 request queue, came from the first clock tree.
+Four changes to the architecture were made after the plan. Hazard rule 11 came while the RTL was written, and the two output slots of the L2 request queue came from the first clock tree. These two were reviewed in the same way as the plan. The head pointer copies came from the first routed design, and replays from the data macros were made to meet full load at any store share.
 
 Hazard rule 11 of the document "Tunduru-L1D specification" (Hazard rules) rejects a load that would miss or merge on a line whose probe has been looked up and not yet acknowledged, and it retries the load when an acknowledgement transfers. The cases below were worked through against the requirements, the plan and the RTL.
 
@@ -217,3 +217,26 @@ With the tree built and the design routed, the L2 request outputs missed setup b
      - high, if it happened
      - Every copy and the pointer are cleared by the same core reset and toggle on the same send condition in the same clock domain, so they are equal after every edge. No other logic writes them.
      - ``workload``, ``stream``, ``fills``, ``core_reset`` (each request's address, data and mask pins are compared with the reference model)
+
+Replays from the data macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's fill register held a beat until its write and every replay of its half were done, and the next beat waited in the fill buffer. With few stores the empty return slots that replays need are scarce, so beats backed up, fills reached their entries late and loads to closed entries were rejected again and again. At 48 entries the ``workload`` run took 0.698 of 0.937 offered requests per cycle with no stores and 0.802 with 10%, below the 98% that the testbench asks.
+
+Replays now read the data macros that the beat was written to, so the fill registers are free from the edge of the write, and a second beat buffer in each bank (4 by 128 flops) is not needed. The fill unit keeps a queue of two written beats, walks the oldest one's merged-load rows and passes each load of its half to a one-load replay register, which reads the four macros of its half in an empty slot as a hit in D does. The entry is installed once its rows are read, and hazard rule 12 keeps a new beat off the replay's macro row. Store acknowledgements now take an empty slot ahead of a replay that has waited less than 16 cycles. With replays first, the 10% mix failed at two of five seeds (0.916 and 0.918) because acknowledgements waited 16 cycles and stopped issue. A walk queue of four beats gave no gain in an earlier form of the change, and a replay register of two loads added at most 0.004 requests per cycle in the 20 runs, so both were left at the smallest size that passes. This change has not yet had the independent review that the plan and earlier changes had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - LC-7
+     - Full load with no stores or 10% stores. The fill register of each bank holds a beat until its replays are done, beats back up behind it, and loads to closed entries are rejected until the install, each reject costing three issue slots.
+     - medium
+     - Replays read the written data macros, the fill registers are freed at the write, the entry installs once its rows are read, and acknowledgements go ahead of replays that have not waited 16 cycles. ``workload`` takes 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (seed 1), with every probe.
+     - ``workload`` (25% stores) and the same run with ``+store_percent=0``, ``10`` and ``50`` at seeds 1 to 5, ``stream`` (now also probes every resident line twice), ``fills``, ``races`` (now also fills the rows of every entry at once), ``random``, and the pipeline model with rule 12, which does not reach the case that needs the rule (document "Protocol models", Mutants)
+

@@ -379,13 +379,13 @@ The figures below assume an awake port, ``l2req_ready`` and ``probe_ack_ready`` 
    * - Store acknowledgement
      - ``rsp_valid`` in cycle a+4 at the earliest, for the L2 handshake of its write-through at edge a. With that handshake at edge 4, cycle 8 (measured).
    * - Replay of a merged load
-     - ``rsp_valid`` in cycle f+7 at the earliest, for a beat accepted at edge f
+     - ``rsp_valid`` in cycle f+8 at the earliest, for a beat accepted at edge f
    * - Store acknowledgement under load
      - ``rsp_valid`` no later than cycle e+22, where edge e is the later of the L2 handshake of its write-through and the slot given to the acknowledgement before it
    * - Fill beat write, replay, held install under load
      - Issue stops for requests and probes while any of them has waited 16 cycles, until it is served
 
-Store acknowledgements are returned in the order that L2 accepted their write-throughs. Replays go ahead of store acknowledgements, except that an acknowledgement which has waited 16 cycles takes the next empty slot and stops issue. Issue then drains in two cycles, so the acknowledgement has a slot by cycle e+19 and reaches the port three cycles later. This bound is derived from the RTL.
+Store acknowledgements are returned in the order that L2 accepted their write-throughs. They go ahead of replays, except that a replay which has waited 16 cycles takes the next empty slot and stops issue while the oldest acknowledgement has waited less than 16 cycles. An acknowledgement which has waited 16 cycles takes the next empty slot and stops issue. Issue then drains in two cycles, so the acknowledgement has a slot by cycle e+19 and reaches the port three cycles later. This bound is derived from the RTL.
 
 Outcomes where requests meet
 ----------------------------

@@ -45,7 +45,8 @@ Unexpected messages Assertions: a second beat for one half, a beat for a miss th
                     response to an id with nothing outstanding, a merge row written
                     into a freed, closed or no-install entry, an allocation of a busy
                     index or reserved way, an L2 request queue overflow, an install
-                    into a way that changed.
+                    into a way that changed, a replay of a row that a later fill
+                    wrote (pipeline model).
 Structure           Invariants: a line is never valid and pending at once, never
                     valid in two ways, never has two PMT entries, and a pending way
                     is never valid.
@@ -110,15 +111,20 @@ takes the issue choice. It holds:
   cleared, tag written, miss enqueued), merge row write, store (valid clear,
   no-install mark, write-through enqueued), probe (valid clear, no-install
   mark, acknowledgement).
-* Fill unit: a one-beat buffer. A beat is written when the D op does not read
-  its half. The first beat of an open entry is held while T holds a load to its
-  line (case 1), and its write closes the entry. A beat for a free index is
-  dropped. In a cycle whose D op is not a load hit, one replay is sent, or else
-  one store acknowledgement. Replay of an entry waits while a load to its line
-  is in T or D (rule 6). An entry with both beats written and every row
-  answered sets its valid bit and leaves the CAM at the same edge (rule 4),
-  unless it is no-install or the D op marks it. An install is held while a
-  probe or store to its line is in T (rule 5).
+* Fill unit: a one-beat buffer and a one-load replay register. A beat is
+  written when the D op does not read its half and the replay register holds
+  no load of the same way and half (rule 12). The first beat of an open entry
+  is held while T holds a load to its line (case 1), and its write closes the
+  entry. A beat for a free index is dropped. A merged load whose half is
+  written moves from its row to the replay register when the register is
+  empty or sends its load at the same edge, but not while a load to its line
+  is in T or D (rule 6). In a cycle whose D op is not a load hit, the replay
+  register sends its load with the data that the macros hold at that edge, or
+  else one store acknowledgement is sent. An entry with both beats written and
+  no row left sets its valid bit and leaves the CAM at the same edge (rule 4),
+  unless it is no-install or the D op marks it, even while its last load waits
+  in the replay register. An install is held while a probe or store to its
+  line is in T (rule 5).
 * Environment: the compute unit, L2 and directory of the message model, with
   one external event (request, probe, L2 acceptance, fill beat, directory write
   or end) per edge. An event is taken at the edge before the first cycle that
@@ -144,16 +150,17 @@ queue, and the mutant that loosens the check survived.
 Results
 -------
 
-The runs below are from ``make -C proto`` on 4 threads. The time is the
-verifier's run, liveness proof included.
+The runs below are from ``make model`` on 4 threads, with the replay register
+and rule 12 in the pipeline model. The time is the verifier's run, liveness
+proof included.
 
 ================== ========= =========== ======== ==============
 Model              States    Rules fired Time (s) Result
 ================== ========= =========== ======== ==============
-messages           2,786,139 14,137,535  58       no error found
-pipeline_line      1,350,529 9,153,519   68       no error found
-pipeline_set_store 728,196   3,897,873   46       no error found
-pipeline_set_probe 771,014   4,064,917   47       no error found
+messages           2,786,139 14,137,535  83       no error found
+pipeline_line      1,531,489 10,076,858  103      no error found
+pipeline_set_store 831,952   4,272,161   59       no error found
+pipeline_set_probe 898,586   4,536,153   67       no error found
 ================== ========= =========== ======== ==============
 
 Larger sizes were tried and cut down. The first pipeline model, which let
@@ -169,8 +176,8 @@ Mutants
 -------
 
 Each mutant removes one rule of the specification from a copy of a model. All
-of them are caught, so each rule is needed at these sizes and the checks see
-the failure it causes.
+of them but ``replay_row_not_held`` are caught, so those rules are needed at
+these sizes and the checks see the failure each causes.
 
 =========================== ================== =============================================
 Mutant                      Model              Caught by
@@ -188,7 +195,18 @@ first_beat_not_held         pipeline_line      merge row written into a closed e
 merge_on_no_install         pipeline_line      load returned data older than its acceptance
 l2_space_loose              pipeline_line      L2 request queue overflow
 owed_flags_ignored_pipeline pipeline_line      miss sent to an index that still owes a beat
+replay_row_not_held         pipeline_line      not caught (see below)
 =========================== ================== =============================================
+
+Removing rule 12 (a beat is not written into the row of the load in the replay
+register) is not caught in ``pipeline_line``, and the other configurations
+were not run with it. The model gives an empty slot to the replay register
+ahead of store acknowledgements, and with 2 ids every step that could reuse
+the way (a store or probe to the line, a new miss, its fill) needs a slot in
+which the waiting replay is sent first. The RTL gives acknowledgements first,
+so a replay can wait longer there. Rule 12 therefore rests on the argument in
+the specification (Hazard rules) and not on the model. A model that lets an
+acknowledgement take the slot first, with a third id, would reach the case.
 
 Removing rule 6 (replay waits while a load to the line is in T or D) is not
 caught in any of the three pipeline configurations. Case 1 already keeps the

@@ -76,13 +76,13 @@ Units
      - ``PMT_ENTRIES`` entries with the line address CAM in flops, victim way and state. Owns the merged-load macro.
    * - Data banks
      - ``l1d_bank`` (4)
-     - Two data macros, a fill write register and an output register for reads and replays.
+     - Two data macros, a fill write register and an output register for hits and replays.
    * - Return unit
      - ``l1d_ret``
      - Return register at the west edge, one response per cycle.
    * - Fill unit
      - ``l1d_fill``
-     - Fill beat buffer, data macro write scheduling, replay of merged loads and install.
+     - Fill beat buffer, data macro write scheduling, a queue of two written beats whose merged loads are walked, a replay register, and install.
    * - L2 request queue
      - ``l1d_l2q``
      - Misses and write-through stores in one FIFO, in commit order, behind two output slots at the east pins that are sent in turn. A slot takes the next request only while it is empty, so ``l2req_ready`` reaches the slot flags and pointers and no wide register. At most four requests are held in the FIFO and the slots together. Store acknowledgement queue of four entries.
@@ -136,16 +136,29 @@ The table below gives each event of the RTL as built when nothing contends. Rows
      - Wins I in cycle 1 and is compared in cycle 2. At edge 3 the valid bit is cleared or the pending entry is marked, and the result is written into the probe queue entry. ``probe_ack_valid`` is high in cycle 4 and transfers at edge 4 if ``probe_ack_ready`` is high.
      - 4
    * - Fill beat
-     - Accepted into the east buffer at edge f. In cycle f+1 its entry is looked up, and at edge f+1 the beat moves to the fill registers of the four banks. At edge f+2 it is written into the four macros of its half, if the op in D does not read that half and, for the first beat of an entry, no load to the entry's set is in T. The first write closes the entry.
+     - Accepted into the east buffer at edge f. In cycle f+1 its entry is looked up, and at edge f+1 the beat moves to the fill registers of the four banks. At edge f+2 it is written into the four macros of its half and enters the walk queue, if the op in D does not read that half, no replay reads that half or waits for the same macro row, the walk queue has room and, for the first beat of an entry, no load to the entry's set is in T. The first write closes the entry. The next beat can move to the fill registers at the same edge.
      -
    * - Replay
-     - The walk of the merged-load rows starts in cycle f+3, and in cycle f+4 the first row is out and asks for a return slot. A replay granted in cycle c is in R at edge c, the bank output registers take the fill registers at edge c+1, the return register is loaded at edge c+2 and ``rsp_valid`` is high in cycle c+3.
-     - f+7
+     - The walk of the oldest written beat reads its first merged-load row in cycle f+3. In cycle f+4 the row is out, and a load of the beat's half moves to the replay register at edge f+4. A replay granted in cycle c reads the four data macros of its half at edge c, like a hit in D. The bank output registers are loaded at edge c+1, the return register at edge c+2, and ``rsp_valid`` is high in cycle c+3.
+     - f+8
    * - Install
-     - For the second beat the walk starts right after the move to the fill registers. One cycle after the write and the walk of the second beat are done, the valid bit is set (unless the entry is no-install) and the entry leaves the CAM at the same edge.
+     - Once every row of the second beat has been read and its last load of that half has moved to the replay register, the valid bit is set (unless the entry is no-install) and the entry leaves the CAM at the same edge. The last replay can still wait in the replay register.
      -
 
 A stream of hits with no probes returns 64 bytes every cycle (67.8 GB/s at 0.943 ns, 67.9 GB/s at the testbench's period). Each probe takes one issue slot from requests. Under full load the testbench saw a probe acknowledged 7 cycles after acceptance while issue was stopped for waiting beats and replays. A port that wakes from idle adds one cycle through its wake flop.
+
+Full load is a probe every 16th cycle and a request in every other cycle, one load in eight missing, which offers 0.937 requests and 0.0627 probes per cycle. The testbench's ``workload`` run measures it over 3,000 cycles and passes when at least 98% of the offered request rate and every offered probe are accepted. Its store share is 25%, and ``+store_percent=N`` sets another. The table gives the requests per cycle accepted at seed 1 (``+test=workload +seed=1 +store_percent=N``, RTL of this revision). Every run also accepted all of the offered probes.
+
+=========== ======================== ===================
+Store share Requests per cycle       Share of offered
+=========== ======================== ===================
+0%          0.935                    99.7%
+10%         0.928                    99.0%
+25%         0.933                    99.5%
+50%         0.933                    99.5%
+=========== ======================== ===================
+
+Seeds 2 to 5 at the same four shares were run as well, and the lowest of those 16 figures is 0.926 (98.8%, seed 2 at 25% stores). Only the 25% run is part of the testbench's list of runs.
 
 Rejects
 ~~~~~~~
@@ -164,11 +177,13 @@ The request queue takes the registered reject one cycle after T, issues nothing 
 Fill beats, replays and store acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Fill beats do not use issue slots. A beat for half h is written in a cycle in which the op in D does not read half h. The fill registers hold the beat until its write is done and every load of that half has been replayed, and the next beat waits in the fill buffer until then.
+Fill beats do not use issue slots. A beat for half h is written in a cycle in which the op in D does not read half h, and the fill registers are free again from that edge. The written beat enters a walk queue of two beats. The walk of the oldest beat reads its entry's merged-load rows one per cycle from the list macro and passes each load of its half to the replay register, and it moves on to the next beat once every row has been read. A written beat waits in the fill registers while the walk queue is full.
 
-A return slot is empty when the op in D is not a load hit. One arbiter gives each empty slot to one replay or one store acknowledgement. Replays go first, in order of entry index and row, unless the oldest store acknowledgement has waited 16 cycles.
+Replays read the data macros that the beat was written to, in an empty return slot, with the same timing as a hit in D. The replay register holds one load, and it is loaded from flops so that the data macro enables do not depend on the list macro's output. Replays leave in the order in which their beats were written, and by row within a beat.
 
-Fill beat writes, replays, store acknowledgements and installs held by rule 5 wait for free cycles and do not stall issue on their own. While any of them has waited 16 cycles or more, issue stops for requests and probes alike until it has been served.
+A return slot is empty when the op in D is not a load hit. One arbiter gives each empty slot to one replay or one store acknowledgement. Store acknowledgements go first, unless the replay has waited 16 cycles and the oldest acknowledgement has not.
+
+Fill beat writes, replays, store acknowledgements and installs held by rule 5 wait for free cycles and do not stall issue on their own. The beat in the fill registers is aged from its move there, the oldest walk from the edge at which it became oldest, and the replay from its load. A replay of a beat that was already 16 cycles old when it was written starts at that age. While any of them has waited 16 cycles or more, issue stops for requests and probes alike until it has been served. A beat held only by a full walk queue does not stop issue, because the oldest walk then ages on its own.
 
 The L2 request queue sends its head from one of two output slots and holds at most four requests in all. A store moves into a slot only when the acknowledgement queue (four entries) has room for it and for every store already in the slots.
 
@@ -180,7 +195,7 @@ A miss takes the lowest invalid way that no pending entry of the set has reserve
 Hazard rules
 ------------
 
-Valid bits in flops, tags written at allocation and installs outside the issue slots leave the pipeline with the hazards below. Rules 1 to 7 come from the plan, rules 8 to 10 settle the second review's cases, and rule 11 was added with the RTL. The RTL closes each of them, and the pipeline model (see `Protocol models`_) checks rules 1 to 10.
+Valid bits in flops, tags written at allocation and installs outside the issue slots leave the pipeline with the hazards below. Rules 1 to 7 come from the plan, rules 8 to 10 settle the second review's cases, rule 11 was added with the RTL, and rule 12 came with replays from the data macros. The RTL closes each of them, and the pipeline model (see `Protocol models`_) checks rules 1 to 10. The model holds rule 12 but does not reach the case that needs it.
 
 1. A T lookup in the cycle in which D clears a valid bit of the same set (probe, store hit or victim) sees the bit as cleared.
 2. Every T check sees the pending-miss table as the op in D will leave it. The D op's line address is compared like one more CAM entry, its allocation and merge are taken off the free-entry and free-row counts, and its marks apply. A store or probe one cycle behind a miss to its line therefore marks the new entry no-install, and a second miss to that line merges or is rejected.
@@ -194,7 +209,9 @@ Valid bits in flops, tags written at allocation and installs outside the issue s
 10. A reject squashes only a request in I. A probe stays in the probe queue until its acknowledgement handshake completes.
 11. A load that would miss or merge on a line whose probe has been looked up and not yet acknowledged is rejected, and an acknowledgement releases it. Without the rule, an L2 that takes a miss between a probe's lookup and its acknowledgement answers it with data from before the directory's write. A load accepted after the acknowledgement can then merge onto that miss and return the old data, and the line is installed stale. The rule compares the two probe queue entries in I, and it covers only probes that passed through the pipeline. It is redundant when L2 follows the hold rule (see `Coherence and ordering`_), as the document "Tunduru-L1D design review" (Later changes) shows.
 
-Rules 5 and 8 compare the set, not the line, so they may hold an install or a beat for a load or store to another line of that set.
+12. A fill beat is not written into a macro row while the replay register holds a load of that row and half. The entry is installed and freed once its last load has moved to the replay register, so its way can be taken by a new miss before that load has read it.
+
+Rules 5 and 8 compare the set, not the line, so they may hold an install or a beat for a load or store to another line of that set. Their set flag covers the beat in the fill buffer, the one in the fill registers and both beats in the walk queue.
 
 Coherence and ordering
 ----------------------
@@ -410,7 +427,7 @@ The models settled these points, and the RTL follows them:
 - L2 holds a miss to a line from the directory's probe until the directory's write of that line (see `Coherence and ordering`_). The message model found the stale line that follows without it.
 - A beat for a free index is dropped in its first cycle in the fill buffer, because its owed flag clears when it is accepted and the index can be allocated again from the next cycle.
 - A beat is written into its entry's way even when the entry is no-install, because its replays read it there. The way stays reserved, so no hit reads it.
-- A merged load is replayed once the beat of its half is written. Replays go before store acknowledgements.
+- A merged load is replayed once the beat of its half is written. The model gives an empty slot to the replay register ahead of store acknowledgements, and the RTL gives it to acknowledgements first. The order changes only latency.
 - The install sees the D op's no-install mark in the same cycle, and a no-install entry is freed without the rule 5 hold.
 - T can see the old tag of a way that D allocates at the same edge. This is safe because D clears that way's valid bit at the same edge and the way cannot install for at least two more edges. This point is argued, not modelled.
 
@@ -419,4 +436,6 @@ Neither model holds ``probe_ack_ready`` low, so rule 11 is not modelled.
 Known limitations
 -----------------
 
-Full load is met only when stores are a large share of the requests. The testbench's ``workload`` run, with its mix of 25% stores, achieves 0.931 requests per cycle against 0.937 offered and all of the 0.0627 probes per cycle offered. The same run with 10% stores achieves 97.4% of the offered request rate, and with no stores 77%. With few stores the empty return slots that replays need are scarce, and each bank's fill register holds a beat until all of its replays are done, so beats back up and issue stops for them. The fix of DR-5 in the document "Tunduru-L1D design review" therefore holds only for store-heavy mixes. This weakness is open.
+Full load is met at 0, 10, 25 and 50% stores (see `Pipeline`_), but with little margin. The testbench fails its ``workload`` run below 98% of the offered request rate, and the lowest figure of the 20 runs in that section is 98.8%. Only the run at 25% stores is in the testbench's list, because the list already holds the twelve runs that sign-off allows, so the other shares are not checked on every change.
+
+A replay is answered one cycle later than when replays were read from the fill registers (f+8 against f+7), because each load passes the replay register. Under a continuous stream of hits to the beat's half, the testbench measured 30 cycles from a beat to the replay of its merged load (29 before).
