@@ -223,7 +223,7 @@ Replays from the data macros
 
 Each bank's fill register held a beat until its write and every replay of its half were done, and the next beat waited in the fill buffer. With few stores the empty return slots that replays need are scarce, so beats backed up, fills reached their entries late and loads to closed entries were rejected again and again. At 48 entries the ``workload`` run took 0.698 of 0.937 offered requests per cycle with no stores and 0.802 with 10%, below the 98% that the testbench asks.
 
-Replays now read the data macros that the beat was written to, so the fill registers are free from the edge of the write, and a second beat buffer in each bank (4 by 128 flops) is not needed. The fill unit keeps a queue of two written beats, walks the oldest one's merged-load rows and passes each load of its half to a one-load replay register, which reads the four macros of its half in an empty slot as a hit in D does. The entry is installed once its rows are read, and hazard rule 12 keeps a new beat off the replay's macro row. Store acknowledgements now take an empty slot ahead of a replay that has waited less than 16 cycles. With replays first, the 10% mix failed at two of five seeds (0.916 and 0.918) because acknowledgements waited 16 cycles and stopped issue. A walk queue of four beats gave no gain in an earlier form of the change, and a replay register of two loads added at most 0.004 requests per cycle in the 20 runs, so both were left at the smallest size that passes. This change has not yet had the independent review that the plan and earlier changes had.
+Replays now read the data macros that the beat was written to, so the fill registers are free from the edge of the write, and a second beat buffer in each bank (4 by 128 flops) is not needed. The fill unit keeps a queue of two written beats, walks the oldest one's merged-load rows and passes each load of its half to a one-load replay register, which reads the four macros of its half in an empty slot as a hit in D does. The entry is installed once its rows are read, and hazard rule 12 keeps a new beat off the replay's macro row. Store acknowledgements now take an empty slot ahead of a replay that has waited less than 16 cycles. With replays first, the 10% mix failed at two of five seeds (0.916 and 0.918) because acknowledgements waited 16 cycles and stopped issue. A walk queue of four beats gave no gain in an earlier form of the change, and a replay register of two loads added at most 0.004 requests per cycle in the 20 runs, so both were left at the smallest size that passes. Synthesis (``make synth``) gives 42,744 cells and 18,621 um2 of cell area, against 44,233 cells and 18,739 um2 from the same flow before the change. The change adds 64 flops, and each bank's output register lost its input from the fill register. Timing was not run on the changed design. The paths to watch are the replay grant into the data macro enables and addresses, and the write decision, which now also loads the fill registers and their clock gates. This change has not yet had the independent review that the plan and earlier changes had.
 
 .. list-table::
    :header-rows: 1
