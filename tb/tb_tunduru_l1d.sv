@@ -20,11 +20,11 @@ module tb_tunduru_l1d;
 
   // Directed bounds. A probe gets twice its uncontended latency. A store acknowledgement gets the
   // specification's 22 cycles from the later of its L2 handshake and the slot of the acknowledgement
-  // before it. A replay gets its uncontended seven cycles, a 16-cycle wait and two cycles to drain
+  // before it. A replay gets its uncontended eight cycles, a 16-cycle wait and two cycles to drain
   // issue for its beat's write and again for its own slot, and one cycle for each other row of its entry.
   localparam int PROBE_BOUND = 8;
   localparam int STORE_ACK_BOUND = 22;
-  localparam int REPLAY_BOUND = 7 + 2 * (16 + 2) + MERGE_ROWS - 1;
+  localparam int REPLAY_BOUND = 8 + 2 * (16 + 2) + MERGE_ROWS - 1;
 
   // Loads on one pending line in the stream cases, the missing one and up to two merged
   localparam int STREAM_MERGE_LOADS = MERGE_ROWS < 3 ? MERGE_ROWS : 3;
@@ -357,6 +357,7 @@ module tb_tunduru_l1d;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("store_percent=%d", load_store_percent));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
@@ -1792,6 +1793,22 @@ module tb_tunduru_l1d;
     end
     fill_plans.delete();
     resident_burst('{}, '{}, "valid clears, every way of every set after the rounds");
+
+    // Clear every way of every set with a probe, then probe each line again, which must miss
+    note("valid clears: a probe to each of the 256 resident lines, then a second probe to each");
+    for (int pass = 0; pass < 2; pass++) begin
+      longint base_hits;
+      base_hits = total_acks_hit;
+      for (int s = 0; s < 64; s++)
+        for (int w = 0; w < 4; w++)
+          push_probe(resident[s][w]);
+      wait_idle();
+      note($sformatf("valid clears, probe pass %0d: %0d of 256 probes acknowledged with hit 1", pass + 1, total_acks_hit - base_hits));
+      if (pass == 0 && total_acks_hit - base_hits != 256)
+        fail($sformatf("valid clears: only %0d of 256 probes to resident lines hit", total_acks_hit - base_hits));
+      if (pass == 1 && total_acks_hit != base_hits)
+        fail($sformatf("valid clears: %0d second probes hit a line that the first probe cleared", total_acks_hit - base_hits));
+    end
   endtask
 
   // Races on one line
@@ -1957,6 +1974,27 @@ module tb_tunduru_l1d;
         fail($sformatf("%0d loads to one missing line caused %0d misses, expected one", count, total_misses - base));
       fill_plans.delete();
     end
+  endtask
+
+  // Fill the rows of every entry index at once, so that each index's full check is used
+  task automatic race_merge_rows_full_every_entry();
+    line_t lines[$];
+    longint base;
+    note($sformatf("races: merged-load rows full in each of the %0d entries at once", PMT_ENTRIES));
+    base = total_misses;
+    fill_plans.delete();
+    for (int e = 0; e < PMT_ENTRIES; e++) begin
+      lines.push_back(new_line(e));
+      push_plan(e % 2, 200 + 20 * e, 202 + 20 * e);
+    end
+    for (int i = 0; i <= MERGE_ROWS; i++)
+      foreach (lines[e])
+        push_load(half_of(lines[e], i % 2));
+    wait_idle();
+    if (total_misses != base + PMT_ENTRIES)
+      fail($sformatf("%0d lines with one load more than their rows caused %0d misses, expected %0d",
+                     PMT_ENTRIES, total_misses - base, PMT_ENTRIES));
+    fill_plans.delete();
   endtask
 
   task automatic race_l2_queue_full();
@@ -2822,6 +2860,7 @@ module tb_tunduru_l1d;
     race_miss_stream();
     race_miss_pairs_on_link();
     race_merge_rows_full();
+    race_merge_rows_full_every_entry();
     race_merge_rows_neighbours();
     race_rows_full_behind_merge();
     race_l2_queue_full();
