@@ -127,8 +127,11 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff/early
 
 # Whole sign-off from the sources, with the project's own checks
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 run-signoff:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff/full-$(FLOW_VARIANT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/full-$(FLOW_VARIANT)
 
 # LAYOUT=keep runs the views and checks on the layout already built, without the flow
 signoff:

@@ -36,10 +36,11 @@ else
 fi
 
 # Start the sign-off command beside the views and the project's own checks
-# It runs on 8 threads and the checks on 2 or 3, so the two together keep a 15-core machine busy.
+# It writes its figures to runs/signoff.csv unless SIGNOFF_FLAGS says otherwise. It runs on 8
+# threads and the checks on 2 or 3, so the two together keep a 15-core machine busy.
 signoff_log=build/signoff/run-signoff-$variant.log
 signoff_begin=$(date +%s)
-( $make --no-print-directory run-signoff > "$signoff_log" 2>&1; echo $? > "$signoff_log.status" ) &
+( $make --no-print-directory run-signoff SIGNOFF_FLAGS="${SIGNOFF_FLAGS---record}" > "$signoff_log" 2>&1; echo $? > "$signoff_log.status" ) &
 signoff_job=$!
 
 step views
