@@ -2843,12 +2843,54 @@ module tb_tunduru_l1d;
     fill_plans.delete();
   endtask
 
+  // A merged load waits in the replay register while its entry, marked no-install by a probe, is
+  // freed. A miss to another line of the set then takes the freed way, and its beat for the same half
+  // arrives while the replay still waits behind a stream of hits to the other half. A store ahead of
+  // the miss has its acknowledgement take the empty slot of the miss. The replay must return the
+  // first line's data.
+  task automatic race_replay_row_reused();
+    line_t stream_line;
+    int cases;
+    note("races: a beat for the macro row of a replay that waits behind hits");
+    stream_line = new_line(50);
+    push_load(half_of(stream_line, 1));
+    wait_idle();
+    cases = 0;
+    for (int store_offset = 0; store_offset <= 20; store_offset++)
+      for (int gap = 1; gap <= 8; gap++) begin
+        line_t first_line;
+        line_t other_line;
+        line_t store_line;
+        longint t0;
+        first_line = new_line(cases % 48);
+        other_line = new_line(cases % 48);
+        store_line = new_line(48 + cases % 2);
+        cases++;
+        fill_plans.delete();
+        push_plan(1, 1, 12);
+        push_plan(0, 1, 2);
+        t0 = edge_count + 4;
+        push_load(half_of(first_line, 0), t0);
+        push_probe(first_line, t0 + 1);
+        for (int k = 0; k < 50; k++) begin
+          if (k == store_offset)
+            push_store(half_of(store_line, 0), t0 + 10 + k);
+          if (k == store_offset + gap)
+            push_load(half_of(other_line, 0), t0 + 10 + k);
+          push_load(half_of(stream_line, 1), t0 + 10 + k);
+        end
+        wait_idle(8);
+      end
+    fill_plans.delete();
+  endtask
+
   task automatic run_races();
     clear_counters();
     race_single_ops();
     race_orders();
     race_merge_timing();
     race_install_timing();
+    race_replay_row_reused();
     race_probe_then_miss();
     race_load_behind_miss();
     race_write_at_install();
