@@ -264,7 +264,17 @@ Replays from the data macros
 
 Each bank's fill register held a beat until its write and every replay of its half were done, and the next beat waited in the fill buffer. With few stores the empty return slots that replays need are scarce, so beats backed up, fills reached their entries late and loads to closed entries were rejected again and again. At 48 entries the ``workload`` run took 0.698 of 0.937 offered requests per cycle with no stores and 0.802 with 10%, below the 98% that the testbench asks.
 
-Replays now read the data macros that the beat was written to, so the fill registers are free from the edge of the write, and a second beat buffer in each bank (4 by 128 flops) is not needed. The fill unit keeps a queue of two written beats, walks the oldest one's merged-load rows and passes each load of its half to a one-load replay register, which reads the four macros of its half in an empty slot as a hit in D does. The entry is installed once its rows are read, and hazard rule 12 keeps a new beat off the replay's macro row. Store acknowledgements now take an empty slot ahead of a replay that has waited less than 16 cycles. With replays first, the 10% mix failed at two of five seeds (0.916 and 0.918) because acknowledgements waited 16 cycles and stopped issue. A walk queue of four beats gave no gain in an earlier form of the change, and a replay register of two loads added at most 0.004 requests per cycle in the 20 runs, so both were left at the smallest size that passes. Synthesis (``make synth``) gives 42,744 cells and 18,621 um2 of cell area, against 44,233 cells and 18,739 um2 from the same flow before the change. The change adds 64 flops, and each bank's output register lost its input from the fill register. Timing was not run on the changed design. The paths to watch are the replay grant into the data macro enables and addresses, and the write decision, which now also loads the fill registers and their clock gates. This change has not yet had the independent review that the plan and earlier changes had.
+Replays now read the data macros that the beat was written to, so the fill registers are free from the edge of the write, and a second beat buffer in each bank (4 by 128 flops) is not needed. The fill unit keeps a queue of two written beats, walks the oldest one's merged-load rows and passes each load of its half to a one-load replay register, which reads the four macros of its half in an empty slot as a hit in D does. The entry is installed once its rows are read, and hazard rule 12 keeps a new beat off the replay's macro row. Store acknowledgements now take an empty slot ahead of a replay that has waited less than 16 cycles. With replays first, the 10% mix failed at two of five seeds (0.916 and 0.918) because acknowledgements waited 16 cycles and stopped issue. A walk queue of four beats gave no gain in an earlier form of the change, and a replay register of two loads added at most 0.004 requests per cycle in the 20 runs, so both were left at the smallest size that passes. Synthesis (``make synth``) gives 42,744 cells and 18,621 um2 of cell area, against 44,233 cells and 18,739 um2 from the same flow before the change. The change adds 64 flops, and each bank's output register lost its input from the fill register. Timing was not run on the changed design. The paths to watch are the replay grant into the data macro enables and addresses, and the write decision, which now also loads the fill registers and their clock gates. The change was then reviewed against the specification and the RTL by a reviewer who had no part in it. The cases below were worked through, and none showed wrong behaviour:
+
+* a later fill writing the replay's macro row after the entry is freed (rule 12)
+* a replay read and a fill write to one macro half in one cycle, and a hit and a replay in one cycle
+* the half and row that a replay reads, and a store or a probe to the line between the write and the replay
+* a second beat moving to the fill registers at the edge its entry closes, and the set flag over the two queued beats
+* a later hit to the same row while a replay waits
+* a core reset or an MBIST start with a replay or a walk pending
+* the return port's arbitration between hits, replays and acknowledgements, and the full-load figures at seed 1
+
+No bench run reached rule 12: with the rule removed, all 12 runs passed. The ``races`` run now has a case in which a beat for a waiting replay's row arrives after its entry is freed (``race_replay_row_reused``), and with the rule removed it fails with 20 data errors. The resets of the replay register and the walk count are redundant rather than tested, because a replay is granted in the first reset cycle and a walk ends within the 4-cycle minimum reset. The review also found three places in the document "Tunduru-L1D interface" that still gave the old order of install, replays and acknowledgements, and they were corrected. Timing of the changed paths was not part of the review.
 
 .. list-table::
    :header-rows: 1
@@ -279,4 +289,4 @@ Replays now read the data macros that the beat was written to, so the fill regis
      - Full load with no stores or 10% stores. The fill register of each bank holds a beat until its replays are done, beats back up behind it, and loads to closed entries are rejected until the install, each reject costing three issue slots.
      - medium
      - Replays read the written data macros, the fill registers are freed at the write, the entry installs once its rows are read, and acknowledgements go ahead of replays that have not waited 16 cycles. ``workload`` takes 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (seed 1), with every probe.
-     - ``workload`` (25% stores) and the same run with ``+store_percent=0``, ``10`` and ``50`` at seeds 1 to 5, ``stream`` (now also probes every resident line twice), ``fills``, ``races`` (now also fills the rows of every entry at once), ``random``, and the pipeline model with rule 12, which does not reach the case that needs the rule (document "Protocol models", Mutants)
+     - ``workload`` (25% stores) and the same run with ``+store_percent=0``, ``10`` and ``50`` at seeds 1 to 5, ``stream`` (now also probes every resident line twice), ``fills``, ``races`` (now also fills the rows of every entry at once, and reaches rule 12 in ``race_replay_row_reused``), ``random``, and the pipeline model with rule 12, which does not reach the case that needs the rule (document "Protocol models", Mutants)

@@ -426,7 +426,7 @@ The table gives the outcome of each request on one line for the state in which T
 
 A probe whose lookup is done and whose acknowledgement has not yet transferred adds one more outcome. A load that would miss on its line, or merge onto a pending entry of that line, is rejected until an acknowledgement transfers, and then misses. This holds only for probes that passed through the tag stage. A probe acknowledged as a miss during a core reset or an MBIST run, without a lookup, does not hold loads back.
 
-An entry closes when its first beat is written to the data macros. When both beats are written and every merged load has been answered, the line becomes valid, unless the entry is marked no-install, and the entry is freed.
+An entry closes when its first beat is written to the data macros. When both beats are written and the merged loads of both halves have been read out of the merged-load macro, the line becomes valid, unless the entry is marked no-install, and the entry is freed. The last replay can still be waiting for a return slot at that point, and it reads the data macros that the beat was written to.
 
 The orders below start with the line not present. L is a load that misses, S a store, P a probe and F the fill that answers L, both beats and the install or its omission. F cannot come before L. Where F is split by S or P, the entry is closed after its first beat, and the outcome is the same as S or P before F.
 
@@ -481,7 +481,7 @@ Cycles in which requests meet
    * - Beat for half h while the op in D reads half h
      - The beat waits for a cycle in which half h is free.
    * - Replay and store acknowledgement for one empty slot
-     - The replay goes first, unless the acknowledgement has waited 16 cycles.
+     - The acknowledgement goes first, unless the replay has waited 16 cycles.
    * - L2 request queue with one free place, miss in D, store in T
      - The store is rejected and retried.
 
@@ -495,7 +495,7 @@ Two misses that find one free entry are taken one at a time. The second is rejec
 Fills
 ~~~~~
 
-Fill beats are taken one at a time in acceptance order. Beats of different entries can be interleaved in any order, for example A0, B1, A1, B0. Each entry closes at its own first write and installs after its own second write and its last replay. The order of the resulting responses is free. A beat whose index has no valid entry is accepted and discarded. L2 must never send more than two beats for one miss.
+Fill beats are taken one at a time in acceptance order. Beats of different entries can be interleaved in any order, for example A0, B1, A1, B0. Each entry closes at its own first write and installs after its own second write, once the merged loads of both halves have been read out. The order of the resulting responses is free. A beat whose index has no valid entry is accepted and discarded. L2 must never send more than two beats for one miss.
 
 Merged-load rows full
 ~~~~~~~~~~~~~~~~~~~~~
