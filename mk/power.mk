@@ -113,3 +113,24 @@ check-power-bad:
 	  > $(POWER_BAD)/foreign/power.log 2>&1
 	grep -q "FAIL: idle: activity annotated on" $(POWER_BAD)/foreign/power.log
 	@echo "power-bad: every bad input failed as it must"
+
+# Power of every load at each corner, from the netlist, parasitics and activity already in place
+# The cell views of SS and FF are the typical list with the corner swapped, so all three name the same
+# libraries. The macros have a typical view only, which every corner reads.
+POWER_CORNERS = TT SS FF
+POWER_CORNER_DIR = $(POWER_RUN)/corners
+POWER_REPORT = $(POWER_RUN)/report.txt
+POWER_CORNER_RUNS = $(addprefix power-corner-,$(POWER_CORNERS))
+
+.PHONY: power-report $(POWER_CORNER_RUNS)
+
+$(POWER_CORNER_RUNS): power-corner-%:
+	$(POWER_CHECK) corner --corner $* --loads "$(POWER_LOADS)" --design $(POWER_DIR) --run $(POWER_RUN) \
+	  --out $(POWER_CORNER_DIR) --platform $(POWER_PLATFORM) --liberty $(subst _TT_,_$*_,$(POWER_LIBERTY))
+
+# Two sessions at a time
+power-report:
+	@echo "power-report: corners $(POWER_CORNERS) on $(POWER_DIR)"
+	$(MAKE) --no-print-directory -j 2 $(POWER_CORNER_RUNS)
+	$(POWER_CHECK) table --corners "$(POWER_CORNERS)" --loads "$(POWER_LOADS)" --design $(POWER_DIR) --run $(POWER_RUN) \
+	  --corners-dir $(POWER_CORNER_DIR) --out $(POWER_REPORT)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Gate-level power check
 import argparse
+import gzip
 import json
 import os
 import re
@@ -464,6 +465,315 @@ def report(args):
         sys.exit(1)
 
 
+# Power of every load at one corner
+
+MACRO_VIEWS = ("fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64")
+GROUPS = ("total", "sequential", "combinational", "clock", "macro", "pad")
+COMPONENTS = ("internal", "switching", "leakage", "total")
+CORNER_KEYS = {"corner", "load", "saif", "odb", "parasitics", "clock_tree_built", "libraries", "nets",
+               "unannotated_loaded", "saif_read", "macros", "macro_instances_w", "voltage", "temperature", "sta_s"}
+CORNER_KEYS |= {f"{group}_{component}_w" for group in GROUPS for component in COMPONENTS}
+NOMINAL = re.compile(r"^\s*nom_(voltage|temperature)\s*:\s*(-?[\d.]+)\s*;", re.M)
+
+
+def nominal(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        head = handle.read(20000)
+    found = dict(NOMINAL.findall(head))
+    if "voltage" not in found or "temperature" not in found:
+        fail(f"{path} gives no nominal voltage and temperature in its header")
+    return float(found["voltage"]), float(found["temperature"])
+
+
+def corner(args):
+    name = args.corner
+    loads = args.loads.split()
+
+    # Check the inputs of every session
+    needed = [f"{args.design}/{file}" for file in ("netlist.v", "netlist.spef", "stage.tcl")]
+    needed += [f"{args.run}/{load}.saif" for load in loads]
+    needed += [f"{args.platform}/lib/NLDM/{macro}.lib" for macro in MACRO_VIEWS]
+    for path in needed:
+        if not os.path.isfile(path):
+            fail(f"{name}: no file {path}")
+
+    # Check the corner's cell views, all at one voltage and temperature
+    if not args.liberty:
+        fail(f"{name}: no Liberty files given")
+    conditions = set()
+    for path in args.liberty:
+        if not os.path.isfile(path):
+            fail(f"{name}: no Liberty file {path}")
+        if f"_{name}_" not in os.path.basename(path):
+            fail(f"{name}: {path} is not a view of this corner")
+        conditions.add(nominal(path))
+    if len(conditions) != 1:
+        fail(f"{name}: the Liberty files differ in voltage or temperature: {sorted(conditions)}")
+    voltage, temperature = conditions.pop()
+    print(f"power: {name} corner, {len(args.liberty)} cell libraries at {voltage} V and {temperature:.0f} C")
+
+    # Run all loads in one session, so that the netlist and parasitics are read once
+    os.makedirs(args.out, exist_ok=True)
+    for load in loads:
+        path = f"{args.out}/{name}.{load}.groups"
+        if os.path.exists(path):
+            os.remove(path)
+    environment = dict(os.environ, POWER_CORNER=name, POWER_LIBERTY=" ".join(args.liberty), POWER_DIR=args.design,
+                       POWER_RUN=args.run, POWER_OUT=args.out, POWER_LOADS=" ".join(loads),
+                       POWER_PLATFORM=args.platform)
+    command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), "scripts/power_corner.tcl"]
+    log_path = f"{args.out}/{name}.sta.log"
+    print(f"power: {name} power analysis, log {log_path}")
+    start = time.monotonic()
+    with open(log_path, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment)
+    seconds = time.monotonic() - start
+    if result.returncode != 0:
+        print("\n".join([line for line in read(log_path).splitlines() if not line.startswith("Warning")][-10:]))
+        fail(f"{name}: sta exited with {result.returncode}, see {log_path}")
+    check_log(log_path)
+
+    # Judge the annotation of each load
+    problems = []
+    for load in loads:
+        path = f"{args.out}/{name}.{load}.groups"
+        if not os.path.isfile(path):
+            fail(f"{name}: sta wrote no {path}")
+        with open(path, "a") as handle:
+            handle.write(f"voltage {voltage}\ntemperature {temperature}\nsta_s {seconds:.1f}\n")
+        figures, found = judge_corner(path, name, load)
+        problems += found
+        print(f"power: {name} {load}, standard cells {figures['standard_cell_w'] * 1e3:.3f} mW, "
+              f"macros {figures['macro_total_w'] * 1e3:.3f} mW, activity on {figures['share']:.1%} of pins")
+    print(f"power: {name} analysed in {seconds:.0f} s")
+    for problem in problems:
+        print(f"FAIL: {problem}")
+    if problems:
+        sys.exit(1)
+
+
+def judge_corner(path, name, load):
+    written = read_figures(path, CORNER_KEYS)
+    names = ("corner", "load", "saif", "odb", "parasitics")
+    figures = {key: value if key in names else number(written, key, path) for key, value in written.items()}
+    problems = []
+    if figures["corner"] != name or figures["load"] != load:
+        fail(f"{path} holds the {figures['load']} load at {figures['corner']}")
+    where = f"{name} {load}"
+
+    # Judge the share that this load's file names, since a pin that it leaves out keeps the activity
+    # of the load before
+    counts = {key[len("activity_"):]: value for key, value in figures.items() if key.startswith("activity_")}
+    pins = sum(counts.values())
+    share = counts.get("saif", 0) / pins if pins else 0.0
+    read_share = figures["saif_read"] / pins if pins else 0.0
+    if share < ANNOTATED_LIMIT:
+        problems.append(f"{where}: activity annotated on {share:.1%} of pins ({counts.get('saif', 0):.0f} of {pins:.0f}), "
+                        f"below {ANNOTATED_LIMIT:.0%}")
+    elif read_share < ANNOTATED_LIMIT:
+        problems.append(f"{where}: {figures['saif']} names {read_share:.1%} of pins ({figures['saif_read']:.0f} of "
+                        f"{pins:.0f}), below {ANNOTATED_LIMIT:.0%}")
+
+    # Check parasitics and figures
+    nets = figures["nets"]
+    if nets <= 0 or 1 - figures["unannotated_loaded"] / nets < PARASITICS_LIMIT:
+        problems.append(f"{where}: parasitics missing on {figures['unannotated_loaded']:.0f} of {nets:.0f} nets with loads")
+    total = figures["total_total_w"]
+    if not total > 0 or not figures["macro_total_w"] > 0 or not total - figures["macro_total_w"] > 0:
+        problems.append(f"{where}: power figures not positive")
+    if abs(figures["macro_instances_w"] - figures["macro_total_w"]) > 1e-3 * total:
+        problems.append(f"{where}: macro instances and the tool's macro group disagree")
+    if figures["macros"] < 1:
+        problems.append(f"{where}: no SRAM macros in the netlist")
+    for component in COMPONENTS:
+        figures[f"standard_cell_{component}_w"] = figures[f"total_{component}_w"] - figures[f"macro_{component}_w"]
+    figures["standard_cell_w"] = figures["standard_cell_total_w"]
+    figures["share"] = share
+    return figures, problems
+
+
+# Load of each bench window
+
+RATES = re.compile(r"requests per cycle: offered (\d+\.\d+) achieved (\d+\.\d+); probes per cycle: offered (\d+\.\d+) "
+                   r"achieved (\d+\.\d+); misses per load (\d+\.\d+) over (\d+) cycles$")
+TOTALS = re.compile(r"totals: requests (\d+) \(loads (\d+), stores (\d+)\)")
+WARMING = re.compile(r"warming (\d+) lines$")
+IDLE_NOTE = "idle: clocks running, no traffic"
+
+
+def bench_window(run, load, period):
+    path = f"{run}/{load}.window.log"
+    lines = read(path).splitlines()
+    bench = [line for line in lines if line.startswith("BENCH ")]
+    if not bench or bench[-1] != "BENCH PASS":
+        fail(f"{path}: the bench did not pass")
+    found = {}
+    for index, line in enumerate(lines):
+        match = re.match(r"^FIGURE (window_start_ns|window_end_ns) (\S+)$", line)
+        if match:
+            if match.group(1) in found:
+                fail(f"{path} prints {match.group(1)} twice")
+            found[match.group(1)] = (index, float(match.group(2)))
+    if "window_start_ns" not in found or "window_end_ns" not in found:
+        fail(f"{path} prints no window")
+    (first, start), (last, end) = found["window_start_ns"], found["window_end_ns"]
+    rates = [match for match in map(RATES.search, lines) if match]
+    totals = [match for match in map(TOTALS.search, lines) if match]
+    if len(totals) != 1:
+        fail(f"{path} prints {len(totals)} totals lines, not one")
+    requests, _, stores = map(int, totals[0].groups())
+    window = {"start_ns": start, "end_ns": end, "key_lines": []}
+
+    # Take the rates of a traffic run and count its stores after the warming
+    if rates:
+        warming = [match for match in map(WARMING.search, lines) if match]
+        if len(rates) != 1 or len(warming) != 1:
+            fail(f"{path} prints {len(rates)} rate lines and {len(warming)} warming lines, not one of each")
+        offered, achieved, probes_offered, probes_achieved, misses = map(float, rates[0].groups()[:5])
+        cycles = int(rates[0].group(6))
+        traffic = requests - int(warming[0].group(1))
+        if abs(offered * cycles - traffic) > 1:
+            fail(f"{path}: {traffic} requests follow the warming, but the offered rate gives {offered * cycles:.1f}")
+        window.update(offered=offered, achieved=achieved, probes_offered=probes_offered,
+                      probes_achieved=probes_achieved, misses=misses, cycles=cycles, stores=stores, requests=traffic)
+        window["key_lines"].append(rates[0].group(0))
+
+    # Accept an idle run only with nothing printed inside its window
+    elif any(line.endswith(IDLE_NOTE) for line in lines[:first]):
+        if last != first + 1:
+            fail(f"{path}: the idle window holds lines not understood: {lines[first + 1][:80]}")
+        window.update(offered=0.0, achieved=0.0, probes_offered=0.0, probes_achieved=0.0, misses=None,
+                      cycles=round((end - start) / period), stores=0, requests=0)
+        window["key_lines"].append(IDLE_NOTE)
+    else:
+        fail(f"{path} prints neither request rates nor the idle note")
+
+    # Compare with the run that recorded the activity
+    recorded = read(f"{run}/{load}.log")
+    for line in window["key_lines"] + [lines[first], lines[last]]:
+        if line not in recorded:
+            fail(f"{run}/{load}.log, the run that recorded the activity, lacks the line: {line}")
+    return window
+
+
+# Report of every load at every corner
+
+def power_table(args):
+    loads = args.loads.split()
+    corners = args.corners.split()
+    design = json.loads(read("design.json"))
+    period = float(design["clocks"][0]["period_ns"])
+    windows = {load: bench_window(args.run, load, period) for load in loads}
+
+    # Read and judge the figures of each session
+    problems = []
+    figures = {}
+    for name in corners:
+        for load in loads:
+            path = f"{args.corners_dir}/{name}.{load}.groups"
+            if not os.path.isfile(path):
+                fail(f"no file {path}, run the {name} corner first")
+            figures[name, load], found = judge_corner(path, name, load)
+            problems += found
+    for key in ("odb", "parasitics", "clock_tree_built", "macros", "nets", "unannotated_loaded"):
+        if len({figures[pair][key] for pair in figures}) != 1:
+            problems.append(f"the corners or loads differ in {key}")
+    for load in loads:
+        if len({figures[name, load]["saif"] for name in corners}) != 1:
+            problems.append(f"the corners read different activity for the {load} load")
+
+    # Header
+    first = figures[corners[0], loads[0]]
+    database = first["odb"]
+    source_path = f"{args.design}/source.txt"
+    if os.path.isfile(source_path):
+        database = read(source_path).split()[0]
+    clocks = "propagated through the built tree" if first["clock_tree_built"] == 1 else "ideal, no tree built"
+    lines = [
+        "Tunduru-L1D routed power by corner",
+        "",
+        "Written by make power-report, one OpenSTA session for each corner",
+        f"Database: {database}",
+        f"Netlist: {args.design}/netlist.v, {first['macros']:.0f} SRAM macros, clocks {clocks}",
+        f"Parasitics: {args.design}/netlist.spef, {first['parasitics']}, {first['unannotated_loaded']:.0f} of "
+        f"{first['nets']:.0f} nets with loads unannotated",
+        f"Activity: {', '.join(f'{args.run}/{load}.saif' for load in loads)}",
+        "",
+        f"{'Load':<10}{'Window ns':>16}{'Cycles':>8}{'Requests/cycle':>20}{'Probes/cycle':>20}{'Misses':>8}  Stores",
+        f"{'':<34}{'offered':>10}{'achieved':>10}{'offered':>10}{'achieved':>10}{'/load':>8}",
+    ]
+    for load in loads:
+        window = windows[load]
+        stores = (f"{window['stores'] / window['requests']:.1%} ({window['stores']} of {window['requests']})"
+                  if window["requests"] else "none, no requests")
+        misses = f"{window['misses']:.3f}" if window["misses"] is not None else "-"
+        lines.append(f"{load:<10}{window['start_ns']:>8.1f}-{window['end_ns']:<7.1f}{window['cycles']:>8}"
+                     f"{window['offered']:>10.4f}{window['achieved']:>10.4f}{window['probes_offered']:>10.4f}"
+                     f"{window['probes_achieved']:>10.4f}{misses:>8}  {stores}")
+
+    # Power by group
+    lines += [
+        "",
+        "Power in mW. Clock is OpenSTA's Clock group, registers its Sequential group, logic its Combinational group.",
+        "",
+        f"{'Corner':<8}{'Load':<10}{'Clock':>8}{'Registers':>11}{'Logic':>8}{'Cells':>9}{'Macros':>10}{'Total':>10}"
+        f"{'Cells/full':>12}",
+    ]
+    for name in corners:
+        full = figures[name, loads[-1]]["standard_cell_w"]
+        mark = "" if name == "TT" else "*"
+        for load in loads:
+            power = figures[name, load]
+            lines.append(f"{name:<8}{load:<10}{power['clock_total_w'] * 1e3:>8.3f}"
+                         f"{power['sequential_total_w'] * 1e3:>11.3f}{power['combinational_total_w'] * 1e3:>8.3f}"
+                         f"{power['standard_cell_w'] * 1e3:>9.3f}{power['macro_total_w'] * 1e3:>9.3f}{mark:1}"
+                         f"{power['total_total_w'] * 1e3:>9.3f}{mark:1}{power['standard_cell_w'] / full:>12.1%}")
+
+    # Power by component
+    lines += [
+        "",
+        "Standard-cell and macro power by component, in mW",
+        "",
+        f"{'Corner':<8}{'Load':<10}{'Internal':>10}{'Switching':>11}{'Leakage':>10}{'Macro int.':>12}{'Macro leak.':>13}",
+    ]
+    for name in corners:
+        mark = "" if name == "TT" else "*"
+        for load in loads:
+            power = figures[name, load]
+            lines.append(f"{name:<8}{load:<10}{power['standard_cell_internal_w'] * 1e3:>10.3f}"
+                         f"{power['standard_cell_switching_w'] * 1e3:>11.3f}{power['standard_cell_leakage_w'] * 1e3:>10.3f}"
+                         f"{power['macro_internal_w'] * 1e3:>11.3f}{mark:1}{power['macro_leakage_w'] * 1e3:>12.3f}{mark:1}")
+
+    # Corners and run times
+    lines += ["", f"{'Corner':<8}{'Cell views':>16}{'Libraries':>11}{'Session s':>11}"]
+    for name in corners:
+        power = figures[name, loads[0]]
+        lines.append(f"{name:<8}{power['voltage']:>8.2f} V {power['temperature']:>3.0f} C{power['libraries']:>11.0f}"
+                     f"{power['sta_s']:>11.1f}")
+    lines += [
+        "",
+        "Every macro figure is an estimate, because the kit's fakeram and fakeregfile macros have a typical",
+        "Liberty view only (0.7 V, 25 C). The SS and FF rows reuse that typical view, marked *, so their macro",
+        "and total figures are typical macro power beside the corner's cell power.",
+        "The kit's extraction rules hold one corner, so the SS and FF rows use the same parasitics as TT.",
+        "Every corner uses the same activity, from zero-delay simulation of the netlist at the functional",
+        "clock, so glitches are not counted. The Clock group holds the clock buffers, inverters and clock",
+        "gates with the clock nets they drive. The internal power of the registers' own clock pins is counted",
+        "with the registers.",
+        "The idle run offers no traffic in its window and prints no rates, so its rates are given as zero.",
+        "Stores are counted over the requests that follow the warming of each run.",
+        "",
+    ]
+    lines += [f"FAIL: {problem}" for problem in problems]
+    lines.append("Power report FAIL" if problems else "Power report PASS")
+    write(args.out, "\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"power: report {args.out}")
+    if problems:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Gate-level power check")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -509,6 +819,26 @@ def main():
     command.add_argument("--enables", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run_command=report)
+
+    command = commands.add_parser("corner")
+    command.add_argument("--corner", required=True)
+    command.add_argument("--loads", required=True)
+    command.add_argument("--design", required=True)
+    command.add_argument("--run", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--platform", required=True)
+    command.add_argument("--threads", type=int, default=1)
+    command.add_argument("--liberty", nargs="*", default=[])
+    command.set_defaults(run_command=corner)
+
+    command = commands.add_parser("table")
+    command.add_argument("--corners", required=True)
+    command.add_argument("--loads", required=True)
+    command.add_argument("--design", required=True)
+    command.add_argument("--run", required=True)
+    command.add_argument("--corners-dir", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run_command=power_table)
 
     args = parser.parse_args()
     args.run_command(args)
