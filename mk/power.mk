@@ -122,7 +122,7 @@ POWER_CORNER_DIR = $(POWER_RUN)/corners
 POWER_REPORT = $(POWER_RUN)/report.txt
 POWER_CORNER_RUNS = $(addprefix power-corner-,$(POWER_CORNERS))
 
-.PHONY: power-report $(POWER_CORNER_RUNS)
+.PHONY: power-report power-report-bad $(POWER_CORNER_RUNS)
 
 $(POWER_CORNER_RUNS): power-corner-%:
 	$(POWER_CHECK) corner --corner $* --loads "$(POWER_LOADS)" --design $(POWER_DIR) --run $(POWER_RUN) \
@@ -134,3 +134,36 @@ power-report:
 	$(MAKE) --no-print-directory -j 2 $(POWER_CORNER_RUNS)
 	$(POWER_CHECK) table --corners "$(POWER_CORNERS)" --loads "$(POWER_LOADS)" --design $(POWER_DIR) --run $(POWER_RUN) \
 	  --corners-dir $(POWER_CORNER_DIR) --out $(POWER_REPORT)
+
+# The report must fail on a missing input, a missing corner and activity that names no cell
+POWER_REPORT_BAD = $(POWER_DIR)/bad/report
+POWER_GOOD_RUN = $(abspath $(POWER_RUN))
+
+power-report-bad:
+	rm -rf $(POWER_REPORT_BAD)
+	mkdir -p $(POWER_REPORT_BAD)/missing $(POWER_REPORT_BAD)/kit/lib/NLDM $(POWER_REPORT_BAD)/foreign $(POWER_REPORT_BAD)/rates
+	@echo "power-report-bad: no activity for the quarter load"
+	ln -s $(POWER_GOOD_RUN)/idle.saif $(POWER_GOOD_RUN)/workload.saif $(POWER_REPORT_BAD)/missing/
+	! $(MAKE) --no-print-directory power-report POWER_RUN=$(POWER_REPORT_BAD)/missing > $(POWER_REPORT_BAD)/missing/report.log 2>&1
+	grep "FAIL: [A-Z]*: no file $(POWER_REPORT_BAD)/missing/quarter.saif" $(POWER_REPORT_BAD)/missing/report.log
+	@echo "power-report-bad: a kit without SS cell views"
+	find $(POWER_PLATFORM)/lib/NLDM -mindepth 1 -maxdepth 1 ! -name "*_SS_nldm_*" -exec ln -s {} $(POWER_REPORT_BAD)/kit/lib/NLDM/ \;
+	ln -s $(foreach load,$(POWER_LOADS),$(POWER_GOOD_RUN)/$(load).saif) $(POWER_REPORT_BAD)/kit/
+	! $(MAKE) --no-print-directory power-report POWER_PLATFORM=$(POWER_REPORT_BAD)/kit POWER_RUN=$(POWER_REPORT_BAD)/kit \
+	  > $(POWER_REPORT_BAD)/kit/report.log 2>&1
+	grep "FAIL: SS: no Liberty file $(POWER_REPORT_BAD)/kit/lib/NLDM/asap7sc7p5t_.*_SS_nldm_" $(POWER_REPORT_BAD)/kit/report.log
+	@echo "power-report-bad: activity of the clock and reset ports alone for the quarter load"
+	ln -s $(POWER_GOOD_RUN)/idle.saif $(POWER_GOOD_RUN)/workload.saif $(POWER_REPORT_BAD)/foreign/
+	cp tests/cases/power_foreign.saif $(POWER_REPORT_BAD)/foreign/quarter.saif
+	! $(MAKE) --no-print-directory power-report POWER_RUN=$(POWER_REPORT_BAD)/foreign POWER_CORNERS=TT \
+	  > $(POWER_REPORT_BAD)/foreign/report.log 2>&1
+	grep "FAIL: TT quarter: .*/quarter.saif names 0.0% of pins" $(POWER_REPORT_BAD)/foreign/report.log
+	@echo "power-report-bad: a full-load log without its request rates"
+	ln -s $(foreach load,$(POWER_LOADS),$(POWER_GOOD_RUN)/$(load).log) $(POWER_GOOD_RUN)/idle.window.log \
+	  $(POWER_GOOD_RUN)/quarter.window.log $(POWER_REPORT_BAD)/rates/
+	grep -v "requests per cycle" $(POWER_RUN)/workload.window.log > $(POWER_REPORT_BAD)/rates/workload.window.log
+	! $(POWER_CHECK) table --corners "$(POWER_CORNERS)" --loads "$(POWER_LOADS)" --design $(POWER_DIR) \
+	  --run $(POWER_REPORT_BAD)/rates --corners-dir $(POWER_CORNER_DIR) --out $(POWER_REPORT_BAD)/rates/report.txt \
+	  > $(POWER_REPORT_BAD)/rates/report.log 2>&1
+	grep "FAIL: .*/workload.window.log prints neither request rates nor the idle note" $(POWER_REPORT_BAD)/rates/report.log
+	@echo "power-report-bad: every bad input failed as it must"
