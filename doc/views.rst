@@ -47,6 +47,43 @@ Checking the views
 
 ``make check-views-bad`` damages copies of the views (a missing pin, M7 fully blocked, a missing clock pin, no setup arcs, a fast model with slow timing, a missing model) and passes only when the check fails on each with the expected message. The check does not read back the GDS, the SPEF, the netlist with supplies or the SDC files.
 
+Power by corner
+---------------
+
+``make power-report`` writes ``build/power/report.txt``, the routed power of the idle, quarter-load and full-load windows at TT, SS and FF. It reads the files that ``make check-power`` leaves in ``build/power/``: the netlist, its parasitics, the activity of each window and the testbench's logs of both runs of that window. Each corner is an OpenSTA session of its own that reads the netlist once and the three activity files in turn, and two sessions run at a time. The three corners take under 3 minutes.
+
+============  ================================================================================
+Column        Content
+============  ================================================================================
+Clock         OpenSTA's Clock group: clock buffers, inverters and clock gates, with the clock nets that they drive
+Registers     OpenSTA's Sequential group, which includes the internal power at the registers' clock pins
+Logic         OpenSTA's Combinational group
+Cells         The standard cells, the sum of the three columns above
+Macros        The 13 SRAM macros, an estimate
+============  ================================================================================
+
+The report also gives the internal, switching and leakage parts, and for each window the requests and probes per cycle, offered and achieved, as the testbench prints them. The store share is counted over the requests that follow the warming of the cache. The idle window carries no traffic.
+
+The SS and FF cell views are the typical list with the corner name changed. The SRAM macros have a typical Liberty view only, so every macro figure is an estimate, and the SS and FF rows reuse that typical view (0.7 V, 25 C) and mark it. The kit's extraction rules hold one corner, so all three corners use the same parasitics. The activity is the same at every corner and comes from a zero-delay simulation, so glitches are not counted.
+
+The report fails when an input or one of a corner's Liberty files is missing, when an activity file names less than 95% of the netlist's pins, when more than 1% of the nets with loads lack parasitics, or when a window's log gives no rates. ``make power-report-bad`` passes only when the report fails on a missing activity file, on a kit without SS views, on activity of the clock and reset ports alone, and on a full-load log without its rates.
+
+Run route-6 gives the following power in mW. Its quarter-load window took 0.2343 requests per cycle with 23.6% stores, and its full-load window 0.9273 of 0.9373 offered with 25.6% stores, each with 0.0627 probes per cycle.
+
+======  ========  ======  =========  ======  ======  ==================
+Corner  Load      Clock   Registers  Logic   Cells   Macros (estimate)
+======  ========  ======  =========  ======  ======  ==================
+TT      idle      1.645   0.118      0.075   1.839   1.676
+TT      quarter   5.148   3.126      4.155   12.429  7.668
+TT      full      8.867   7.398      14.172  30.437  22.874
+SS      idle      1.615   0.141      0.573   2.330   1.676, typical view
+SS      quarter   4.488   2.517      3.727   10.731  7.668, typical view
+SS      full      7.541   5.895      11.832  25.268  22.874, typical view
+FF      idle      2.248   0.147      0.048   2.443   1.676, typical view
+FF      quarter   7.112   4.008      5.443   16.562  7.668, typical view
+FF      full      12.321  9.524      18.662  40.507  22.874, typical view
+======  ========  ======  =========  ======  ======  ==================
+
 Views before routing
 --------------------
 
