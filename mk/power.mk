@@ -71,7 +71,7 @@ $(POWER_RUN)/workload.saif: $(POWER_SIM)
 	  --netlist $(POWER_DIR)/netlist.v
 
 # Power of each load at the typical corner
-$(POWER_RUN)/%.power: $(POWER_RUN)/%.saif $(POWER_DIR)/netlist.stamp scripts/power_sta.tcl
+$(POWER_RUN)/%.power: $(POWER_RUN)/%.saif $(POWER_DIR)/netlist.stamp scripts/power_sta.tcl scripts/power_design.tcl
 	$(POWER_CHECK) power --load $* --design $(POWER_DIR) --out $(POWER_RUN) --platform $(POWER_PLATFORM)
 
 # No SRAM enabled in the idle window

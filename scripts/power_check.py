@@ -662,6 +662,8 @@ def bench_window(run, load, period):
 def power_table(args):
     loads = args.loads.split()
     corners = args.corners.split()
+    if "workload" not in loads:
+        fail("the full-load window (workload) is not among the loads")
     design = json.loads(read("design.json"))
     period = float(design["clocks"][0]["period_ns"])
     windows = {load: bench_window(args.run, load, period) for load in loads}
@@ -721,7 +723,7 @@ def power_table(args):
         f"{'Cells/full':>12}",
     ]
     for name in corners:
-        full = figures[name, loads[-1]]["standard_cell_w"]
+        full = figures[name, "workload"]["standard_cell_w"]
         mark = "" if name == "TT" else "*"
         for load in loads:
             power = figures[name, load]
