@@ -71,7 +71,7 @@ $(POWER_RUN)/workload.saif: $(POWER_SIM)
 	  --netlist $(POWER_DIR)/netlist.v
 
 # Power of each load at the typical corner
-$(POWER_RUN)/%.power: $(POWER_RUN)/%.saif $(POWER_DIR)/netlist.stamp scripts/power_sta.tcl
+$(POWER_RUN)/%.power: $(POWER_RUN)/%.saif $(POWER_DIR)/netlist.stamp scripts/power_sta.tcl scripts/power_design.tcl
 	$(POWER_CHECK) power --load $* --design $(POWER_DIR) --out $(POWER_RUN) --platform $(POWER_PLATFORM)
 
 # No SRAM enabled in the idle window
@@ -113,3 +113,57 @@ check-power-bad:
 	  > $(POWER_BAD)/foreign/power.log 2>&1
 	grep -q "FAIL: idle: activity annotated on" $(POWER_BAD)/foreign/power.log
 	@echo "power-bad: every bad input failed as it must"
+
+# Power of every load at each corner, from the netlist, parasitics and activity already in place
+# The cell views of SS and FF are the typical list with the corner swapped, so all three name the same
+# libraries. The macros have a typical view only, which every corner reads.
+POWER_CORNERS = TT SS FF
+POWER_CORNER_DIR = $(POWER_RUN)/corners
+POWER_REPORT = $(POWER_RUN)/report.txt
+POWER_CORNER_RUNS = $(addprefix power-corner-,$(POWER_CORNERS))
+
+.PHONY: power-report power-report-bad $(POWER_CORNER_RUNS)
+
+$(POWER_CORNER_RUNS): power-corner-%:
+	$(POWER_CHECK) corner --corner $* --loads "$(POWER_LOADS)" --design $(POWER_DIR) --run $(POWER_RUN) \
+	  --out $(POWER_CORNER_DIR) --platform $(POWER_PLATFORM) --liberty $(subst _TT_,_$*_,$(POWER_LIBERTY))
+
+# Two sessions at a time
+power-report:
+	@echo "power-report: corners $(POWER_CORNERS) on $(POWER_DIR)"
+	$(MAKE) --no-print-directory -j 2 $(POWER_CORNER_RUNS)
+	$(POWER_CHECK) table --corners "$(POWER_CORNERS)" --loads "$(POWER_LOADS)" --design $(POWER_DIR) --run $(POWER_RUN) \
+	  --corners-dir $(POWER_CORNER_DIR) --out $(POWER_REPORT)
+
+# The report must fail on a missing input, a missing corner and activity that names no cell
+POWER_REPORT_BAD = $(POWER_DIR)/bad/report
+POWER_GOOD_RUN = $(abspath $(POWER_RUN))
+
+power-report-bad:
+	rm -rf $(POWER_REPORT_BAD)
+	mkdir -p $(POWER_REPORT_BAD)/missing $(POWER_REPORT_BAD)/kit/lib/NLDM $(POWER_REPORT_BAD)/foreign $(POWER_REPORT_BAD)/rates
+	@echo "power-report-bad: no activity for the quarter load"
+	ln -s $(POWER_GOOD_RUN)/idle.saif $(POWER_GOOD_RUN)/workload.saif $(POWER_REPORT_BAD)/missing/
+	! $(MAKE) --no-print-directory power-report POWER_RUN=$(POWER_REPORT_BAD)/missing > $(POWER_REPORT_BAD)/missing/report.log 2>&1
+	grep "FAIL: [A-Z]*: no file $(POWER_REPORT_BAD)/missing/quarter.saif" $(POWER_REPORT_BAD)/missing/report.log
+	@echo "power-report-bad: a kit without SS cell views"
+	find $(POWER_PLATFORM)/lib/NLDM -mindepth 1 -maxdepth 1 ! -name "*_SS_nldm_*" -exec ln -s {} $(POWER_REPORT_BAD)/kit/lib/NLDM/ \;
+	ln -s $(foreach load,$(POWER_LOADS),$(POWER_GOOD_RUN)/$(load).saif) $(POWER_REPORT_BAD)/kit/
+	! $(MAKE) --no-print-directory power-report POWER_PLATFORM=$(POWER_REPORT_BAD)/kit POWER_RUN=$(POWER_REPORT_BAD)/kit \
+	  > $(POWER_REPORT_BAD)/kit/report.log 2>&1
+	grep "FAIL: SS: no Liberty file $(POWER_REPORT_BAD)/kit/lib/NLDM/asap7sc7p5t_.*_SS_nldm_" $(POWER_REPORT_BAD)/kit/report.log
+	@echo "power-report-bad: activity of the clock and reset ports alone for the quarter load"
+	ln -s $(POWER_GOOD_RUN)/idle.saif $(POWER_GOOD_RUN)/workload.saif $(POWER_REPORT_BAD)/foreign/
+	cp tests/cases/power_foreign.saif $(POWER_REPORT_BAD)/foreign/quarter.saif
+	! $(MAKE) --no-print-directory power-report POWER_RUN=$(POWER_REPORT_BAD)/foreign POWER_CORNERS=TT \
+	  > $(POWER_REPORT_BAD)/foreign/report.log 2>&1
+	grep "FAIL: TT quarter: .*/quarter.saif names 0.0% of pins" $(POWER_REPORT_BAD)/foreign/report.log
+	@echo "power-report-bad: a full-load log without its request rates"
+	ln -s $(foreach load,$(POWER_LOADS),$(POWER_GOOD_RUN)/$(load).log) $(POWER_GOOD_RUN)/idle.window.log \
+	  $(POWER_GOOD_RUN)/quarter.window.log $(POWER_REPORT_BAD)/rates/
+	grep -v "requests per cycle" $(POWER_RUN)/workload.window.log > $(POWER_REPORT_BAD)/rates/workload.window.log
+	! $(POWER_CHECK) table --corners "$(POWER_CORNERS)" --loads "$(POWER_LOADS)" --design $(POWER_DIR) \
+	  --run $(POWER_REPORT_BAD)/rates --corners-dir $(POWER_CORNER_DIR) --out $(POWER_REPORT_BAD)/rates/report.txt \
+	  > $(POWER_REPORT_BAD)/rates/report.log 2>&1
+	grep "FAIL: .*/workload.window.log prints neither request rates nor the idle note" $(POWER_REPORT_BAD)/rates/report.log
+	@echo "power-report-bad: every bad input failed as it must"
