@@ -48,7 +48,7 @@ step views
 # Run the project's own checks
 # The floorplan check reads the placed database, where utilization is judged against its 52% target.
 step check-floorplan FLOORPLAN_ODB=$results/3_place.odb
-for target in check-shares check-resets check-power-sources check-reset-x check-scan check-power check-views; do
+for target in check-shares check-resets check-power-sources check-reset-x check-scan check-power power-report check-views; do
   step $target
 done
 
