@@ -3,7 +3,7 @@ Tunduru-L1D design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". A later change to the architecture gets the same review, and the third table holds those.
 
-Coverage names the testbench runs by their ``+test`` argument, and ``make model`` runs the message model and the pipeline model. Every testbench run named here passes on the RTL as built, and the models pass as listed in the document "Protocol models". The sign-off runs, the four-state reset simulation and the netlist runs of the testbench have not been run yet, so they are marked as planned. The design is built with ``PMT_ENTRIES`` = 48, and the testbench passes at 48 and at 32 entries.
+Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-6 is the last whole ``make signoff`` (commit 5c6eed8, which holds the RTL of b201767). Its sign-off groups, its own checks and its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and on the routed netlist, from three random flop states and from all ones) ran on that RTL, which predates LC-7 to LC-13, and none of them has been repeated on a later layout. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and the testbench passes at 48 and at 32 entries.
 
 First review
 ------------
@@ -21,42 +21,42 @@ First review
      - A store acknowledged in its own slot and a replay given that same slot reach the return register at the same edge. The return port has no ready, so one response is lost.
      - high
      - A store is acknowledged in an empty slot after L2 accepts its write-through. One arbiter gives each empty slot to one replay or one acknowledgement.
-     - ``races``, ``random``
+     - ``races`` (``race_acks_under_backpressure``, ``race_full_rate_mix``), ``stream`` (acknowledgements and replays among back-to-back hits), ``random`` at seeds 1 and 2. Every run fails when an id is not answered exactly once.
    * - DR-2
      - A store one cycle behind a miss to its line looks up before the miss's entry exists and leaves it unmarked. The fill then installs data from before the store.
      - high
      - Every check in T sees the pending-miss table as the op in D will leave it (hazard rules 2 and 3).
-     - The pipeline model, ``races``
+     - The pipeline model (mutants ``no_d_view`` and ``no_d_view_set`` caught), ``races`` (``race_orders`` puts a store from one cycle before to four cycles after a miss to its line, ``race_load_behind_miss``)
    * - DR-3
      - A load after a probe merges onto the entry that the probe marked no-install and returns the old data of the fill.
      - high
      - A load that matches a no-install entry is rejected until the entry is freed, and then misses again.
-     - The message model, ``races``
+     - The message model (mutants ``merge_no_install`` and ``store_no_mark`` caught), the pipeline model (``merge_on_no_install`` caught), ``races`` (``race_load_after_mark``, PC-5, with a store and with a probe)
    * - DR-4
      - A load merges in the cycle in which replay of its entry starts, after the replay read the list. The entry is freed and the load is never answered.
      - high
      - Replay of an entry does not start while a load to its line is in T or D (hazard rule 6).
-     - The pipeline model, ``fills``
+     - ``races`` (``race_merge_timing`` puts a second load 1 to 14 cycles behind the miss, across both beats and the replays). The pipeline model holds rule 6 and passes, but it does not catch the mutant without the rule, because the entry already closes at its first beat write (second review, case 1).
    * - DR-5
      - At full load every issue slot is used, and a replay that stops issue after 4 cycles costs about 5.6 slots in 128 cycles, so the offered load cannot be taken.
      - medium
      - Fill beats, replays and acknowledgements wait for free cycles. Issue stops only after one has waited 16 cycles.
-     - ``workload`` at 0, 10, 25 and 50% stores (0.928 to 0.935 of 0.937 requests per cycle), after LC-12.
+     - ``workload`` at 25% stores (0.933 of 0.937 requests per cycle on this revision, at least 98% required). The same run at 0, 10, 25 and 50% stores with ``+store_percent`` at seeds 1 to 5, outside the list of runs, after LC-12 (lowest 0.926). ``stream`` holds every acknowledgement and replay to its bound while hits go on.
    * - DR-6
      - A core reset clears a probe before its acknowledgement, and the directory waits forever. A store acknowledged before L2 took it is lost at the reset.
      - high
      - The probe unit is reset only at power-on and acknowledges probes as misses during a core reset. Stores are acknowledged after L2 accepts them.
-     - ``core_reset``
+     - ``core_reset`` (resets in mid-traffic with stores and probes, and ``reset_probe_sweep``: a probe accepted at every edge from 6 before to 4 after ``rst_n`` falls, with ``probe_ack_ready`` ready and held low). The message model has one core reset in every run.
    * - DR-7
      - After two core resets a one-bit fill epoch repeats, and an old fill answers a new miss with the same id. At 48 entries the 6-bit id has no bit for the epoch.
      - high
      - Fill-owed flags for each pending-miss index, reset only at power-on. Owed beats are discarded and owed indices are not allocated.
-     - ``core_reset`` with one and two resets, on the 48-entry build.
+     - ``core_reset`` on the 48-entry build: one and two resets while L2 holds the fills back, ``reset_with_owed_fill`` (PC-7) and ``reset_owed_then_power_on``. The message model (``owed_flags_ignored``) and the pipeline model (``owed_flags_ignored_pipeline``) catch the rule's removal.
    * - DR-8
      - With L2 idle at power-on the fill unit's clock gate stays closed through reset, so its flops keep their power-up state and it replays rows nobody wrote.
      - high
      - Every clock gate enable is forced on while its domain is in reset.
-     - Planned: the four-state reset simulation, netlist runs of the testbench from random and all-ones flop states
+     - ``check-reset-x`` (four-state Icarus simulation with the macros uninitialized, no control output unknown after reset) on route-6's RTL and synthesized netlist, and on the RTL and synthesized netlist of this revision. Route-6's ``gatesim``: all 12 runs on both netlists from three random flop states and from all ones. Neither of route-6's netlists has the gates of LC-7, LC-8 and LC-11.
    * - DR-9
      - MBIST starts while a load hit is in D, and the hit returns March data. A queued load issues after the start and installs a line during the run.
      - high
@@ -66,22 +66,22 @@ First review
      - With the MBIST select held constant in both at-speed modes, no mode times a change of the register that drives about 1,800 multiplexer selects.
      - medium
      - ``func`` does not hold the select and times its changes and the March paths. Only ``mbist`` holds it at 1.
-     - Planned: the sign-off timing run in ``func`` and ``mbist``
+     - Route-6's sign-off timing in ``func``, ``shift`` and ``mbist`` at SS, TT and FF. In ``func`` the paths from ``select_q`` are timed and meet at every corner, with at least 54.2 ps of setup and 35.2 ps of hold slack (1,220 endpoints at SS). These paths end at macro pins, so their figures are estimates.
    * - DR-11
      - An M7 blockage over the middle third of the die cuts that third off from the bumps. Its 36 mW reach it sideways on M6 with about 26 mV (4.1%) of drop.
      - high
      - M7 power straps at a fixed pitch across the whole width, with the reserved third of the M7 signal tracks spread between them.
-     - Planned: the sign-off IR run, the M7 reservation check
+     - Route-6: ``check-floorplan`` (M7 straps at a fixed pitch over the core width, a third of the tracks between them reserved) passed, and sign-off's ``grid`` and ``ir`` passed with 1.64% on VDD and 2.09% on VSS at full-load power, against 2.4% (3% at 1.25 times). The IR figures are estimates, because the macro power is the specification's.
    * - DR-12
      - The valid inputs end on root clock gates whose clocks arrive about 120 ps early, beyond the 47 ps or 30 ps allowed from the mean clock arrival on port paths.
      - high
      - Root enables come from registered state only. A wake flop at each port opens its gate for the next cycle.
-     - ``idle``. Planned: the sign-off timing run.
+     - ``idle`` (each port's first transfer after idle, one cycle after its valid). Route-6's sign-off timed the port paths and found 285 of 5,039 port registers at SS more than 47 ps from the mean clock arrival (94 ps at worst), which is open. The request queue's entry gates of LC-11 have not been timed on a layout.
    * - DR-13
      - The IR analysis could take the average of about 4.2 enabled data macros instead of all eight.
      - low
      - None. All eight are kept at 8 mW, because a stream to one half and a fill to the other can enable all eight in one cycle.
-     - Planned: the sign-off IR run, with the drop map of the macro row
+     - Route-6's sign-off ``ir``, which added 8 mW to every data macro and 3 mW to every tag and merged-load macro: 1.64% on VDD and 2.09% on VSS (worst at the way-2 tag macro), within 2.4%. No map of the drop over the macro row was made.
 
 Second review
 -------------
@@ -101,32 +101,32 @@ A second review worked six more cases through the plan. Every one of them fails 
      - The plan does not say when an entry closes to merges. A load can merge after the beat of its half has been written and replayed, and then waits for a replay that never comes.
      - high
      - An entry closes at its first beat write. That write waits while a load to the entry's set is in T, and a load that matches a closed entry is rejected.
-     - The pipeline model, ``races``
+     - The pipeline model (mutant ``first_beat_not_held`` caught), ``races`` (``race_merge_timing``, PC-4)
    * - 2
      - With one free place in the L2 request queue, a miss in D and a store in T both count it as free, and one of them has nowhere to go.
      - high
      - The check in T counts the enqueue of the op in D as taken.
-     - The pipeline model, ``races``
+     - The pipeline model (mutant ``l2_space_loose`` caught), ``races`` (``race_store_behind_miss_queue_full``, PC-6, and ``race_l2_queue_full``)
    * - 3
      - A reject squashes the op in I. If that op is a probe, the probe is lost or acknowledged out of order.
      - high
      - A reject squashes only a request. A probe stays in the probe queue until its acknowledgement handshake, and during a core reset every waiting or issued probe is acknowledged as a miss.
-     - ``races``, ``core_reset``
+     - ``races`` (``race_probe_behind_rejected_store``), ``core_reset`` (``reset_probe_sweep``, two probes in the queue at every offset around the reset)
    * - 4
      - An MBIST start that closes issue at once leaves queued requests that can never drain, while the drain waits for the queue to empty.
      - high
      - A start closes ``req_ready`` only. The queue keeps issuing until everything is empty, and then issue closes.
-     - ``mbist``
+     - ``mbist`` (a start with requests queued, under traffic and probes, and with a burst of requests at each offset from the start)
    * - 5
      - Synchronizers with asynchronous clear assert the internal reset in the middle of a cycle. Gated and ungated flops can then leave or enter reset one cycle apart, and the assertion path is not timed.
      - medium
      - The reset synchronizers are plain flops without asynchronous clear, so both edges of an internal reset fall on a clock edge.
-     - ``make check-resets`` (no flop with an asynchronous set or clear in the synthesized netlist, run by CI). Planned: the four-state reset simulation
+     - ``check-resets`` (no flop with an asynchronous set or clear in the synthesized netlist), run in CI, in route-6 and on this revision (12,751 flops). ``check-reset-x`` on the RTL and synthesized netlist of route-6 and of this revision. Route-6's sign-off ``crossings`` found the ``rst_n`` synchronizer and no unlisted crossing.
    * - 6
      - One fill-owed flag for each index, cleared by the first beat, lets the index be allocated again while the second beat of the old miss is still owed. That beat then answers the new miss with another line.
      - high
      - Two owed flags for each index, one for each half, reset only at power-on. An index is allocated only with its entry free and both flags clear.
-     - ``core_reset`` with power-on
+     - ``core_reset`` (``reset_with_owed_fill`` with the owed beats arriving before and after the new miss, ``reset_owed_then_power_on``), the message model (``owed_flags_ignored``) and the pipeline model (``owed_flags_ignored_pipeline``)
 
 Later changes
 -------------
@@ -160,12 +160,12 @@ The rule is redundant when L2 follows the hold rule of the protocol models (PC-1
      - The directory holds ``probe_ack_ready`` low after a probe's lookup. A load to the line misses, and L2 takes the miss before the acknowledgement. The directory writes the line at the acknowledgement, a load accepted after it merges onto the miss and returns the old data, and the line is installed stale.
      - high, with an L2 that holds misses from the acknowledgement
      - Rule 11. A load that would miss or merge on a line with a looked-up, unacknowledged probe is rejected until an acknowledgement transfers.
-     - ``random`` (held acknowledgements, no deadlock). Planned: a directed case in ``races`` with an L2 that holds from the acknowledgement. The pipeline model leaves out a low ``probe_ack_ready``.
+     - ``random`` (acknowledgements held for 10 to 60 cycles, no deadlock). The failing case itself is not covered: no testbench run has an L2 that holds misses from the acknowledgement, and the directed cases above were not kept. The pipeline model leaves out a low ``probe_ack_ready``.
    * - LC-2
      - A probe to line X is accepted during a core reset, or waits unissued when the reset starts, and is acknowledged as a miss without a lookup. The directory holds ``probe_ack_ready`` low past the reset. A load of X accepted after the reset is not compared with that probe, misses, and L2 takes the miss before the acknowledgement. A load accepted after the acknowledgement then merges and returns the old data, and X is installed stale. A probe accepted while MBIST runs is answered the same way and leaves the same gap after the run.
      - medium, with an L2 that holds misses from the acknowledgement
      - Fixed in the probe unit: loads are compared with every probe that has been looked up or answered as a miss without a lookup, until its acknowledgement is taken. A probe that waits for I issues ahead of every request, so the wider compare cannot hold a load forever. With the hold rule no fix would be needed.
-     - Planned: ``core_reset`` and ``mbist`` with a held acknowledgement and an L2 that holds from the acknowledgement
+     - ``core_reset`` (``reset_probe_sweep``) and ``mbist`` (``mbist_probe_sweep``) accept probes at every edge around a reset and around the start and end of a run, with ``probe_ack_ready`` held low, and check each probe's acknowledgement. Their L2 follows the hold rule, so the failing case itself is not covered.
 
 L2 request output slots
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,17 +185,17 @@ With the clock tree built, ``l2req_ready`` missed setup by 92.6 ps at SS into th
      - L2 takes a request in every cycle while misses and stores arrive in every cycle. The head slot is sent in cycle t and empties at edge t+1, the other slot is sent in cycle t+1, and the emptied slot is loaded at edge t+2 and sent in cycle t+2.
      - high, if it failed
      - One request per cycle is kept. A request pushed into an empty queue is still sent in the cycle after D, as before.
-     - ``workload`` (0.927 of 0.937 offered requests per cycle), ``stream``, ``fills``
+     - ``races`` (``race_miss_pairs_on_link``: two and four misses accepted on consecutive edges leave on consecutive edges), ``workload`` (0.933 of 0.937 offered requests per cycle on this revision), ``stream``, ``fills``. Route-6's layout has the slots, and its gate-level runs pass.
    * - LC-4
      - Two stores wait in the slots while four acknowledgements are owed or reserved.
      - medium
      - A store moves into a slot only when the acknowledgements owed plus the stores in both slots stay below four, so an acknowledgement queue entry is reserved for each store that L2 can take.
-     - ``races`` and ``random`` pass, but whether either reaches two stores in the slots with acknowledgements owed is not measured
+     - ``races`` (``race_acks_under_backpressure``, ``race_l2_queue_full``) and ``random`` pass, but whether any of them reaches two stores in the slots with acknowledgements owed is not measured
    * - LC-5
      - A core reset while both slots are full and ``l2req_ready`` is low.
      - medium
      - The reset clears both slot flags and both pointers, and no request is presented after it.
-     - ``core_reset`` passes, but whether it resets with both slots full is not measured
+     - ``core_reset`` passes, but whether it resets with both slots full and ``l2req_ready`` low is not measured
 
 
 Head pointer copies
@@ -216,7 +216,12 @@ With the tree built and the design routed, the L2 request outputs missed setup b
      - A copy disagrees with the head pointer, so one group of pins shows the other slot.
      - high, if it happened
      - Every copy and the pointer are cleared by the same core reset and toggle on the same send condition in the same clock domain, so they are equal after every edge. No other logic writes them.
-     - ``workload``, ``stream``, ``fills``, ``core_reset`` (each request's address, data and mask pins are compared with the reference model)
+     - ``workload``, ``stream``, ``fills``, ``core_reset`` (each request's address, data and mask pins are compared with the reference model), and route-6's gate-level runs on its netlists, which hold the copies. In route-6's sign-off the L2 request outputs missed setup at SS by 44.4 ps (72 of 1,202 outputs), against 103.6 ps in route-2.
+   * - LC-13
+     - Route-6 missed setup at SS by 86.7 ps into the 627-bit load of the output slots. A copy of the read pointer (``read_q``) selected the slot inputs through five buffer levels (490 ps). The read pointer and the waiting flag now have a copy for each group of 32 data bits, each mask half and the address. A copy that disagrees with ``read_q`` or ``waiting_q`` loads one group of a slot from the wrong entry.
+     - high, if it happened
+     - Every copy is cleared by the same core reset as ``read_q`` and ``waiting_q``, on the same clock, and steps on the same take and push conditions, so it equals them after every edge. The copies are marked to be kept.
+     - ``workload``, ``stream``, ``fills``, ``races``, ``core_reset`` on this revision (each request's pins at L2 compared with the reference model). Timing of the change has not been run on a layout.
 
 
 Finer clock gates and the register slave's reset
