@@ -1,38 +1,108 @@
 Hand-off views
 ==============
 
-The block is handed to chip integration as a set of views that ``make views`` writes from the routed database into ``build/views/``. Each view is a make target of its own, so a change rebuilds only the views that depend on it. Every script stops with an error on a missing input or a tool error.
+The block is handed to chip integration as the views below. ``make views`` writes them from the final database of the flow (``6_final.odb``, with its ``6_final.spef`` and ``6_final.gds``) into ``build/views/``. Each view is a make target of its own, so a change rebuilds only the views that depend on it, and every script stops with an error on a missing input or a tool error. A view is written under a temporary name and moved into place only when it is complete, so a failed session leaves no view behind.
 
-============================  ===============================================================
-File                          Content
-============================  ===============================================================
-``tunduru_l1d.gds``           Layout, copied from the flow's ``6_final.gds``
-``tunduru_l1d.lef``           Abstract with the signal pins, VDD and VSS on M9, and obstructions
-``tunduru_l1d_slow.lib``      Timing model of the ``func`` mode at SS, 0.63 V, 100 C
-``tunduru_l1d_typical.lib``   Timing model at TT, 0.70 V, 0 C
-``tunduru_l1d_fast.lib``      Timing model at FF, 0.77 V, 25 C
-``tunduru_l1d.v``             Netlist without taps, fillers and decaps
-``tunduru_l1d_pg.v``          The same netlist with VDD and VSS ports
-``tunduru_l1d.spef``          Routed parasitics, copied from the flow's ``6_final.spef``
-``tunduru_l1d_func.sdc``      Constraints as read on the routed database (also ``shift``, ``mbist``)
-============================  ===============================================================
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - View
+     - Holds
+     - Made by
+     - Leaves out
+   * - Layout (``tunduru_l1d.gds``)
+     - Every standard cell, tap, filler and decap, every wire and via, and the pin shapes with their labels.
+     - A copy of the flow's ``6_final.gds``.
+     - The layouts of the 13 SRAM macros. The GDS refers to ``fakeram_256x128``, ``fakeregfile_64x64`` and ``fakeregfile_128x64`` by name but does not define them, because the kit gives these macros as LEF and Liberty only.
+   * - Abstract (``tunduru_l1d.lef``)
+     - A ``CLASS BLOCK`` macro the size of the die, the signal pins, VDD and VSS as pins on the M9 straps, and obstructions.
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database, with the M7 obstruction then rewritten as strips that leave the reserved bands open.
+     - The M7 and M8 power straps as pins (the block takes power on M9 only), and antenna data, because ASAP7 has no antenna rules.
+   * - Timing models (``tunduru_l1d_slow.lib``, ``_typical.lib``, ``_fast.lib``)
+     - For SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C): pin capacitances, setup and hold arcs to ``clk`` and ``hclk``, clock-to-output arcs that depend on the output load, the minimum and maximum clock tree path of each clock, and VDD and VSS as supply pins at the corner's voltage.
+     - ``write_timing_model`` in one OpenROAD session per corner, with only that corner's Liberty, the routed parasitics, the ``func`` constraints without their driving cells, and propagated clocks.
+     - The ``shift`` and ``mbist`` modes, paths that start and end inside the block, and power data. The input driving cells are left out on purpose (see below).
+   * - Netlist (``tunduru_l1d.v``)
+     - The flat routed netlist: every logic cell, clock tree and hold buffer, clock gate and scan flop, and the 13 macros as instances.
+     - ``write_verilog`` on the final database.
+     - Taps, fillers, decaps and every other master without signal pins. The models of the cells and macros.
+   * - Netlist with supplies (``tunduru_l1d_pg.v``)
+     - The same netlist with VDD and VSS ports and the supply pin of every cell connected.
+     - ``write_verilog -include_pwr_gnd``.
+     - The same cells as the netlist above.
+   * - Parasitics (``tunduru_l1d.spef``)
+     - The extracted resistance and capacitance of every routed net, named as in the netlist.
+     - A copy of the flow's ``6_final.spef``. ASAP7 has one set of extraction rules, so the flow extracts once and this one file serves the SS, TT and FF corners alike.
+     - Separate minimum and maximum RC corners, which the kit does not have, and the parasitics inside the macros.
+   * - Constraints (``tunduru_l1d_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``)
+     - Each mode as read on the routed database: clocks, case analysis, port delays, drivers and loads, uncertainty, derates and the timing exceptions.
+     - ``write_sdc`` in one session per mode, with the slow and fast corners and the routed parasitics loaded.
+     - None of the mode's constraints. The port delays name registers inside the block, so the files apply to this netlist only.
 
 Abstract
 --------
 
-The abstract blocks M1 to M6, M8 and M9 over the whole die. On M7 it blocks everything except the bands that the block reserves for the compute unit's buses, so you can route north-south buses over the block in those bands and on no other layer. The bands are read from the M7 routing blockages in the database, so the abstract follows the power grid when its pitch changes.
+The pins sit on the die edge as 0.2 um stubs. The request and return pins are on the west edge and the L2 and probe links on the east edge, on M4 and M6 alternating. AHB-Lite, the clocks, the resets, ``test_mode``, ``scan_en`` and chain 15 are on M5 in the middle of the south edge. The other scan chains are spread along the south edge on M5, chains 0 to 7 west of the middle and 8 to 14 east of it.
+
+=================================  ======  =================================  ========  ======
+Pins                               Edge    Span from the south-west corner    Layers    Bits
+=================================  ======  =================================  ========  ======
+``rsp_*``                          west    y 78 to 162 um                     M4, M6    522
+``req_*``                          west    y 10 to 76 um                      M4, M6    629
+``l2fill_*``                       east    y 78 to 162 um                     M4, M6    521
+``l2req_*``, ``probe_*``           east    y 10 to 76 um                      M4, M6    673
+AHB-Lite, clocks, resets, test     south   x 101 to 145 um                    M5        94
+Scan chains 0 to 14                south   x 10 to 236 um                     M5        30
+=================================  ======  =================================  ========  ======
+
+The abstract blocks M1 to M6, M8 and M9 over the whole die. VDD and VSS are pins on the 1.5 um M9 straps, which run north and south and alternate every 2.5 um. Your bumps must connect to these pins from above, at the positions that the block's IR analysis assumed (document "Tunduru-L1D integration notes", Pins and layers). You cannot route over the block on M8 or M9, and your own power grid must not cross it on those layers.
+
+On M7 the abstract blocks everything except the bands that the block reserves for the compute unit's buses, so you can route north-south buses over the block in those bands and on no other layer. The bands are read from the M7 routing blockages in the database, which the power grid step places midway between the M7 straps. The abstract therefore follows the power grid when its pitch changes.
 
 Timing models
 -------------
 
-Each model is written in an OpenROAD session of its own, with only that corner's Liberty loaded, the routed parasitics and propagated clocks. With several corners loaded, the fast model would get the slow corner's clock-to-output and hide hold misses at the top level. The models are written without the constraints' driving cells, because the driver's delay would otherwise be counted into every arc while the top level times its own driver.
+Each model is written in an OpenROAD session of its own, with only that corner's Liberty loaded. With several corners loaded, the fast model would get the slow corner's clock-to-output and hide hold misses at the top level. Every ``set_driving_cell`` of the constraints is dropped while they are read, because ``write_timing_model`` would count the driver's delay into every arc while the top level times its own driver.
 
-Note that the models include the block's own derates (5% on cells and nets, 10% on the SRAM macros), so a derate that you set on the block's instance counts them twice. The SRAM macros have only a typical Liberty view, which every corner uses, so all three models are estimates. Setup and hold constraints are single values, and clock-to-output delays depend on the output load only. VDD and VSS are supply pins at the corner's voltage.
+Note that the models include the block's own derates (5% on cells and nets, 10% on the SRAM macros), so a derate that you set on the block's instance counts them twice. The SRAM macros have only a typical Liberty view, which every corner uses, so all three models are estimates. Setup and hold constraints are single values, and clock-to-output delays depend on the output load only. The reset inputs appear with setup arcs to ``clk``, derived from the delay bound that the constraints set on them, although both are asynchronous (document "Tunduru-L1D specification", Resets).
+
+The arcs count from the block's clock pins, so they contain the block's clock latency. The specification's port budgets count from the mean clock arrival at the port registers instead. If your clock tree delivers ``clk`` to the block's pin at the same time as to your own registers, every output reaches your logic later, and every input is captured later, by that latency. You must deliver the clock to the block's pin earlier by the latency, which each model states as the minimum and maximum clock tree path of each clock, and which the header of each constraints file gives as the mean arrival at the port registers.
 
 Constraints
 -----------
 
-Each mode is read on the routed database with the clock tree built, so every port delay is a number. It counts from the clock arrival at a named register (``-reference_pin``), the register nearest the mean arrival at both the slow and the fast corner. The header of each file gives the mean arrival of ``clk`` and ``hclk`` at both corners, which you need when you time the block from its Liberty model instead of its netlist. The driving cells stay in these files.
+Each mode is read on the routed database with the clock tree built, so every port delay is a number. It counts from the clock arrival at a named register (``-reference_pin``), the register nearest the mean arrival at both the slow and the fast corner. The header of each file gives the mean arrival of ``clk`` and ``hclk`` at both corners. The driving cells stay in these files. You use them to time the block's netlist with its parasitics, alone or inside a flat run of the chip, where each name takes the block's instance path.
+
+Figures of route-6
+------------------
+
+The views of run route-6 (commit 5c6eed8, with the RTL of b201767) were built from its final database in 571 s. They predate the RTL changes LC-7 to LC-13 of the document "Tunduru-L1D design review", and the release run will write them again. Every timing figure below rests on the typical-only macro views and is an estimate.
+
+The abstract is 246.24 by 164.16 um with 2,469 signal pin bits. M7 has 45 reserved bands, 1.6 um wide except the outermost two, which leave 73.28 um of the width open between 46 obstruction strips. The netlists leave out 30 physical-only masters.
+
+=======================================  ===============  ===============  ===============
+Figure                                   SS               TT               FF
+=======================================  ===============  ===============  ===============
+Worst setup slack in the model session   -86.7 ps         +42.0 ps         +82.6 ps
+Worst hold slack in the model session    -19.6 ps         -8.4 ps          -11.9 ps
+Slowest clock-to-output, lightest load   892.1 ps         691.4 ps         589.0 ps
+``clk`` tree path, rise, min to max      368.8-526.8 ps   288.4-429.9 ps   244.3-376.6 ps
+``hclk`` tree path, rise, min to max     141.2-158.3 ps   106.0-120.9 ps   86.5-100.5 ps
+=======================================  ===============  ===============  ===============
+
+The slack figures are OpenROAD's own in the session that wrote each model, not sign-off's, and they show that the models come from a layout that does not meet timing. Each model has 1,209 setup, 1,207 hold and 1,168 clock-to-output arcs from ``clk``, and 24, 23 and 34 from ``hclk``.
+
+==========  ===============================  ===============================
+Mode        Mean ``clk`` arrival, SS / FF    Mean ``hclk`` arrival, SS / FF
+==========  ===============================  ===============================
+``func``    459.9 / 283.1 ps                 173.1 / 98.6 ps
+``mbist``   459.9 / 283.1 ps                 173.1 / 98.6 ps
+``shift``   520.1 / 304.6 ps                 174.2 / 102.1 ps
+==========  ===============================  ===============================
 
 Checking the views
 ------------------
@@ -45,7 +115,14 @@ Checking the views
 * Each model has ``clk`` and ``hclk`` as clock pins, each with setup, hold and clock-to-output arcs.
 * The corner voltages rise and the slowest clock-to-output falls from the slow to the fast model.
 
-``make check-views-bad`` damages copies of the views (a missing pin, M7 fully blocked, a missing clock pin, no setup arcs, a fast model with slow timing, a missing model) and passes only when the check fails on each with the expected message. The check does not read back the GDS, the SPEF, the netlist with supplies or the SDC files.
+``make check-views-bad`` damages copies of the views (a missing pin, M7 fully blocked, a missing clock pin, no setup arcs, a fast model with slow timing, a missing model) and passes only when the check fails on each with the expected message. On route-6's views the check passed, and it failed on each damaged copy with the expected message.
+
+The check does not read back these views and properties:
+
+* the GDS, the SPEF, the netlist with supplies and the SDC files
+* the netlist beyond its top ports
+* the pins' edges and layers, and the obstructions on M8 and M9
+* the values of the models' arcs against sign-off's timing, and the clock tree path values
 
 Views before routing
 --------------------
