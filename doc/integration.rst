@@ -1,9 +1,9 @@
 Tunduru-L1D integration notes
 =============================
 
-Tunduru-L1D is delivered as one flat hard block, ``tunduru_l1d``, the 32 KB vector L1 data cache of a compute unit. Its outline is a 3:2 rectangle of about 246 x 164 um, with the request and return ports on the west edge, the L2 and probe links on the east edge, and AHB-Lite, clocks, resets and test on the south edge. The ports and registers are specified in the document "Tunduru-L1D interface", and the design in "Tunduru-L1D specification".
+Tunduru-L1D is delivered as one flat hard block, ``tunduru_l1d``, the 32 KB vector L1 data cache of a compute unit. Its outline, fixed at RTL freeze, is a 3:2 rectangle of 246.24 x 164.16 um, with the request and return ports on the west edge, the L2 and probe links on the east edge, and AHB-Lite, clocks, resets and test on the south edge. The ports and registers are specified in the document "Tunduru-L1D interface", and the design in "Tunduru-L1D specification".
 
-The block has not yet been routed or signed off, so no physical figure below has been measured. The reset and latency figures come from the testbench on the RTL.
+The block is routed but not yet signed off. The reset and latency figures below come from the testbench on the RTL. The figures of each layout run are kept with its run record, and those of the views are in the document "Hand-off views" with the run that made them.
 
 Clocks
 ------
@@ -16,6 +16,8 @@ Port      Period    Notes
 ========  ========  ======================================================
 
 The block needs no phase relation between the two clocks. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 28 ps of setup and 10 ps of hold uncertainty and 5% OCV. The macros are derated by 10% because their timing views are typical only.
+
+Every port budget counts from the mean clock arrival at the block's port registers, not from the clock pin. The block's own tree puts that arrival well after the pin, and the registers on port paths must lie within 5% of the period of it (47 ps for ``clk``, 125 ps for ``hclk``). For ``clk`` this is not met yet and stands as an open sign-off item. You must therefore deliver ``clk`` and ``hclk`` to the block's pins earlier than to your own registers by this latency. Each timing model states it as the minimum and maximum clock tree path of each clock, and the header of each constraints file gives the mean arrival at the slow and fast corners (document "Hand-off views", Timing models). If your tree reaches the block's pin together with your own registers, every output of the block arrives later than its budget, and every input is captured later, by the full latency.
 
 Resets and their sequencing
 ---------------------------
@@ -45,7 +47,7 @@ Keep ``test_mode`` and ``scan_en`` low in functional use.
 Port budgets
 ------------
 
-Each budget is the external delay at the port, counted from the mean clock arrival at the block's port registers. The block keeps the registers on port paths within 47 ps (5% of the period) or 30 ps of that mean arrival. The drivers and loads below are the ones that the block is timed with.
+Each budget is the external delay at the port, counted from the mean clock arrival at the block's port registers (see Clocks). The drivers and loads below are the ones that the block is timed with. The timing models leave the drivers out, because you time your own.
 
 =================================  =====  ========  =================  ========
 Ports                              Edge   Budget    Driver             Load
@@ -57,42 +59,31 @@ Ports                              Edge   Budget    Driver             Load
 Clocks, resets, test               south            BUFx4_ASAP7_75t_R  4 fF
 =================================  =====  ========  =================  ========
 
-Every valid input ends on a flop near its pin and never on a clock gate, so a valid may arrive late in the cycle. A port that has been idle takes its first transfer one cycle after the valid rises.
+``probe_valid`` and ``l2fill_valid`` end on flops near their pins. ``req_valid`` ends on flops as well, and it also opens the clock gate of the request queue entry under the tail pointer. It has the same 380 ps budget as the other request pins. A port that has been idle takes its first transfer one cycle after the valid rises.
 
 Pins and layers
 ---------------
 
-================================  =============================  ======  =======
-Pins                              Place                          Layers  Count
-================================  =============================  ======  =======
-``rsp_*``                         west edge, northern 84 um      M4, M6  522
-``req_*``                         west edge, southern 74 um      M4, M6  629
-``l2fill_*``                      east edge, northern 84 um      M4, M6  521
-``l2req_*``, ``probe_*``          east edge, southern 74 um      M4, M6  673
-AHB-Lite, clocks, resets, test    south edge, near the middle    M5      124
-================================  =============================  ======  =======
+===========================================  ===============================  ======  =======
+Pins                                         Place                            Layers  Count
+===========================================  ===============================  ======  =======
+``rsp_*``                                    west edge, northern 84 um        M4, M6  522
+``req_*``                                    west edge, southern 74 um        M4, M6  629
+``l2fill_*``                                 east edge, northern 84 um        M4, M6  521
+``l2req_*``, ``probe_*``                     east edge, southern 74 um        M4, M6  673
+AHB-Lite, clocks, resets, test, chain 15     south edge, near the middle      M5      94
+Scan chains 0 to 14                          south edge, west and east of     M5      30
+                                             the middle
+===========================================  ===============================  ======  =======
 
-The block routes signals on M1 to M7. On M7 it leaves a third of the signal tracks free for the compute unit's buses, as routing blockages in the bands between its M7 power straps, which run north and south over the whole width with VDD and VSS alternating every 5.4 um. Each band is about 1.6 um wide and lies midway between two straps. You may route north-south buses over the block in those bands. M8 and M9 carry the block's power grid, which expects VDD and VSS bumps at a 50 um pitch for each rail. The block's IR analysis assumes each rail's bumps on a 50 um grid starting 25 um from the lower-left die corner, with the other rail offset by 25 um in both directions. If the top level aligns its bumps differently, the IR analysis must be run again.
+The block routes signals on M1 to M7. On M7 it leaves a third of the signal tracks free for the compute unit's buses, as routing blockages in the bands between its M7 power straps, which run north and south over the whole width with VDD and VSS alternating every 5.4 um. Each band is about 1.6 um wide and lies midway between two straps. You may route north-south buses over the block in those bands. M8 and M9 carry the block's own power grid, and the abstract blocks both layers over the whole die. VDD and VSS are pins on the M9 straps, and your bumps connect to them from above at a 50 um pitch for each rail. The block's IR analysis places the VDD bumps at x = 25 + 50i and y = 25 + 50j um from the lower-left die corner and the VSS bumps at x = 50 + 50i and y = 50 + 50j um, which gives 15 VDD and 12 VSS bumps over the die. If the top level aligns its bumps differently, the IR analysis must be run again.
 
-The block's static IR drop is limited to 3% per rail at 1.25 times full-load power. Your own grid above the block adds its drop to this, so the chip's IR budget must be shared between the two levels.
+The block's share of the static IR budget is 3% of the supply per rail at 1.25 times its full-load power, which is the same as 2.4% (15 mV at 0.63 V) at full-load power. It is measured from ideal supplies at the bump feed points on M9, so it covers only the block's own grid from M9 down to the cells and macros. The drop in the bumps, the package and any supply path of yours ahead of them adds to it, and the chip's budget must hold that drop on top of the block's share.
 
 Power
 -----
 
-No power figure has been measured yet. The routed figures below will come from the testbench's workload, quarter-load and idle runs on the routed netlist.
-
-===================================  ============  ==========================
-Case                                 Target        Measured
-===================================  ============  ==========================
-Full load, standard cells            none          not yet measured
-Quarter load, standard cells         40% of full   not yet measured
-Idle, standard cells                 15% of full   not yet measured
-Flops behind clock gates             90%           not yet measured
-SRAM macros enabled at idle          none          not yet measured
-SLVT cells                           25%           not yet measured
-===================================  ============  ==========================
-
-Full load is a probe every 16th cycle and a request in each of the other cycles, with one load in eight missing. At idle, with both clocks running, every unit's clock gate is closed and no macro is clocked. For the IR analysis each enabled data macro is taken at 8 mW and each tag and merged-load macro at 3 mW, which are estimates from the typical-only views.
+The power targets are given in the document "Tunduru-L1D specification" (Power). Full load is a probe every 16th cycle and a request in each of the other cycles, with one load in eight missing. At idle, with both clocks running, every unit's clock gate is closed and no macro is clocked. For the IR analysis each enabled data macro is taken at 8 mW and each tag and merged-load macro at 3 mW, which are estimates from the typical-only views.
 
 Scan test
 ---------
@@ -108,7 +99,7 @@ Port              Use
 ``scan_out``      Chain outputs, 16 bits
 ================  ====================================================
 
-Shift runs at 10 ns on both ``clk`` and ``hclk``. The chain lengths are known only after scan insertion.
+Shift runs at 10 ns on both ``clk`` and ``hclk``.
 
 Using MBIST from software
 -------------------------
@@ -124,22 +115,25 @@ Probes are acknowledged throughout, although a probe that arrives once the drain
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into ``build/views/`` (see "Hand-off views" for each file and its check).
+``make views`` builds every view from the final database into ``build/views/``. The document "Hand-off views" describes each file, what it leaves out and its check.
 
-=============  ========================================
-View           Content
-=============  ========================================
-GDS            Layout of the block
-LEF            Abstract with pins, blockages and the M7 reservation
-Liberty        Timing model, one for each corner (SS, TT and FF)
-Netlist        Verilog netlist after routing, with scan
-SPEF           Extracted parasitics, one set (ASAP7 has one set of extraction rules)
-SDC            Constraints, one for each mode (``func``, ``shift``, ``mbist``)
-=============  ========================================
+=============  ===================================================  ======================================================
+View           Content                                              Use at the top level
+=============  ===================================================  ======================================================
+GDS            Layout of the block, without the SRAM macro          Merge the macro layouts under their master names.
+               layouts
+LEF            Abstract with the pins, VDD and VSS on the M9        Place the block and route to its pins. Route over it
+               straps, and obstructions on M1 to M9 except the      only in the M7 bands, and connect the bumps to the M9
+               reserved M7 bands                                    pins.
+Liberty        Timing model of ``func`` at SS, TT and FF, without   Time the block from its clock pins. Do not derate the
+               input drivers, with the block's derates and clock    instance again, and allow for the clock latency (see
+               tree paths                                           Clocks).
+Netlist        Flat routed netlist with scan, with and without      Gate-level simulation and flat timing, with the cell
+               supply pins, without physical-only cells             and macro models.
+SPEF           Extracted parasitics, one file for every corner      Flat timing with the netlist, under the block's
+               (ASAP7 has one set of extraction rules)              instance path.
+SDC            Constraints of ``func``, ``shift`` and ``mbist`` as  Time the block's netlist alone or in a flat run. The
+               read on the routed database                          port delays name the block's own registers.
+=============  ===================================================  ======================================================
 
-The Liberty models rest on the typical-only macro views, so their timing is an estimate.
-
-Not yet measured
-----------------
-
-No physical figure in these notes has been measured yet. The outline is recomputed from the first synthesis and fixed at RTL freeze, so the die size, the cell count and the utilization may change until then. Timing, power, IR drop, the SLVT share, the clock-gated share and the scan chain lengths will be given here once the block has been routed and signed off.
+The Liberty models rest on the typical-only macro views, so their timing is an estimate. The views are written again by each layout run, and those of the release run are the ones to use.
