@@ -66,7 +66,7 @@ First review
      - With the MBIST select held constant in both at-speed modes, no mode times a change of the register that drives about 1,800 multiplexer selects.
      - medium
      - ``func`` does not hold the select and times its changes and the March paths. Only ``mbist`` holds it at 1.
-     - Route-6's sign-off timing in ``func``, ``shift`` and ``mbist`` at SS, TT and FF. In ``func`` the paths from ``select_q`` are timed and meet at every corner, with at least 54.2 ps of setup and 35.2 ps of hold slack (1,220 endpoints at SS). These paths end at macro pins, so their figures are estimates.
+     - Route-6's sign-off timing in ``func``, ``shift`` and ``mbist`` at SS, TT and FF. In ``func`` the paths from ``select_q`` are timed and meet at every corner, with at least 54.2 ps of setup and 35.2 ps of hold slack (at SS, 1,220 endpoints have their worst setup path from it). These paths end at macro pins, so their figures are estimates.
    * - DR-11
      - An M7 blockage over the middle third of the die cuts that third off from the bumps. Its 36 mW reach it sideways on M6 with about 26 mV (4.1%) of drop.
      - high

@@ -82,17 +82,17 @@ Figures of route-6
 
 The views of run route-6 (commit 5c6eed8, with the RTL of b201767) were built from its final database in 571 s. They predate the RTL changes LC-7 to LC-13 of the document "Tunduru-L1D design review", and the release run will write them again. Every timing figure below rests on the typical-only macro views and is an estimate.
 
-The abstract is 246.24 by 164.16 um with 2,469 signal pin bits. M7 has 45 reserved bands, 1.6 um wide except the outermost two, which leave 73.28 um of the width open between 46 obstruction strips. The netlists leave out 30 physical-only masters.
+The abstract is 246.24 by 164.16 um with 2,469 signal pin bits. M7 has 45 reserved bands, each 1.6 um wide except the outermost two, and together they leave 73.28 um of the width open between 46 obstruction strips. The netlists leave out 30 physical-only masters.
 
-=======================================  ===============  ===============  ===============
-Figure                                   SS               TT               FF
-=======================================  ===============  ===============  ===============
-Worst setup slack in the model session   -86.7 ps         +42.0 ps         +82.6 ps
-Worst hold slack in the model session    -19.6 ps         -8.4 ps          -11.9 ps
-Slowest clock-to-output, lightest load   892.1 ps         691.4 ps         589.0 ps
-``clk`` tree path, rise, min to max      368.8-526.8 ps   288.4-429.9 ps   244.3-376.6 ps
-``hclk`` tree path, rise, min to max     141.2-158.3 ps   106.0-120.9 ps   86.5-100.5 ps
-=======================================  ===============  ===============  ===============
+=======================================  ==================  ==================  ==================
+Figure                                   SS                  TT                  FF
+=======================================  ==================  ==================  ==================
+Worst setup slack in the model session   -86.7 ps            +42.0 ps            +82.6 ps
+Worst hold slack in the model session    -19.6 ps            -8.4 ps             -11.9 ps
+Slowest clock-to-output, lightest load   892.1 ps            691.4 ps            589.0 ps
+``clk`` tree path, rise, min and max     368.8 and 526.8 ps  288.4 and 429.9 ps  244.3 and 376.6 ps
+``hclk`` tree path, rise, min and max    141.2 and 158.3 ps  106.0 and 120.9 ps  86.5 and 100.5 ps
+=======================================  ==================  ==================  ==================
 
 The slack figures are OpenROAD's own in the session that wrote each model, not sign-off's, and they show that the models come from a layout that does not meet timing. Each model has 1,209 setup, 1,207 hold and 1,168 clock-to-output arcs from ``clk``, and 24, 23 and 34 from ``hclk``.
 
