@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-The block is handed to chip integration as the views below. ``make views`` writes them from the final database of the flow (``6_final.odb``, with its ``6_final.spef`` and ``6_final.gds``) into ``build/views/``. Each view is a make target of its own, so a change rebuilds only the views that depend on it, and every script stops with an error on a missing input or a tool error. A view is written under a temporary name and moved into place only when it is complete, so a failed session leaves no view behind.
+The block is handed to chip integration as the views below. ``make views`` writes them from the final database of the flow (``6_final.odb``, with its ``6_final.spef`` and ``6_final.gds``) into ``build/views/``. Each view is a make target of its own, so a change rebuilds only the views that depend on it, and every script stops with an error on a missing input or a tool error. Each OpenROAD session writes its view under a temporary name and moves it into place only when it is complete, so a failed session leaves no view behind.
 
 Views
 -----
@@ -46,18 +46,18 @@ Views
 Abstract
 --------
 
-The pins sit on the die edge as 0.2 um stubs. The request and return pins are on the west edge and the L2 and probe links on the east edge, on M4 and M6 alternating. AHB-Lite, the clocks, the resets, ``test_mode``, ``scan_en`` and chain 15 are on M5 in the middle of the south edge. The other scan chains are spread along the south edge on M5, chains 0 to 7 west of the middle and 8 to 14 east of it.
+The pins sit on the die edge as 0.2 um stubs. The request and return pins are on the west edge and the L2 and probe links on the east edge, on M4 and M6 alternating. AHB-Lite, the clocks, the resets, ``test_mode``, ``scan_en`` and chain 15 are on M5 in the middle of the south edge. The other scan chains are spread along the south edge on M5, chains 0 to 7 west of the middle and 8 to 14 east of it. The spans below are read from route-6's abstract.
 
-=================================  ======  =================================  ========  ======
-Pins                               Edge    Span from the south-west corner    Layers    Bits
-=================================  ======  =================================  ========  ======
-``rsp_*``                          west    y 78 to 162 um                     M4, M6    522
-``req_*``                          west    y 10 to 76 um                      M4, M6    629
-``l2fill_*``                       east    y 78 to 162 um                     M4, M6    521
-``l2req_*``, ``probe_*``           east    y 10 to 76 um                      M4, M6    673
-AHB-Lite, clocks, resets, test     south   x 101 to 145 um                    M5        94
-Scan chains 0 to 14                south   x 10 to 236 um                     M5        30
-=================================  ======  =================================  ========  ======
+==========================================  ======  =================================  ========  ======
+Pins                                        Edge    Span from the south-west corner    Layers    Bits
+==========================================  ======  =================================  ========  ======
+``rsp_*``                                   west    y 78 to 162 um                     M4, M6    522
+``req_*``                                   west    y 10 to 76 um                      M4, M6    629
+``l2fill_*``                                east    y 78 to 162 um                     M4, M6    521
+``l2req_*``, ``probe_*``                    east    y 10 to 76 um                      M4, M6    673
+AHB-Lite, clocks, resets, test, chain 15    south   x 101 to 145 um                    M5        94
+Scan chains 0 to 14                         south   x 10 to 236 um                     M5        30
+==========================================  ======  =================================  ========  ======
 
 The abstract blocks M1 to M6, M8 and M9 over the whole die. VDD and VSS are pins on the 1.5 um M9 straps, which run north and south and alternate every 2.5 um. Your bumps must connect to these pins from above, at the positions that the block's IR analysis assumed (document "Tunduru-L1D integration notes", Pins and layers). You cannot route over the block on M8 or M9, and your own power grid must not cross it on those layers.
 
