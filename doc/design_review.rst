@@ -61,7 +61,7 @@ First review
      - MBIST starts while a load hit is in D, and the hit returns March data. A queued load issues after the start and installs a line during the run.
      - high
      - The start closes ``req_ready`` and drains everything before the valid bits are cleared and the multiplexers switch. ``req_ready`` rises two cycles after they switch back.
-     - ``mbist``
+     - ``mbist`` (a start with requests queued, under traffic and probes, at each offset of a burst of requests, and behind a stream of back-to-back hits, with probes at every offset around the start and the end)
    * - DR-10
      - With the MBIST select held constant in both at-speed modes, no mode times a change of the register that drives about 1,800 multiplexer selects.
      - medium
