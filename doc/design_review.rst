@@ -3,7 +3,7 @@ Tunduru-L1D design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". A later change to the architecture gets the same review, and the third table holds those.
 
-Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-6 is the last whole ``make signoff`` (commit 5c6eed8, which holds the RTL of b201767). Its sign-off groups, its own checks and its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and on the routed netlist, from three random flop states and from all ones) ran on that RTL, which predates LC-7 to LC-13, and none of them has been repeated on a later layout. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and the testbench passes at 48 and at 32 entries.
+Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-6 is the last whole ``make signoff`` (commit 5c6eed8, which holds the RTL of b201767). Its sign-off groups, its own checks and its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and on the routed netlist, from three random flop states and from all ones) ran on that RTL, which predates LC-7 to LC-13, and none of them has been repeated on a later layout. On this revision the own checks ``check-resets`` and ``check-reset-x`` and the ``gatesim`` runs on the synthesized netlist were run again, and they pass. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and the testbench passes at 48 and at 32 entries.
 
 First review
 ------------
@@ -56,7 +56,7 @@ First review
      - With L2 idle at power-on the fill unit's clock gate stays closed through reset, so its flops keep their power-up state and it replays rows nobody wrote.
      - high
      - Every clock gate enable is forced on while its domain is in reset.
-     - ``check-reset-x`` (four-state Icarus simulation with the macros uninitialized, no control output unknown after reset) on route-6's RTL and synthesized netlist, and on the RTL and synthesized netlist of this revision. Route-6's ``gatesim``: all 12 runs on both netlists from three random flop states and from all ones. Neither of route-6's netlists has the gates of LC-7, LC-8 and LC-11.
+     - ``check-reset-x`` (four-state Icarus simulation with the macros uninitialized, no control output unknown after reset) on route-6's RTL and synthesized netlist, and on the RTL and synthesized netlist of this revision. ``gatesim``: all 12 runs from three random flop states and from all ones, on both netlists of route-6 and on the synthesized netlist of this revision, which has the gates of LC-7, LC-8 and LC-11. This revision has no routed netlist yet.
    * - DR-9
      - MBIST starts while a load hit is in D, and the hit returns March data. A queued load issues after the start and installs a line during the run.
      - high
@@ -221,7 +221,7 @@ With the tree built and the design routed, the L2 request outputs missed setup b
      - Route-6 missed setup at SS by 86.7 ps into the 627-bit load of the output slots. A copy of the read pointer (``read_q``) selected the slot inputs through five buffer levels (490 ps). The read pointer and the waiting flag now have a copy for each group of 32 data bits, each mask half and the address. A copy that disagrees with ``read_q`` or ``waiting_q`` loads one group of a slot from the wrong entry.
      - high, if it happened
      - Every copy is cleared by the same core reset as ``read_q`` and ``waiting_q``, on the same clock, and steps on the same take and push conditions, so it equals them after every edge. The copies are marked to be kept.
-     - ``workload``, ``stream``, ``fills``, ``races``, ``core_reset`` on this revision (each request's pins at L2 compared with the reference model). Timing of the change has not been run on a layout.
+     - ``workload``, ``stream``, ``fills``, ``races``, ``core_reset`` on this revision (each request's pins at L2 compared with the reference model), on the RTL and on the synthesized netlist from random and all-ones flop states. Timing of the change has not been run on a layout.
 
 
 Finer clock gates and the register slave's reset
