@@ -3,7 +3,7 @@ Tunduru-L1D design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". A later change to the architecture gets the same review, and the third table holds those.
 
-Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-6 is the last whole ``make signoff`` (commit 5c6eed8, which holds the RTL of b201767). Its sign-off groups, its own checks and its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and on the routed netlist, from three random flop states and from all ones) ran on that RTL, which predates LC-7 to LC-13, and none of them has been repeated on a later layout. On this revision the own checks ``check-resets`` and ``check-reset-x`` and the ``gatesim`` runs on the synthesized netlist were run again, and they pass. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and the testbench passes at 48 and at 32 entries.
+Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-6 is the last whole ``make signoff`` (commit 5c6eed8, which holds the RTL of b201767). Its sign-off groups, its own checks and its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and on the routed netlist, from three random flop states and from all ones) ran on that RTL, which predates LC-7 to LC-13, and none of them has been repeated on a later layout. On this revision the own checks ``check-resets`` and ``check-reset-x`` and the ``gatesim`` runs on the synthesized netlist were run again, and they pass. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and on this revision the testbench passes at 48 and at 32 entries.
 
 First review
 ------------
