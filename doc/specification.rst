@@ -417,7 +417,7 @@ Figures that use the macros' clock to output (218 ps), setup (50 ps) or hold (50
    * - L2 and probe links
      - 943 - 28 - 520 = 395 ps inside, from the east output registers to the pins and from the pins into the fill buffer, the probe queue and the wake flops.
    * - Valid inputs
-     - ``req_valid``, ``probe_valid`` and ``l2fill_valid`` end on flops near their pins, never on a clock gate enable.
+     - ``probe_valid`` and ``l2fill_valid`` end on flops near their pins, never on a clock gate enable. ``req_valid`` also opens the request queue's entry gates, whose enable must settle before the gate's clock, about 160 ps ahead of the queue's registers (see Power).
    * - AHB-Lite
      - 2,500 - 28 - 1,250 = 1,222 ps inside, each way.
    * - Macro hold
