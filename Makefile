@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 RESULTS = build/flow/results/asap7/tunduru_l1d/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/tunduru_l1d/$(FLOW_VARIANT)
 
-.PHONY: stamps synth floorplan place cts route final picture-final model ci-flow check-floorplan check-floorplan-bad report-place do-cts do-grt do-route do-finish
+.PHONY: stamps synth floorplan place cts route final picture-final model ci-flow check-floorplan check-floorplan-bad report-place do-cts do-grt do-route do-finish \
+	do-route-eco check-route-eco-bad
 
 # Clear the results whose inputs changed
 LOGS = build/flow/logs/asap7/tunduru_l1d/$(FLOW_VARIANT)
@@ -45,6 +46,23 @@ final: stamps
 # Later stages on the results already in place, without rebuilding the earlier ones
 do-cts do-grt do-route do-finish:
 	$(ORFS) $@
+
+# Repair on the routed database alone, on the detailed route already built
+do-route-eco:
+	$(ORFS) ROUTE_ECO=1 do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The repair must stop on a routed database whose nets lost their wires and global routes
+ECO_WORK ?= $(CURDIR)/build/flow
+ECO_GOOD_ODB ?= $(RESULTS)/5_2_route.odb
+ECO_BAD_VARIANT = $(FLOW_VARIANT)-eco-bad
+ECO_BAD_RESULTS = $(ECO_WORK)/results/asap7/tunduru_l1d/$(ECO_BAD_VARIANT)
+
+check-route-eco-bad:
+	mkdir -p $(ECO_BAD_RESULTS)
+	cp $(dir $(ECO_GOOD_ODB))5_1_grt.sdc $(ECO_BAD_RESULTS)/
+	GOOD_ODB=$(ECO_GOOD_ODB) BAD_ODB=$(ECO_BAD_RESULTS)/5_2_route.odb $(OPENROAD) tests/cases/route_eco_bad.tcl
+	! $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_BAD_VARIANT) ROUTE_ECO=1 do-5_3_fillcell
+	grep "nets have neither wires nor a global route" $(ECO_WORK)/logs/asap7/tunduru_l1d/$(ECO_BAD_VARIANT)/5_3_fillcell.log
 
 # Placement report and picture
 report-place:

@@ -46,3 +46,6 @@ export GRT_HOLD_MARGIN = 15
 # 95 ps with them. What stays unrepaired here is repaired on the routed database.
 export GRT_HOLD_SETUP_MARGIN = 50
 export GRT_SLEW_MARGIN = 25
+
+# Repair on the routed database, with its own stamp
+include $(PROJECT_ROOT)/flow/route_eco.mk
