@@ -56,7 +56,7 @@ check-scan: $(CELL_MODELS)
 # The check must fail on each damaged copy and on a missing database
 check-scan-bad: $(CELL_MODELS)
 	mkdir -p $(SCAN_BAD)
-	for damage in swap break gate sync; do \
+	for damage in swap break gate sync capture counter; do \
 	  GOOD_ODB=$(SCAN_ODB) BAD_ODB=$(SCAN_BAD)/$$damage.odb DAMAGE=$$damage $(SCAN_DAMAGE) > $(SCAN_BAD)/$$damage.damage.log 2>&1 || exit 1; \
 	  grep "Damage:" $(SCAN_BAD)/$$damage.damage.log || exit 1; \
 	  if bash scripts/scan_shift.sh $(SCAN_BAD)/$$damage.odb $(SCAN_BAD)/$$damage $(CELL_MODELS); then \
@@ -70,6 +70,10 @@ check-scan-bad: $(CELL_MODELS)
 	grep -q "^scan-trace: PASS" $(SCAN_BAD)/gate/trace.log
 	grep -q "FAIL, clock gate .* missed the clock" $(SCAN_BAD)/gate/sim.log
 	grep -q "ends on synchronizer first stage" $(SCAN_BAD)/sync/trace.log
+	grep -q "^scan-trace: PASS" $(SCAN_BAD)/capture/trace.log
+	grep -q "FAIL, [a-z]* capture: [1-9][0-9]* flops differ from their cells" $(SCAN_BAD)/capture/sim.log
+	grep -q "^scan-trace: PASS" $(SCAN_BAD)/counter/trace.log
+	grep -q "FAIL, write capture: 0 flops differ from their cells and [1-9][0-9]* from the RTL" $(SCAN_BAD)/counter/sim.log
 	! bash scripts/scan_shift.sh $(SCAN_BAD)/missing.odb $(SCAN_BAD)/missing $(CELL_MODELS)
 	@echo "scan-shift: the check failed on every damaged database as required"
 

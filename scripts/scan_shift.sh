@@ -36,8 +36,8 @@ SCAN_ODB=$database SCAN_WORK=$work timeout 600 openroad -exit -no_init -threads 
   >"$work/trace.log" 2>&1 || trace=$?
 grep -E "scan-trace|ERROR|Error" "$work/trace.log" | sed 's/^/  /' || true
 echo "scan-shift: trace finished in ${SECONDS} s with status $trace"
-if [ ! -s "$work/netlist.v" ] || [ ! -s "$work/chains.txt" ] || [ ! -s "$work/clock_gates.sv" ]; then
-  echo "scan-shift: FAIL, the trace wrote no netlist, chain table or gate list (log $work/trace.log)"
+if [ ! -s "$work/netlist.v" ] || [ ! -s "$work/chains.txt" ] || [ ! -s "$work/clock_gates.sv" ] || [ ! -s "$work/capture_pins.sv" ]; then
+  echo "scan-shift: FAIL, the trace wrote no netlist, chain table, gate list or capture table (log $work/trace.log)"
   exit 1
 fi
 if [ "$trace" -eq 0 ] && ! grep -q "^scan-trace: PASS$" "$work/trace.log"; then
@@ -48,7 +48,7 @@ fi
 # Compile the bench, the netlist and the cell and macro models
 echo "scan-shift: compiling the netlist ($(grep -c ';' "$work/netlist.v") statements)"
 SECONDS=0
-if ! iverilog -g2012 -o "$work/sim.vvp" -s tb_scan_shift "$bench" "$work/clock_gates.sv" "$work/netlist.v" "$cells" \
+if ! iverilog -g2012 -o "$work/sim.vvp" -s tb_scan_shift "$bench" "$work/clock_gates.sv" "$work/capture_pins.sv" "$work/netlist.v" "$cells" \
   macros/*.sv tb/cells/*.sv \
   >"$work/compile.log" 2>&1; then
   tail -n 30 "$work/compile.log"
@@ -58,10 +58,10 @@ fi
 echo "scan-shift: compiled in ${SECONDS} s"
 grep -E "sorry|warning" "$work/compile.log" | sed 's/^/  /' || true
 
-# Shift every chain
+# Shift every chain, then capture three times
 SECONDS=0
 simulation=0
-timeout 900 vvp -n "$work/sim.vvp" "+chains=$work/chains.txt" "+gates=$work/clock_gates.txt" >"$work/sim.log" 2>&1 || simulation=$?
+timeout 900 vvp -n "$work/sim.vvp" "+chains=$work/chains.txt" "+gates=$work/clock_gates.txt" "+capture=$work/capture.txt" >"$work/sim.log" 2>&1 || simulation=$?
 sed 's/^/  /' "$work/sim.log"
 echo "scan-shift: simulated in ${SECONDS} s with status $simulation"
 

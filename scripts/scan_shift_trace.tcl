@@ -199,6 +199,7 @@ if { [llength $plain_flops] } {
 # Follow each chain from scan_in to scan_out
 set chain_count 16
 set on_chain [dict create]
+set position [dict create]
 set table [open $work/chains.txt w]
 puts "scan-trace: chain  clock  flops  buffers  inverters  parity  status"
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
@@ -242,6 +243,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       }
       dict set on_chain $name $chain
       incr length
+      dict set position [string map {\\ {}} $name] [list $chain $length [expr { $inversions % 2 }]]
       incr inversions
       set last $name
       set clock [clock_port [$object findITerm CLK]]
@@ -285,6 +287,55 @@ puts "scan-trace: $stitched of $scan_flops scan flops on the traced chains"
 if { $stitched != $scan_flops } {
   fail "[expr { $scan_flops - $stitched }] scan flops are not on a traced chain"
 }
+
+# Place the capture flops on their chains, in the order that the bench numbers them
+set capture_flops {}
+for { set counter 0 } { $counter < 4 } { incr counter } {
+  for { set bit 0 } { $bit < 32 } { incr bit } {
+    lappend capture_flops "u_csr.g_counter\[$counter\].count_q\[$bit\]"
+  }
+}
+for { set bit 0 } { $bit < 4 } { incr bit } {
+  lappend capture_flops "u_csr.event_q\[$bit\]"
+}
+lappend capture_flops u_csr.core_count_enable_q "u_csr.command_q\[1\]" u_csr.control_write_q u_csr.count_enable_q
+for { set bit 0 } { $bit < 32 } { incr bit } {
+  lappend capture_flops "u_csr.ahb_hrdata\[$bit\]"
+}
+set found [dict create]
+dict for {name place} $position {
+  set register [regsub {\$.*$} $name {}]
+  if { $register in $capture_flops } {
+    dict lappend found $register [list $name {*}$place]
+  }
+}
+set table [open $work/capture.txt w]
+set stream [open $work/capture_pins.sv w]
+puts $stream "// Capture flop pins, written by scripts/scan_shift_trace.tcl"
+puts $stream "module scan_capture_pins ("
+puts $stream "  output logic \[[llength $capture_flops]-1:0\] data,"
+puts $stream "  output logic \[[llength $capture_flops]-1:0\] state,"
+puts $stream "  output logic \[[llength $capture_flops]-1:0\] clock"
+puts $stream ");"
+set index 0
+foreach register $capture_flops {
+  set places [expr { [dict exists $found $register] ? [dict get $found $register] : {} }]
+  if { [llength $places] != 1 } {
+    fail "capture flop $register found [llength $places] times on the chains"
+    puts $table "$index -1 0 0"
+  } else {
+    lassign [lindex $places 0] name chain length inversions
+    puts $table "$index $chain $length $inversions"
+    foreach {port pin} {data D state QN clock CLK} {
+      puts $stream "  assign $port\[$index\] = tb_scan_shift.dut.\\$name .$pin;"
+    }
+  }
+  incr index
+}
+puts $stream "endmodule"
+close $stream
+close $table
+puts "scan-trace: [dict size $found] of [llength $capture_flops] capture flops placed on the chains"
 
 if { $failures } {
   puts "scan-trace: FAIL, $failures faults"

@@ -50,6 +50,9 @@ proc driver { net } {
 # Scan flops clocked from a net, through clock buffers
 proc clocked_flops { net } {
   set count 0
+  if { $net eq "NULL" } {
+    return 0
+  }
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
@@ -59,6 +62,28 @@ proc clocked_flops { net } {
     }
   }
   return $count
+}
+
+# Tie cell master from whichever threshold library the database holds
+proc tie_master { kind } {
+  foreach flavour {R L SL} {
+    set master [[ord::get_db] findMaster ${kind}x1_ASAP7_75t_$flavour]
+    if { $master ne "NULL" } {
+      return $master
+    }
+  }
+  error "no $kind cell in the database"
+}
+
+# Scan flop of a register, by its name without the cell suffix
+proc capture_flop { register } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}]
+    if { $name eq [string map {\\ {}} $register] && [string match SDFH* [[$inst getMaster] getName]] } {
+      return $inst
+    }
+  }
+  error "no scan flop for $register"
 }
 
 switch $damage {
@@ -94,7 +119,7 @@ switch $damage {
         set best_count $count
       }
     }
-    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_damage_tie]
+    set tie [odb::dbInst_create $block [tie_master TIELO] scan_damage_tie]
     set low [odb::dbNet_create $block scan_damage_low]
     [$tie findITerm L] connect $low
     [$best findITerm SE] disconnect
@@ -133,6 +158,30 @@ switch $damage {
     $load disconnect
     $load connect $output
     puts "Damage: $name stitched behind [[$source getInst] getName] at the end of chain 3"
+  }
+  capture {
+    # Tie the scan enables of one counter's flops high, so that they shift where they should capture
+    set tie [odb::dbInst_create $block [tie_master TIEHI] scan_damage_tie]
+    set high [odb::dbNet_create $block scan_damage_high]
+    [$tie findITerm H] connect $high
+    for { set bit 0 } { $bit < 32 } { incr bit } {
+      set flop [capture_flop "u_csr.g_counter\\\[0\\\].count_q\\\[$bit\\\]"]
+      [$flop findITerm SE] disconnect
+      [$flop findITerm SE] connect $high
+    }
+    puts "Damage: scan enables of the 32 flops of u_csr.g_counter\[0\].count_q tied to 1"
+  }
+  counter {
+    # Swap the data inputs of two counter bits, which the shift alone cannot see
+    set upper [[capture_flop {u_csr.g_counter\[0\].count_q\[31\]}] findITerm D]
+    set lower [[capture_flop {u_csr.g_counter\[0\].count_q\[30\]}] findITerm D]
+    set upper_net [$upper getNet]
+    set lower_net [$lower getNet]
+    $upper disconnect
+    $lower disconnect
+    $upper connect $lower_net
+    $lower connect $upper_net
+    puts "Damage: data inputs of [[$upper getInst] getName] and [[$lower getInst] getName] swapped"
   }
   default {
     error "unknown damage $damage"
