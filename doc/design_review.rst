@@ -280,3 +280,47 @@ Replays now read the data macros that the beat was written to, so the fill regis
      - medium
      - Replays read the written data macros, the fill registers are freed at the write, the entry installs once its rows are read, and acknowledgements go ahead of replays that have not waited 16 cycles. ``workload`` takes 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (seed 1), with every probe.
      - ``workload`` (25% stores) and the same run with ``+store_percent=0``, ``10`` and ``50`` at seeds 1 to 5, ``stream`` (now also probes every resident line twice), ``fills``, ``races`` (now also fills the rows of every entry at once), ``random``, and the pipeline model with rule 12, which does not reach the case that needs the rule (document "Protocol models", Mutants)
+
+Mutant survivors
+----------------
+
+The sign-off mutant draw on the RTL with replays from the data macros and the finer clock gates left three survivors of the 30 mutants drawn over all modules (3, 10 and 22) and four of the 20 drawn in control logic (91, 95, 97 and 108), in the run ``signoff run signoff/tunduru_l1d.toml --only mutants``. Two of them now fail a testbench run. Three change nothing that a port can show, for the reasons given in the table, and each of them was run against a directed test that would show it. Two change only when requests issue, which no run checks to the cycle in that situation. Mutant numbers are those of the sign-off draw, whose seed is the default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 50
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Test or reason
+   * - 91
+     - ``l1d_tagpipe``: the store term of ``l2_ok`` stuck at 0, so a store in D is not counted against the L2 request queue.
+     - caught by ``races``
+     - With ``l2req_ready`` low, three stores take three of the four queue places, a fourth store takes the last place in D, and a miss is in T behind it (the case with three stores ahead of the sweep over one to five). The miss must be rejected. With the mutant it is taken, two later stores are then taken as well, the queue holds seven requests for six places, and a write-through leaves with the wrong address and data.
+   * - 108
+     - ``l1d_pmt``: part of ``d_entry == e`` stuck at 1 in the free-entry search for one entry, which the failing case shows to be entry 3, so that entry is not offered while D allocates entry 2.
+     - caught by ``races``
+     - Miss, hit and miss are accepted on consecutive edges with exactly two free entries, indices e-1 and e, for every e from 1 to 47. The second miss must leave on the L2 link in cycle 4 after its acceptance. With the mutant it is rejected once, because entry e was hidden in the cycle in which the first miss allocated e-1, and it leaves three cycles late.
+   * - 3
+     - ``l1d_pmt``: the slot term of the CAM match reduction stuck at 1 for one entry.
+     - no change at the ports
+     - At 48 entries each entry has two merged-load rows. An entry is allocated with a count of 1, and a load merges only while the count is 1: at 2 the entry is full, and with a merge of the same line in D the look-ahead rejects the load. The low count bit is therefore 1 whenever the slot is used, which is the stuck value. Directed tests: ``races`` merges a second load onto a miss one cycle behind it (PC-2) and at every cycle up to its fill (PC-4), and sends three loads back to back to a missing line at each of the 48 entry indices, so rows 0 and 1 of every entry are written by two loads of one miss. The mutant passes all of them. At 32 entries, with four rows, the same change would be visible.
+   * - 10
+     - ``l1d_sram_data``: address bit 4 of the data macro for half 1 of bank 2 inverted on the functional input of the MBIST multiplexer.
+     - no change at the ports
+     - Every functional access of that macro (the beat write, the hit read and the replay read) uses the same inverted row, so a line of set s is kept in the row of set s xor 4 and read back from there. MBIST drives the other input of the multiplexer and writes every row before it reads it, and the drain clears every valid bit before the March, so no load returns March data and no March read sees functional data. Directed test: ``fills`` now fills all four ways of sets 8 and 12, which differ in that bit, and reads both halves of every line back as hits. The mutant passes it, as it passes ``stream`` and ``mbist``.
+   * - 95
+     - ``l1d_pmt``: in the reduction of the rows-full look-ahead, the value carried from entries 0 to 16 dropped when entry 17 matches.
+     - no change at the ports
+     - The carried value can be 1 only when entry 17 and a lower entry match the CAM line at once. Two valid entries never hold one line, because a second miss to a line merges or is rejected (document "Tunduru-L1D interface", Two misses to one set), so the value dropped is always 0. The look-ahead itself is now exercised at every entry index by the three back-to-back loads in ``races``.
+   * - 22
+     - ``l1d_tagpipe``: ``drained_q`` may rise while a probe is in T.
+     - the March starts up to two cycles early
+     - The probe in T has already read and compared its tags, and it acknowledges with the same result. The valid bits that its D stage would clear are cleared by the drain at the same edge. Only the start of the March, and with it ``MBIST_DONE`` and the rise of ``req_ready`` after the run, move one or two cycles earlier. The interface gives the run length as about 2,567 cycles plus the drain, and ``mbist`` does not time the run to the cycle, so the mutant survives.
+   * - 97
+     - ``l1d_fill``: ``walk_waiting_q`` inverted in the starvation term of the merged-load walk.
+     - issue stalls in other cycles
+     - Issue stops while the oldest walk is 16 cycles old but not held, and does not stop for an install held 16 cycles by stores or probes to its set. An install cannot be held for ever without the stop, because a load to its line is rejected while the entry is closed and holds back the requests behind it, so the stores that hold the install stop coming. Every outcome stays the same and only latency changes. ``workload`` measures the request rate (at least 98% of the offered rate) but no run times a held install, so the mutant survives.
+
+The survivor said earlier to show nothing at the ports, a clock gate's test enable stuck on in functional mode, is not in this draw, and no test was added for it. It would cost only power, which the power check measures at idle, quarter and full load.

@@ -1994,6 +1994,44 @@ module tb_tunduru_l1d;
     if (total_misses != base + PMT_ENTRIES)
       fail($sformatf("%0d lines with one load more than their rows caused %0d misses, expected %0d",
                      PMT_ENTRIES, total_misses - base, PMT_ENTRIES));
+
+    // Send one line's loads back to back, so that the load after the merge that takes the entry's
+    // last row is in T while that merge is in D. A held miss then keeps the entry, so the next
+    // line takes the next index and every index is used.
+    note($sformatf("races: %0d back-to-back loads to a missing line at each of the %0d entry indices", MERGE_ROWS + 1, PMT_ENTRIES));
+    lines.delete();
+    fill_plans.delete();
+    base = total_misses;
+    for (int e = 0; e < PMT_ENTRIES; e++) begin
+      line_t line;
+      line_t occupant;
+      longint responses;
+      longint deadline;
+      line = new_line(e);
+      occupant = new_line(e + 16);
+      responses = total_responses;
+      deadline = edge_count + 2000;
+      push_plan(e % 2, 12, 14);
+      for (int i = 0; i <= MERGE_ROWS; i++)
+        push_load(half_of(line, i % 2));
+      while (total_responses < responses + MERGE_ROWS + 1 && edge_count < deadline)
+        wait_edges(1);
+      if (total_responses < responses + MERGE_ROWS + 1)
+        fail($sformatf("back-to-back loads at entry index %0d: %0d of %0d answered", e, total_responses - responses, MERGE_ROWS + 1));
+      wait_edges(8);
+      held_lines[occupant] = 1'b1;
+      lines.push_back(occupant);
+      push_load(half_of(occupant, e % 2));
+      wait_until_misses(base + 2 * e + 2);
+      wait_edges(4);
+    end
+    foreach (lines[e])
+      held_lines.delete(lines[e]);
+    release_all_fills(3);
+    wait_idle();
+    if (total_misses != base + 2 * PMT_ENTRIES)
+      fail($sformatf("back-to-back loads and held misses on %0d entries caused %0d misses, expected %0d",
+                     PMT_ENTRIES, total_misses - base, 2 * PMT_ENTRIES));
     fill_plans.delete();
   endtask
 
@@ -2399,6 +2437,140 @@ module tb_tunduru_l1d;
                          stores, gap, line, miss_position, store_position));
         expect_misses(line, 1, "PC-6");
       end
+  endtask
+
+  // The same with the store ahead and the miss behind it, so that the store in D takes the last place
+  task automatic race_miss_behind_store_queue_full();
+    note("races: a miss behind a store with one free L2 request slot");
+    for (int stores = 1; stores <= 5; stores++)
+      for (int gap = 0; gap <= 3; gap++) begin
+        line_t line;
+        line_t stored;
+        line_t other;
+        line_t extra;
+        line_t resident;
+        longint t0;
+        int miss_position;
+        int store_position;
+        line = new_line(36 + stores);
+        stored = new_line(30 + gap);
+        extra = new_line(26 + gap);
+        other = new_line(40 + gap);
+        resident = new_line(44 + gap);
+        push_load(half_of(resident, 1));
+        wait_idle();
+        link_log.delete();
+        log_link = 1'b1;
+        l2_hold = 1'b1;
+        t0 = edge_count + 4;
+        for (int i = 0; i < stores; i++)
+          push_store(half_of(other, i % 2), t0);
+        push_store(half_of(stored, 0), t0);
+        push_load(half_of(line, 0), t0);
+
+        // Two more stores after a gap of a few cycles, which would overfill the queue if the miss had been taken
+        for (int i = 0; i < 2; i++)
+          push_store(half_of(extra, i % 2), t0 + 5 + 2 * gap);
+        push_load(half_of(resident, 1), t0 + 5 + 2 * gap);
+        wait_edges(40);
+        l2_hold = 1'b0;
+        wait_idle(8);
+        log_link = 1'b0;
+        miss_position = -1;
+        store_position = -1;
+        foreach (link_log[i]) begin
+          if (line_of(link_log[i].address) == line && !link_log[i].write && miss_position < 0)
+            miss_position = i;
+          if (line_of(link_log[i].address) == stored && link_log[i].write && store_position < 0)
+            store_position = i;
+        end
+        if (miss_position < 0 || store_position < 0 || miss_position < store_position)
+          fail($sformatf("miss behind a store with %0d stores ahead, gap %0d: the store is request %0d on the L2 link and the later miss is request %0d",
+                         stores, gap, store_position, miss_position));
+        expect_misses(line, 1, "miss behind a store with the L2 queue nearly full");
+      end
+  endtask
+
+  // Miss, hit and miss on consecutive edges with exactly two free entries, the two neighbouring indices
+  // e-1 and e in turn, so that the second miss needs an index that was free while the first allocated
+  task automatic race_free_entry_pairs();
+    line_t resident;
+    line_t holders[int];
+    longint base;
+    note("races: miss, hit and miss back to back with exactly two free entries, at each pair of neighbouring indices");
+    resident = new_line(63);
+    push_load(half_of(resident, 0));
+    wait_idle();
+
+    // Hold every entry with a miss whose fill waits
+    base = total_misses;
+    hold_new_fills = 1'b1;
+    for (int i = 0; i < PMT_ENTRIES; i++)
+      push_load(half_of(new_line(i), i % 2));
+    wait_until_misses(base + PMT_ENTRIES);
+    wait_edges(8);
+    hold_new_fills = 1'b0;
+    foreach (fills[i])
+      holders[int'(fills[i].id)] = fills[i].line;
+    if (holders.size() != PMT_ENTRIES)
+      fail($sformatf("bench: %0d held misses found for %0d entries", holders.size(), PMT_ENTRIES));
+
+    for (int e = 1; e < PMT_ENTRIES && holders.size() == PMT_ENTRIES; e++) begin
+      line_t first_line;
+      line_t second_line;
+      longint deadline;
+      longint t0;
+      Fill first_fill;
+      Fill second_fill;
+
+      // Free entries e-1 and e
+      release_line_fills(holders[e - 1], 0, 1, 2);
+      release_line_fills(holders[e], 1, 3, 4);
+      deadline = edge_count + 200;
+      while ((fill_of(holders[e - 1]) != null || fill_of(holders[e]) != null) && edge_count < deadline)
+        wait_edges(1);
+      wait_edges(16);
+
+      // Miss, hit and miss, both misses held so that they keep the two entries
+      first_line = new_line(e);
+      second_line = new_line(48 + e % 15);
+      held_lines[first_line] = 1'b1;
+      held_lines[second_line] = 1'b1;
+      base = total_misses;
+      link_log.delete();
+      log_link = 1'b1;
+      acceptance_log.delete();
+      log_acceptance = 1'b1;
+      t0 = edge_count + 4;
+      push_load(half_of(first_line, 0), t0);
+      push_load(half_of(resident, 0), t0);
+      push_load(half_of(second_line, 1), t0);
+      wait_accepted();
+      wait_until_misses(base + 2);
+      log_acceptance = 1'b0;
+      log_link = 1'b0;
+      if (acceptance_log.size() != 3 || acceptance_log[2] - acceptance_log[0] != 2)
+        fail($sformatf("free entries %0d and %0d: miss, hit and miss not accepted on consecutive edges", e - 1, e));
+      else if (link_log.size() != 2 || link_log[1].at != acceptance_log[2] + L2_LATENCY)
+        fail($sformatf("free entries %0d and %0d: second miss accepted at edge %0d left on the L2 link at edge %0d, expected edge %0d (cycle 4 after acceptance)",
+                       e - 1, e, acceptance_log[2], link_log.size() == 2 ? link_log[1].at : -1, acceptance_log[2] + L2_LATENCY));
+
+      // Record which lines now hold the entries
+      first_fill = fill_of(first_line);
+      second_fill = fill_of(second_line);
+      if (first_fill == null || second_fill == null) begin
+        fail($sformatf("free entries %0d and %0d: a miss did not reach L2", e - 1, e));
+        break;
+      end
+      holders[int'(first_fill.id)] = first_line;
+      holders[int'(second_fill.id)] = second_line;
+    end
+
+    // Release everything
+    foreach (holders[i])
+      held_lines.delete(holders[i]);
+    release_all_fills(2);
+    wait_idle();
   endtask
 
   // Merged-load rows full on several pending entries
@@ -2855,10 +3027,12 @@ module tb_tunduru_l1d;
     race_load_after_mark();
     race_merge_then_probe();
     race_store_behind_miss_queue_full();
+    race_miss_behind_store_queue_full();
     race_two_misses_one_set();
     race_last_entry();
     race_miss_stream();
     race_miss_pairs_on_link();
+    race_free_entry_pairs();
     race_merge_rows_full();
     race_merge_rows_full_every_entry();
     race_merge_rows_neighbours();
@@ -3192,6 +3366,33 @@ module tb_tunduru_l1d;
       end
   endtask
 
+  // Fill every way of two sets whose indices differ in one bit, then read every column of each line
+  task automatic fill_set_columns();
+    line_t lines[$];
+    longint base;
+    note("fills: every way of sets 8 and 12 filled, then both halves of each line read back");
+    for (int way = 0; way < 4; way++) begin
+      lines.push_back(new_line(8));
+      lines.push_back(new_line(12));
+    end
+    base = total_misses;
+    foreach (lines[i]) begin
+      push_load(half_of(lines[i], 0));
+      push_load(half_of(lines[i], 1));
+    end
+    wait_idle();
+    if (total_misses != base + lines.size())
+      fail($sformatf("%0d lines in two sets caused %0d misses, expected %0d", lines.size(), total_misses - base, lines.size()));
+    base = total_misses;
+    foreach (lines[i]) begin
+      push_load(half_of(lines[i], 1));
+      push_load(half_of(lines[i], 0));
+    end
+    wait_idle();
+    if (total_misses != base)
+      fail($sformatf("reading back every column of two full sets caused %0d misses, expected none", total_misses - base));
+  endtask
+
   task automatic run_fills();
     clear_counters();
     fill_victim_choice();
@@ -3203,6 +3404,7 @@ module tb_tunduru_l1d;
     fill_delayed();
     fill_pmt_full();
     fill_ways_reserved();
+    fill_set_columns();
     check_counters("after the fill cases");
   endtask
 
