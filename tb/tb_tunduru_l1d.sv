@@ -841,7 +841,7 @@ module tb_tunduru_l1d;
         id_busy[req_id] = 1'b1;
     end
 
-    // First transfers after a reset, at the third or fourth edge after the release
+    // First transfers after a reset, at the third edge after the release
     check_first_access("request", request_due, request_fires, t);
     check_first_access("fill beat", fill_due, fill_fires, t);
     check_first_access("probe", probe_due, probe_fires, t);
@@ -1085,12 +1085,12 @@ module tb_tunduru_l1d;
     if (!due)
       return;
     if (fires) begin
-      if (t != release_edge + 3 && t != release_edge + 4)
-        fail($sformatf("%s waiting at the reset release accepted at edge %0d, not the third or fourth edge after it (%0d or %0d)",
-                       name, t, release_edge + 3, release_edge + 4));
+      if (t != release_edge + 3)
+        fail($sformatf("%s waiting at the reset release accepted at edge %0d, not the third edge after it (%0d)",
+                       name, t, release_edge + 3));
       due = 1'b0;
-    end else if (t > release_edge + 4) begin
-      fail($sformatf("%s waiting at the reset release not accepted by the fourth edge after it (%0d)", name, release_edge + 4));
+    end else if (t > release_edge + 3) begin
+      fail($sformatf("%s waiting at the reset release not accepted by the third edge after it (%0d)", name, release_edge + 3));
       due = 1'b0;
     end
   endtask
@@ -3449,6 +3449,8 @@ module tb_tunduru_l1d;
         ahb_read(REG_STATUS, status);
         if (status[3] !== 1'b1)
           fail($sformatf("STATUS %h during a core reset, CORE_RESET clear", status));
+        ahb_expect(REG_CTRL, CTRL_RESET, "CTRL during a core reset");
+        ahb_expect(REG_ID, ID_VALUE, "ID during a core reset");
       end
       begin
         // Make sure a load waits at the port for the first cycle after the reset
@@ -3841,6 +3843,28 @@ module tb_tunduru_l1d;
     ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after the fabric reset");
     if (total_requests == requests_before || total_responses == responses_before)
       fail("the cache stopped while the fabric was in reset");
+
+    // Read at the first edge after a second release, which is not performed, then at the third
+    note("fabric reset released again under traffic, with a read of ID at the first edge after it");
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5)
+      @(negedge hclk);
+    fork
+      begin
+        @(negedge hclk);
+        #0.005;
+        hresetn = 1'b1;
+      end
+      begin
+        logic [31:0] data;
+        ahb_read(REG_ID, data);
+        if (data !== 32'h0)
+          fail($sformatf("AHB: ID read at the first edge after the fabric reset returns %h, expected 0", data));
+      end
+    join
+    ahb_expect(REG_ID, ID_VALUE, "ID read at the third edge after the fabric reset");
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after the second fabric reset");
 
     // Counting enabled again by the reset value
     settle_registers();
