@@ -284,7 +284,7 @@ Replays now read the data macros that the beat was written to, so the fill regis
 Mutant survivors
 ----------------
 
-The sign-off mutant draw on the RTL with replays from the data macros and the finer clock gates left three survivors of the 30 mutants drawn over all modules (3, 10 and 22) and four of the 20 drawn in control logic (91, 95, 97 and 108), in the run ``signoff run signoff/tunduru_l1d.toml --only mutants``. Two of them now fail a testbench run. Three change nothing that a port can show, for the reasons given in the table, and each of them was run against a directed test that would show it. Two change only when requests issue, which no run checks to the cycle in that situation. Mutant numbers are those of the sign-off draw, whose seed is the default.
+The sign-off mutant draw on the RTL with replays from the data macros and the finer clock gates left three survivors of the 30 mutants drawn over all modules (3, 10 and 22) and four of the 20 drawn in control logic (91, 95, 97 and 108), in the run ``signoff run signoff/tunduru_l1d.toml --only mutants``. Two of them now fail a testbench run. Three change nothing that a port can show, for the reasons given in the table, and each of them was run against a directed test that would show it. Two change only timing, which no run checks to the cycle in those cases. Mutant numbers are those of the sign-off draw, whose seed is the default. With the new tests, ``signoff run signoff/tunduru_l1d.toml --only bench,coverage,mutants`` catches 90.0% of all mutants and 90.0% of the control mutants (90.0% and 80.0% before), and coverage is 99.2% of lines and 98.3% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +317,10 @@ The sign-off mutant draw on the RTL with replays from the data macros and the fi
    * - 22
      - ``l1d_tagpipe``: ``drained_q`` may rise while a probe is in T.
      - the March starts up to two cycles early
-     - The probe in T has already read and compared its tags, and it acknowledges with the same result. The valid bits that its D stage would clear are cleared by the drain at the same edge. Only the start of the March, and with it ``MBIST_DONE`` and the rise of ``req_ready`` after the run, move one or two cycles earlier. The interface gives the run length as about 2,567 cycles plus the drain, and ``mbist`` does not time the run to the cycle, so the mutant survives.
+     - The probe in T has already read and compared its tags, and it acknowledges with the same result. The valid bits that its D stage would clear are cleared by the drain at the same edge. Only the start of the March, and with it ``MBIST_DONE`` and the rise of ``req_ready`` after the run, move one or two cycles earlier. The interface gives the run length as about 2,567 cycles plus the drain, and ``mbist`` does not time the run to the cycle, so the mutant survives. This outcome is argued from the RTL and was not traced in simulation.
    * - 97
      - ``l1d_fill``: ``walk_waiting_q`` inverted in the starvation term of the merged-load walk.
      - issue stalls in other cycles
-     - Issue stops while the oldest walk is 16 cycles old but not held, and does not stop for an install held 16 cycles by stores or probes to its set. An install cannot be held for ever without the stop, because a load to its line is rejected while the entry is closed and holds back the requests behind it, so the stores that hold the install stop coming. Every outcome stays the same and only latency changes. ``workload`` measures the request rate (at least 98% of the offered rate) but no run times a held install, so the mutant survives.
+     - Issue stops while the oldest walk is 16 cycles old but not held, and does not stop for an install held 16 cycles by stores or probes to its set. An install cannot be held for ever without the stop, because a load to its line is rejected while the entry is closed and holds back the requests behind it, so the stores that hold the install stop coming. Every outcome stays the same and only latency changes. ``workload`` measures the request rate (at least 98% of the offered rate) but no run times a held install, so the mutant survives. This outcome is argued from the RTL and was not traced in simulation.
 
 The survivor said earlier to show nothing at the ports, a clock gate's test enable stuck on in functional mode, is not in this draw, and no test was added for it. It would cost only power, which the power check measures at idle, quarter and full load.
