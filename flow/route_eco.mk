@@ -6,7 +6,9 @@
 # Hold and slew are repaired once more on extracted wires, because the routed database still misses
 # hold by up to 12 ps and leaves scan enable pins over the slew limit. The hook runs as its own make
 # step on 5_2_route.odb, so a failed repair never costs the detailed route. It is left out of the
-# default flow because its detailed route has not yet been seen to finish clean.
+# default flow because its detailed route has not yet been seen to finish clean. On route-6's
+# database, with 54 nets to route again, the router's first pass still covered the whole die: it
+# took 50 minutes on 5 threads and left 1,133 violations, and the run was stopped in the second.
 ifeq ($(ROUTE_ECO),1)
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 endif
