@@ -43,7 +43,8 @@ export GRT_HOLD_MARGIN = 15
 # Hold buffers only where 50 ps of setup slack stays at the slow corner
 # In route-6, hold buffers placed on global-route estimates took 360 ps at SS out of the L2 queue's
 # slot load and 220 ps out of the fill inputs, while sign-off found those paths' hold met by 67 and
-# 95 ps with them. What stays unrepaired here is repaired on the routed database.
+# 95 ps with them. What stays unrepaired here is left to the repair
+# on the routed database, which stays opt-in (ROUTE_ECO=1) until its detailed route runs clean.
 export GRT_HOLD_SETUP_MARGIN = 50
 export GRT_SLEW_MARGIN = 25
 
