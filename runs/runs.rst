@@ -215,3 +215,36 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - 0 router violations; DRC and LVS pass
      - 58.8%
      - route-5-clean-rebuild.rst
+   * - t1
+     - route-6's placement (RTL of b201767), leaf reach, chain order, hold setup margin
+     - global route
+     - 44,220
+     - -32.5 at global route
+     - -0.88 at global route
+     - -28.2 ps at global route, fill inputs
+     - 0
+     - not run
+     -
+     - route-7-closure.rst
+   * - t3
+     - route-6's floorplan (RTL of b201767), L2 request output region
+     - placement
+     - 44,220
+     - +8.5 at placement
+     - 0
+     - not run
+     - not read
+     - not run
+     - 54%
+     - route-7-closure.rst
+   * - route-7
+     - ed3fbf9 (RTL changes LC-7 to LC-13), clean checkout, ``make signoff``
+     - global route, stopped in the incremental pass after hold repair
+     - 42,977
+     - -211.0 at global route (request queue entry gates)
+     - -44.8 at global route
+     - -0.3 ps at global route
+     - 0 before repair
+     - not run
+     -
+     - route-7-closure.rst
