@@ -263,6 +263,11 @@ Route-6's power check gave 12.43 mW of standard-cell power at quarter load again
      - high, if an entry in use were written; medium for timing
      - Only the free tail entry can be written by a request that is not taken, as before the change in every cycle with room. The ready output stays out of the enable. The path from ``req_valid`` to the entry gates is the one port path into a gate enable; on route-6's database at SS the ``req_valid`` paths have 597 ps of slack and an entry gate's clock pin is about 160 ps ahead of the queue's registers, so the path keeps about 400 ps, to be confirmed by the next layout run.
      - ``workload``, ``quarter``, ``stream``, ``random`` (every request's address, data and mask are compared with the reference model at L2 and at the return port), ``mbist`` with requests queued
+   * - LC-14
+     - Request queue entries gated per group of about 32 flops (``l1d_reqq``), after route-7's global route left the LC-11 entry gates' enables 211 ps short at SS: a gate above a whole entry takes its clock about 320 ps before the entry's flops. A request in a cycle in which some groups' gates open and others do not.
+     - high, if an entry were written in part; medium for timing
+     - The 19 gates of an entry share one enable, ``req_valid`` with room and the tail pointer, so every group of the entry loads at the same edge. Each gate sits one leaf above its flops, so its enable has the port budget less one leaf's delay. Timing on a layout is not yet run.
+     - ``workload``, ``quarter``, ``stream``, ``random``, ``races`` (every request's address, data and mask compared with the reference model at L2 and at the return port); bench, coverage and mutants on this revision
 
 Replays from the data macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

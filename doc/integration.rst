@@ -59,7 +59,7 @@ Ports                              Edge   Budget    Driver             Load
 Clocks, resets, test               south            BUFx4_ASAP7_75t_R  4 fF
 =================================  =====  ========  =================  ========
 
-``probe_valid`` and ``l2fill_valid`` end on flops near their pins. ``req_valid`` ends on flops as well, and it also opens the clock gate of the request queue entry under the tail pointer. It has the same 380 ps budget as the other request pins. A port that has been idle takes its first transfer one cycle after the valid rises.
+``probe_valid`` and ``l2fill_valid`` end on flops near their pins. ``req_valid`` ends on flops as well, and it also opens the clock gates of the request queue entry under the tail pointer, one gate above each group of about 32 flops. It has the same 380 ps budget as the other request pins. A port that has been idle takes its first transfer one cycle after the valid rises.
 
 Pins and layers
 ---------------

@@ -278,7 +278,7 @@ Every unit has its own root clock gate, an ICG whose test enable is tied to ``sc
 
 A unit gate stays open for whole request flights, so registers that change only in some cycles of a flight sit behind gates of their own, opened by the event that changes them. These enables come from registered state through logic, except ``req_valid`` at the request queue's entries, and each gate with a reset flop behind it is forced on in reset:
 
-- Each request queue entry has its own gate under the queue's gate, open in a cycle with ``req_valid`` high, room and the tail pointer on it. A request that is not taken writes only the free tail entry. This is the one port that reaches a clock gate enable: an entry can take a request in every cycle in which ``req_ready`` is high, and only ``req_valid`` tells the cycles that carry one. On route-6's routed database at SS the port paths from ``req_valid`` have about 600 ps of slack, and an entry gate's clock arrives about 160 ps ahead of the queue's registers, so the path keeps a wide margin. Synthesis still keeps ports off inferred gates.
+- Each request queue entry is loaded through 19 gates of its own under the queue's gate, one above each group of about 32 flops (16 data groups, two mask groups and one for the address, identifier and store flag), all open in a cycle with ``req_valid`` high, room and the tail pointer on the entry. A request that is not taken writes only the free tail entry. This is the one port that reaches clock gate enables: an entry can take a request in every cycle in which ``req_ready`` is high, and only ``req_valid`` tells the cycles that carry one. A gate above a whole entry takes its clock about 320 ps before the entry's flops, which left its enable 211 ps short at global route in route-7, so each gate sits one leaf above its flops, where its clock is only that leaf's delay early. Synthesis still keeps ports off inferred gates.
 - The 256 valid bits of the tag stage have their own gate, open at a core reset, the MBIST drain and run, a D-stage clear and an install.
 - The state of the pending-miss entries (valid, closed, no-install, merge count) has its own gate, open at a core reset, an allocate, a mark, a merge, a close and a free.
 - The return register loads only in cycles that return load data, and each T and D register only behind its stage's valid.
@@ -417,7 +417,7 @@ Figures that use the macros' clock to output (218 ps), setup (50 ps) or hold (50
    * - L2 and probe links
      - 943 - 28 - 520 = 395 ps inside, from the east output registers to the pins and from the pins into the fill buffer, the probe queue and the wake flops.
    * - Valid inputs
-     - ``probe_valid`` and ``l2fill_valid`` end on flops near their pins, never on a clock gate enable. ``req_valid`` also opens the request queue's entry gates, whose enable must settle before the gate's clock, about 160 ps ahead of the queue's registers (see Power).
+     - ``probe_valid`` and ``l2fill_valid`` end on flops near their pins, never on a clock gate enable. ``req_valid`` also opens the request queue's entry gates, whose enables must settle before the gates' clock, one leaf ahead of the queue's registers (see Power).
    * - AHB-Lite
      - 2,500 - 28 - 1,250 = 1,222 ps inside, each way.
    * - Macro hold

@@ -98,27 +98,61 @@ module l1d_reqq (
   // room flop repeats the count decode for the enables alone. req_valid is the
   // only port that reaches a clock gate enable (see the specification, Power).
   for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic entry_clk;
-
-    l1d_clock_gate u_entry_gate (
-      .clk         (gated_clk),
-      .enable      (req_valid && room_q && (tail_q == 2'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
+    logic         entry_load;
+    logic         control_clk;
     logic         entry_write_q;
     logic [47:6]  entry_address_q;
     logic [7:0]   entry_id_q;
     logic [511:0] entry_data_q;
     logic [63:0]  entry_mask_q;
 
-    always_ff @(posedge entry_clk) begin
+    assign entry_load = req_valid && room_q && (tail_q == 2'(i));
+
+    // Gate each group of 32 flops next to them
+    // req_valid reaches these enables from the west pins. A gate at the root of the entry's
+    // 627 flops took its clock about 320 ps before the flops and missed setup by 211 ps in
+    // route-7, while a gate right above 32 flops takes it only one leaf earlier.
+    l1d_clock_gate u_control_gate (
+      .clk         (gated_clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
       entry_write_q <= req_write;
       entry_address_q <= req_addr;
       entry_id_q <= req_id;
-      entry_data_q <= req_wdata;
-      entry_mask_q <= req_wmask;
+    end
+
+    for (genvar g = 0; g < 16; g++) begin : g_data
+      logic data_clk;
+
+      l1d_clock_gate u_data_gate (
+        .clk         (gated_clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        entry_data_q[32*g +: 32] <= req_wdata[32*g +: 32];
+      end
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_mask
+      logic mask_clk;
+
+      l1d_clock_gate u_mask_gate (
+        .clk         (gated_clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (mask_clk)
+      );
+
+      always_ff @(posedge mask_clk) begin
+        entry_mask_q[32*g +: 32] <= req_wmask[32*g +: 32];
+      end
     end
 
     assign write_q[i] = entry_write_q;
