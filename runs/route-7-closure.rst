@@ -132,7 +132,7 @@ Setup before / after global-route repair    -171.6 / -85.5 ps           -257.0 /
 Hold before / after global-route repair     -136.3 / -5.3 ps            -61.9 / -0.3 ps
 ==========================================  ==========================  ==========================
 
-The setup repair at global route ended on ``u_reqq.g_entry[1].u_entry_gate`` with 177 endpoints left. The request queue's new entry gates (LC-11) take ``req_valid`` into their enables. An entry gate's clock pin arrives about 320 ps before the mean at SS, and ``req_valid`` arrives 380 ps after it, so the enable has about 240 ps, less the gate's setup, to come from the west pins. At the tree, on placement estimates, these paths missed by 73 to 78 ps, and the estimate of 400 ps of margin made on route-6's database, where no such path existed, was wrong. The port budget (design review DR-12) holds only for paths that end on registers, so the gate enable must come from a register, as the unit gates' wake flops do.
+The setup repair at global route ended on ``u_reqq.g_entry[1].u_entry_gate`` with 177 endpoints left. The request queue's new entry gates (LC-11) take ``req_valid`` into their enables. An entry gate's clock pin arrives about 320 ps before the mean at SS, and ``req_valid`` arrives 380 ps after it, so the enable has about 240 ps, less the gate's setup, to come from the west pins. At the tree, on placement estimates, these paths missed by 73 to 78 ps, and the estimate of 400 ps of margin made on route-6's database, where no such path existed, was wrong. The port budget (design review DR-12) was set for paths that end on registers, whose clocks arrive near the mean. After route-7 each entry is gated by 19 gates, one above each group of about 32 flops (design review LC-14), so that each gate's clock comes only one leaf before its flops. That change has passed the bench, coverage and mutants and has not been laid out.
 
 Hold repair at global route ran its 3,000 iterations to -0.3 ps, with 50 ps of setup slack kept, and then detailed placement moved cells up to 22.4 um and grew the wire length by 5%. The incremental global route of the moved nets then spent 53 minutes in maze routing without finishing. Where the legalizer put the hold buffers, and why it moved cells that far, was not read before the run was stopped.
 

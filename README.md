@@ -48,12 +48,13 @@ Changes after freeze:
 | 7234891 to 37bbcc4 | Clock gates of their own for the request queue entries, the tag stage's valid bits and the pending-miss entry state, and the counter snapshot carried across only when a count changed (design review LC-7 to LC-9 and LC-11) | Route-6's power check: 40.8% at quarter load against 40% |
 | 89b7bd6 | HREADYOUT is high in the register slave's reset, and no transfer is taken while the slave is in reset (LC-10) | AHB-Lite requires HREADYOUT high in reset |
 | cc66c62 | Merged loads are replayed from the written data macros, and the fill registers are freed at the write (LC-12) | The `workload` run took 0.698 and 0.802 of 0.937 requests per cycle at 0% and 10% stores |
+| 3c8f529 | The request queue entries are gated per group of about 32 flops instead of per entry (LC-14) | Route-7's setup repair at global route ended 211 ps short on the LC-11 entry gates' enables from `req_valid` |
 
 Bench, coverage and mutants pass after these changes, and `make model` passes with the replay register and rule 12 in the pipeline model. The model's mutant that removes rule 12 is not caught (document "Protocol models"), so the rule rests on its argument and on the `races` case that reaches it.
 
 Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing and fill; the own checks (floorplan and scan structure, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; one whole `make signoff` from a clean checkout (route-6); routing, DRC, LVS, equivalence, RTL match, crossings, gate-level runs and the static IR drop in sign-off of route-6.
 
-Open: every sign-off miss of route-6 stands in `signoff/pending` with its figure, because the current RTL has not been through a whole layout. Route-6's misses were read to their causes (record "Closure of route-6's misses"): hold buffers placed on global-route estimates cost the slot load and the fill inputs 220 to 360 ps at SS, the output slots were spread over the die, registers hung up to 58 um from their leaf buffers on M2 and M3, and 7,187 of 11,087 hold buffers sat on scan paths. The fixes are in the flow (leaf reach of 15 um, chains stitched again along the leaves, hold repair that keeps 50 ps of setup slack, a placement region for the L2 request outputs, sizing of scan flops) and in the RTL (read pointer copies, finer clock gates). On route-6's placement they cut the hold buffers after global route from 11,087 to 5,228 and the setup miss at global route from -85.5 to -32.5 ps (trial t1). Route-7, the first run of the current RTL, showed a new miss that the RTL must fix: the request queue's entry gates (LC-11) take `req_valid` into their enables, and setup repair at global route ended 211 ps short there. It was stopped in the incremental global route after hold repair, which had moved cells up to 22 um. The quarter-load power ratio of the current RTL is estimated at about 34% from gate-level activity on the synthesized netlist and route-6's per-unit power, and has not been measured on a layout. The repair on the routed database (`flow/route_eco.tcl`) runs only with `ROUTE_ECO=1`: on route-6's database it read timing within 2 ps of sign-off and repaired slew and most hold, but its detailed route left 1,133 violations after the first pass, so it is not in `make signoff`. Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. Mutants 91 (the D-stage store term of the L2 queue's room check) and 108 (the free-entry choice) are now caught by `races`.
+Open: every sign-off miss of route-6 stands in `signoff/pending` with its figure, because the current RTL has not been through a whole layout. Route-6's misses were read to their causes (record "Closure of route-6's misses"): hold buffers placed on global-route estimates cost the slot load and the fill inputs 220 to 360 ps at SS, the output slots were spread over the die, registers hung up to 58 um from their leaf buffers on M2 and M3, and 7,187 of 11,087 hold buffers sat on scan paths. The fixes are in the flow (leaf reach of 15 um, chains stitched again along the leaves, hold repair that keeps 50 ps of setup slack, a placement region for the L2 request outputs, sizing of scan flops) and in the RTL (read pointer copies, finer clock gates). On route-6's placement they cut the hold buffers after global route from 11,087 to 5,228 and the setup miss at global route from -85.5 to -32.5 ps (trial t1). Route-7, the first run of the RTL with LC-7 to LC-13, showed a new miss: the request queue's entry gates (LC-11) take `req_valid` into their enables, and setup repair at global route ended 211 ps short there. The entries are now gated one leaf above each group of about 32 flops (LC-14), which has passed the bench, coverage and mutants but no layout yet. It was stopped in the incremental global route after hold repair, which had moved cells up to 22 um. The quarter-load power ratio of the current RTL is estimated at about 34% from gate-level activity on the synthesized netlist and route-6's per-unit power, and has not been measured on a layout. The repair on the routed database (`flow/route_eco.tcl`) runs only with `ROUTE_ECO=1`: on route-6's database it read timing within 2 ps of sign-off and repaired slew and most hold, but its detailed route left 1,133 violations after the first pass, so it is not in `make signoff`. Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. Mutants 91 (the D-stage store term of the L2 queue's room check) and 108 (the free-entry choice) are now caught by `races`.
 
 Each reset alone in mid-traffic is tested by `core_reset` and `fabric_reset`, and the first access after each release by `core_reset`, `random` and `fabric_reset`.
 
