@@ -38,6 +38,30 @@ Distance from the leaf buffer   Pins    Median slew    Worst slew  Pins over 60 
 
 **Slew (61 pins above 320 ps at SS).** The worst net, a scan enable buffer net, drove 104 fF over 100 um. Setup repair had cloned buffers onto it, because the flow SDC timed the paths from ``scan_en``, which every sign-off mode holds constant.
 
+Standard-cell power by unit
+---------------------------
+
+Route-6's gate-level activity of the quarter and full-load windows, on its routed netlist with extracted parasitics at TT, split by unit. Registers carry their unit's name. Clock buffers and gates are counted by the net they drive, and logic cells by the nearest register they feed, else the one that feeds them. The root clock is the tree above the unit gates.
+
+==============================  ===============================  ===============================
+Unit                            Quarter load, mW (clock /        Full load, mW (clock /
+                                registers / logic / total)       registers / logic / total)
+==============================  ===============================  ===============================
+Request queue                   0.917 / 1.012 / 0.329 / 2.258    1.042 / 1.740 / 1.140 / 3.922
+L2 queue                        0.374 / 0.400 / 1.348 / 2.122    1.405 / 1.608 / 4.988 / 8.001
+Tag stage                       0.582 / 0.421 / 1.031 / 2.035    0.966 / 0.697 / 3.095 / 4.758
+Root clock                      1.435 / - / - / 1.435            1.435 / - / - / 1.435
+Pending-miss table              0.673 / 0.505 / 0.230 / 1.407    0.881 / 1.020 / 0.773 / 2.673
+Return unit                     0.327 / 0.260 / 0.523 / 1.111    0.823 / 0.863 / 1.845 / 3.530
+Banks                           0.400 / 0.272 / 0.369 / 1.041    1.488 / 0.993 / 1.313 / 3.794
+Fill unit                       0.183 / 0.103 / 0.071 / 0.356    0.508 / 0.259 / 0.286 / 1.053
+Register slave                  0.115 / 0.102 / 0.015 / 0.231    0.179 / 0.137 / 0.025 / 0.341
+Others                          0.43 in all                      0.93 in all
+All                             5.148 / 3.126 / 4.155 / 12.428   8.867 / 7.398 / 14.172 / 30.437
+==============================  ===============================  ===============================
+
+The unit gates of the request queue, tag stage and pending-miss table were open in 83 to 88% of cycles at quarter load, and behind them registers that change in few cycles were clocked in all of them: each request queue entry (627 flops) 20.7% of cycles, though only 5.9% carried a request. Gate-level simulation of the synthesized netlist with counting clock-gate models, on the same windows, gives flop clocks per cycle of 1,632 at quarter and 3,132 at full load before the changes LC-7 to LC-11 (52.1%), and 854 and 2,741 after (31.2%). The synthesized netlist's power without a tree or wires went from 37.6% to 32.0%. Scaling route-6's per-unit clock and register power by these changes estimates the routed ratio at about 34%. None of these is a routed measurement.
+
 Cells added after synthesis
 ---------------------------
 
