@@ -123,8 +123,7 @@ Of them on scan inputs                            7,187            1,479 (t1)
 Clock tree cells                                  1,699            1,944 (t1)
 Setup before / after global-route repair (ps)     -171.6 / -85.5   -147.1 / -32.5 (t1)
 Hold after global-route repair (ps)               -5.3             -28.2 (t1)
-Registers beyond 30 ps of the mean at global      918 / 806        2,358 / 1,476 (t1)
-route, SS / FF
+Registers beyond 30 ps of the mean, global route  918 / 806        2,358 / 1,476 (t1)
 Worst L2 request output at placement (ps)         +5.5             +42.2 (t3)
 Worst slot load at placement (ps)                 +84.5            +151.2 (t3)
 Worst setup at placement (ps)                     +0.9             +8.5 (t3)
@@ -133,7 +132,7 @@ Worst setup at placement (ps)                     +0.9             +8.5 (t3)
 Two figures got worse in t1. Hold after global route ended at -28.2 ps, on the fill inputs, because the setup margin kept hold buffers off them, and the routed repair stage is meant to take those. The registers beyond 30 ps of the mean on global-route estimates rose from 918 to 2,358 at SS, with the mean 15.6 ps later. That figure counts every register against 30 ps, while sign-off counts the port registers against 47.15 ps on extracted wires, and route-6 showed 918 on this figure against sign-off's 285. T1 was not routed, so the effect on the port window is known only from route-7.
 
 Run route-7: clean-checkout ``make signoff`` of ed3fbf9, stopped in global route
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 Route-7 started ``make signoff`` from a fresh clone of ed3fbf9 into an empty build folder, with an empty HOME, on 14 threads. It carried every change above, the RTL changes LC-7 to LC-13 and the new replay path (LC-12). The repair on the routed database was not in it, because its detailed route had not yet run clean on route-6's database. The run was stopped at 02:40, 2 h 44 min after its start, inside global route's incremental pass after hold repair, since the rest of the layout (about 90 minutes of detailed route) and the sign-off could not finish in the session.
 
@@ -147,8 +146,7 @@ Registers beyond 15 um of their leaf        not measured                1,720 be
 Leaf changes along the chains               not measured                9,559 to 2,070
 Hold buffers after the tree                 7,828 (5,827 on scan        3,944 (1,059 on scan
                                             inputs)                     inputs)
-Registers beyond 30 ps of the mean after    112 / 159                   248 / 188
-the tree, SS / FF
+Registers beyond 30 ps of the mean, tree    112 / 159                   248 / 188
 Global route                                converged, 325 s            converged after dropping
                                                                         one root net's NDR,
                                                                         1,255 s
