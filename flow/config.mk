@@ -55,8 +55,9 @@ export BUMP_PITCH = 50
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/place_early.tcl
-# Cells of the L2 request outputs in an east strip at this density
+# Cells of the L2 request outputs in an east strip at this density, for global placement only
 export L2_OUTPUT_REGION_DENSITY = 0.5
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_release.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
