@@ -148,7 +148,29 @@ dict for {parent_name group} $orphans {
         lappend rest $iterm
       }
     }
+    # Keep only the registers within reach of the buffer's place
+    # The centre of registers within reach of the seed is within reach of the seed too, so the seed
+    # always stays and each round takes at least one register.
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set center_x [expr { $sum_x / [llength $members] }]
+    set center_y [expr { $sum_y / [llength $members] }]
+    set kept {}
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      if { abs($x - $center_x) + abs($y - $center_y) <= $::clock_leaves::reach } {
+        lappend kept $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
     set group $rest
+    set members $kept
     foreach iterm $members {
       if { [$iterm getNet] ne $parent } {
         ::clock_leaves::move $iterm $parent
