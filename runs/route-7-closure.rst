@@ -156,6 +156,6 @@ Hold before / after global-route repair     -136.3 / -5.3 ps            -61.9 / 
 
 The setup repair at global route ended on ``u_reqq.g_entry[1].u_entry_gate`` with 177 endpoints left. The request queue's new entry gates (LC-11) take ``req_valid`` into their enables. An entry gate's clock pin arrives about 320 ps before the mean at SS, and ``req_valid`` arrives 380 ps after it, so the enable has about 240 ps, less the gate's setup, to come from the west pins. At the tree, on placement estimates, these paths missed by 73 to 78 ps, and the estimate of 400 ps of margin made on route-6's database, where no such path existed, was wrong. The port budget (design review DR-12) was set for paths that end on registers, whose clocks arrive near the mean. After route-7 each entry is gated by 19 gates, one above each group of about 32 flops (design review LC-14), so that each gate's clock comes only one leaf before its flops. That change has passed the bench, coverage and mutants and has not been laid out.
 
-Hold repair at global route ran its 3,000 iterations to -0.3 ps, with 50 ps of setup slack kept, and then detailed placement moved cells up to 22.4 um and grew the wire length by 5%. The incremental global route of the moved nets then spent 53 minutes in maze routing without finishing. Where the legalizer put the hold buffers, and why it moved cells that far, was not read before the run was stopped.
+Hold repair at global route ran its 3,000 iterations to -0.3 ps, with 50 ps of setup slack kept, and then detailed placement moved cells up to 22.4 um and grew the wire length by 5%. The incremental global route of the moved nets then spent 53 minutes in maze routing without finishing. After the run, the 189 registers that the leaf step had left beyond reach were read on route-7's tree database: all of them were output slot registers in the region, and their new leaf buffers stood just west of its edge (x = 224.1 um against the region's 225.7 um). The region keeps every cell outside its group out of the strip, so the legalizer had pushed the tree's and the repair's new cells out of it, which is the likely cause of the 22 um moves after hold repair as well. With the region released on that database, the leaf step left no register beyond reach. The region is now released after global placement (7099420), so the later steps only legalize around the cells that it placed. That change has passed CI's placement but no routed run.
 
 Not run in route-7: detailed route, the repair on the routed database, the views, the own checks on the layout, and the sign-off. The figures in the README stay route-6's.

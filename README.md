@@ -54,7 +54,7 @@ Bench, coverage and mutants pass after these changes, and `make model` passes wi
 
 Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing and fill; the own checks (floorplan and scan structure, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; one whole `make signoff` from a clean checkout (route-6); routing, DRC, LVS, equivalence, RTL match, crossings, gate-level runs and the static IR drop in sign-off of route-6.
 
-Open: every sign-off miss of route-6 stands in `signoff/pending` with its figure, because the current RTL has not been through a whole layout. Route-6's misses were read to their causes (record "Closure of route-6's misses"): hold buffers placed on global-route estimates cost the slot load and the fill inputs 220 to 360 ps at SS, the output slots were spread over the die, registers hung up to 58 um from their leaf buffers on M2 and M3, and 7,187 of 11,087 hold buffers sat on scan paths. The fixes are in the flow (leaf reach of 15 um, chains stitched again along the leaves, hold repair that keeps 50 ps of setup slack, a placement region for the L2 request outputs, sizing of scan flops) and in the RTL (read pointer copies, finer clock gates). On route-6's placement they cut the hold buffers after global route from 11,087 to 5,228 and the setup miss at global route from -85.5 to -32.5 ps (trial t1). Route-7, the first run of the RTL with LC-7 to LC-13, showed a new miss: the request queue's entry gates (LC-11) take `req_valid` into their enables, and setup repair at global route ended 211 ps short there. The entries are now gated one leaf above each group of about 32 flops (LC-14), which has passed the bench, coverage and mutants but no layout yet. It was stopped in the incremental global route after hold repair, which had moved cells up to 22 um. The quarter-load power ratio of the current RTL is estimated at about 34% from gate-level activity on the synthesized netlist and route-6's per-unit power, and has not been measured on a layout. The repair on the routed database (`flow/route_eco.tcl`) runs only with `ROUTE_ECO=1`: on route-6's database it read timing within 2 ps of sign-off and repaired slew and most hold, but its detailed route left 1,133 violations after the first pass, so it is not in `make signoff`. Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. Mutants 91 (the D-stage store term of the L2 queue's room check) and 108 (the free-entry choice) are now caught by `races`.
+Open: every sign-off miss of route-6 stands in `signoff/pending` with its figure, because the current RTL has not been through a whole layout. Route-6's misses were read to their causes (record "Closure of route-6's misses"): hold buffers placed on global-route estimates cost the slot load and the fill inputs 220 to 360 ps at SS, the output slots were spread over the die, registers hung up to 58 um from their leaf buffers on M2 and M3, and 7,187 of 11,087 hold buffers sat on scan paths. The fixes are in the flow (leaf reach of 15 um, chains stitched again along the leaves, hold repair that keeps 50 ps of setup slack, a placement region for the L2 request outputs, sizing of scan flops) and in the RTL (read pointer copies, finer clock gates). On route-6's placement they cut the hold buffers after global route from 11,087 to 5,228 and the setup miss at global route from -85.5 to -32.5 ps (trial t1). Route-7, the first run of the RTL with LC-7 to LC-13, showed a new miss: the request queue's entry gates (LC-11) take `req_valid` into their enables, and setup repair at global route ended 211 ps short there. The entries are now gated one leaf above each group of about 32 flops (LC-14), which has passed the bench, coverage and mutants but no layout yet. It was stopped in the incremental global route after hold repair, which had moved cells up to 22 um. The output region had kept the tree's and the repair's new cells out of the east strip, away from the slot registers, so it is now released after global placement. The quarter-load power ratio of the current RTL is estimated at about 34% from gate-level activity on the synthesized netlist and route-6's per-unit power, and has not been measured on a layout. The repair on the routed database (`flow/route_eco.tcl`) runs only with `ROUTE_ECO=1`: on route-6's database it read timing within 2 ps of sign-off and repaired slew and most hold, but its detailed route left 1,133 violations after the first pass, so it is not in `make signoff`. Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. Mutants 91 (the D-stage store term of the L2 queue's room check) and 108 (the free-entry choice) are now caught by `races`.
 
 `runs/signoff.csv` still holds route-2's figures, because no whole sign-off has run since route-6; `make signoff` now writes it with `--record`, and the record row was taken out of `signoff/pending`.
 
