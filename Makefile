@@ -132,6 +132,9 @@ model:
 
 # Flow through placement with its checks
 ci-flow: place
+	$(MAKE) ci-place-reports
+
+ci-place-reports:
 	$(MAKE) report-place check-floorplan check-resets
 
 # Sign-off groups that need only the sources
@@ -158,11 +161,22 @@ signoff:
 # Continuous integration
 # Own checks that run on the placed database, each with its bad input
 ci-checks: place
+	$(MAKE) ci-place-checks
+
+ci-place-checks:
 	$(MAKE) check-shares check-shares-bad SHARES_ODB=$(RESULTS)/3_place.odb
 	$(MAKE) check-power-sources check-power-sources-bad check-floorplan-bad
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-scan SCAN_ODB=$(RESULTS)/3_place.odb
 
-ci: ci-signoff ci-flow ci-early ci-checks
+# The sign-off groups that need only the sources run beside the flow, and the reports, the early
+# sign-off and the own checks on the placed database run beside each other once it is built. Run
+# one after another they took 1,776 s on 8 cores (clean checkout of df8c6cd). Each step keeps its
+# output together in the log (--output-sync), and make fails when any step fails.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-signoff ci-placed
 
-.PHONY: run-signoff signoff ci-checks ci ci-signoff ci-early check-resets check-shares check-shares-bad power-sources check-power-sources check-power-sources-bad
+ci-placed: place
+	$(MAKE) -j3 --output-sync=target ci-place-reports ci-early ci-place-checks
+
+.PHONY: run-signoff signoff ci-checks ci ci-signoff ci-early ci-placed ci-place-checks ci-place-reports check-resets check-shares check-shares-bad power-sources check-power-sources check-power-sources-bad

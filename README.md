@@ -64,7 +64,7 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 ## Using the repository
 
-The test command is `.ci/run`, which runs `make ci` (39 minutes on 4 cores from a clean checkout of ac131f6; about 30 on 8): the sign-off groups that need only the sources, the flow through placement with its reports and checks, the early sign-off of the placed database, and the own checks that run on it with their bad inputs.
+The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd).
 
 `make signoff` builds the layout to GDS on 14 threads, the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-6, one `make signoff` from a clean checkout of 5c6eed8 into an empty build folder, took 12,016 s (3 h 20 min) on this machine: 10,257 s for the layout and 1,759 s for the views, own checks and sign-off beside each other (runs/reports/route-6-steps.txt).
 
