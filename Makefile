@@ -10,7 +10,8 @@ include flow/dont_use.mk
 # Own checks and hand-off views
 include $(wildcard mk/*.mk)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's own makefile runs its stages one at a time (-j1), also when CI runs steps side by side
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = build/flow/results/asap7/tunduru_l1d/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/tunduru_l1d/$(FLOW_VARIANT)
