@@ -9,6 +9,9 @@
 # default flow because its detailed route has not yet been seen to finish clean. On route-6's
 # database, with 54 nets to route again, the router's first pass still covered the whole die: it
 # took 50 minutes on 5 threads and left 1,133 violations, and the run was stopped in the second.
+# A second run on 8 threads, beside other runs, took 37 minutes for the first pass and 32 for the
+# second, which left 933, and was stopped in the third. Route-6's whole detailed route took 85
+# minutes on 14 threads.
 ifeq ($(ROUTE_ECO),1)
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/route_eco.tcl
 endif
