@@ -91,6 +91,18 @@ check-floorplan-bad:
 	! CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/check_floorplan_bad.mk $(OPENROAD) scripts/check_floorplan.tcl
 	! CHECK_ODB=build/flow/bad/missing.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Scan stitching along the leaves, on the placed database, must keep every functional load
+# The stitching runs in the clock tree step; here it runs on the placed database, whose chains
+# already end on buffers that feed functional loads too. The bad case moves one such buffer's input.
+check-scan-order:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_order_run.tcl RUN_LOG_NAME_STEM=3_scan_order
+	grep -q "Scan order: the drivers of .* functional pins are unchanged" $(LOGS)/3_scan_order.log
+	$(MAKE) check-scan SCAN_ODB=$(RESULTS)/3_scan_order.odb
+
+check-scan-order-bad:
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/scan_order_bad.tcl RUN_LOG_NAME_STEM=3_scan_order_bad
+	grep -q "scan stitching changed the drivers of" $(LOGS)/3_scan_order_bad.log
+
 # Threshold share and flops behind clock gates, on the final database by default
 SHARES_ODB ?= $(RESULTS)/6_final.odb
 
@@ -169,6 +181,8 @@ ci-place-checks:
 	$(MAKE) check-power-sources check-power-sources-bad check-floorplan-bad
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-scan SCAN_ODB=$(RESULTS)/3_place.odb
+	$(MAKE) check-scan-order
+	$(MAKE) check-scan-order-bad
 
 # The sign-off groups that need only the sources run beside the flow, and the reports, the early
 # sign-off and the own checks on the placed database run beside each other once it is built. Run
@@ -180,4 +194,4 @@ ci:
 ci-placed: place
 	$(MAKE) -j3 --output-sync=target ci-place-reports ci-early ci-place-checks
 
-.PHONY: run-signoff signoff ci-checks ci ci-signoff ci-early ci-placed ci-place-checks ci-place-reports check-resets check-shares check-shares-bad power-sources check-power-sources check-power-sources-bad
+.PHONY: run-signoff signoff ci-checks ci ci-signoff ci-early ci-placed ci-place-checks ci-place-reports check-scan-order check-scan-order-bad check-resets check-shares check-shares-bad power-sources check-power-sources check-power-sources-bad
