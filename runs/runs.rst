@@ -248,3 +248,25 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - not run
      -
      - route-7-closure.rst
+   * - e2
+     - route-6's routed database, repair on the routed database (``make do-route-eco``)
+     - detailed route of the repair, stopped in the third pass
+     - 44,220
+     - -86.7 before and after repair (repair leaves setup alone)
+     -
+     - +3.1 ps at SS, -8.8 ps at FF, repair estimate
+     -
+     - 1,133 after the first pass, 933 after the second
+     -
+     - route-8.rst
+   * - route-8
+     - 167e815 (RTL changes LC-7 to LC-14), clean checkout, ``make signoff``
+     - GDS, views, own checks and the whole sign-off (SIGNOFF FAIL: scan stitching fault in the final netlist, fixed in 333ee32)
+     - 42,811
+     - -85.8 sign-off (-56.7 at global route)
+     - -2.15 sign-off
+     - -11.0 ps at SS, -7.9 ps at FF, sign-off
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 58.2%
+     - route-8.rst

@@ -4,37 +4,37 @@ Tunduru-L1D is the vector L1 data cache of one compute unit: 32 KB, four ways, 1
 
 ![Routed layout](runs/layout-route.png)
 
-The picture is the routed layout of run route-6 (signal wires on M2 to M7 without the power grid; the eight data macros along the north edge, the four tag macros and the merged-load macro in the band below).
+The picture is the routed layout of run route-8 (signal wires on M2 to M7 without the power grid; the eight data macros along the north edge, the four tag macros and the merged-load macro in the band below).
 
 ## Targets and results
 
-The figures come from run route-6, one `make signoff` from a clean checkout of commit 5c6eed8 with the RTL of b201767 (record "Clean rebuild and clock tree"), unless a row names another run. The RTL has changed since (see the list of changes after freeze below), and no layout of the current RTL has reached sign-off: run route-7, a clean-checkout `make signoff` of ed3fbf9, was stopped in global route (record "Closure of route-6's misses"). Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: the verdict of that run is SIGNOFF FAIL, on a stale pending row for the IR drop, which now passes, and on the record of figures kept from route-2, and its misses stand in `signoff/pending`.
+The figures come from run route-8, one `make signoff` from a clean checkout of commit 167e815 into an empty build folder with an empty HOME (record "Run route-8"), unless a row names another run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: route-8's verdict is SIGNOFF FAIL. Besides the open timing, clock and slew items, its final netlist is wrong in two buffer inputs, which the scan stitching after the clock tree had moved (fixed in 333ee32, not yet laid out), so equivalence, the RTL match and the gate-level runs fail, and power and IR drop could not be measured on it. No release has been made.
 
-| Target | Specification | Measured (run route-6) | Status |
+| Target | Specification | Measured (run route-8) | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 0.943 ns, slack >= 0 | -86.7 ps into the L2 queue's output slots (152 endpoints), -44.4 ps on `l2req_wdata` outputs (72); +44.3 ps at TT, +81.1 ps at FF | open |
-| Hold | slack >= 0 at every corner | -11.9 ps at FF (2 endpoints, a bank output into the return register), -5.0 ps at SS (2, `l2fill_id` into the fill unit), -3.1 ps at TT | open |
-| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode (shift setup +5.58 ns at SS) | met |
-| Port registers near the mean clock arrival | within 47.15 ps | 94.0 ps at SS, 285 of 5,039 port registers beyond (414 at FF) | open |
-| Clock pin slew at TT | at most 60 ps | 285.8 ps, 58 of 12,643 pins over | open |
-| Slew, capacitance | Liberty's limits | 61 pins above 320 ps at SS, 56 at TT, 71 at FF (worst 396 ps, on the scan enable tree and one cloned gate) | open |
+| Core clock, setup at SS | 0.943 ns, slack >= 0 | -85.8 ps on input paths through hold cells (worst `req_addr[37]` into a request queue entry, 142 endpoints); +101.6 ps at TT, +167.1 ps at FF | open |
+| Hold | slack >= 0 at every corner | -11.0 ps at SS (`l2fill_valid` into the fill unit, 1 endpoint), -7.9 ps at FF (7 scan inputs in the L2 queue), +1.9 ps at TT | open |
+| Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode (shift setup +5.51 ns at SS) | met |
+| Port registers near the mean clock arrival | within 47.15 ps | 82.3 ps at FF (322 of 5,039 beyond), 70.5 ps at SS (466), 74.3 ps at TT (385) | open |
+| Clock pin slew at TT | at most 60 ps | 33.9 ps | met |
+| Slew, capacitance | Liberty's limits | 59 pins above 320 ps at SS, 53 at TT, 61 at FF (worst 380.7 ps at SS, inputs of leaf clock buffers) | open |
 | Constraints, exceptions | as specified, each with a reason | sdc, constrained and exceptions pass in func, shift and mbist | met |
+| Equivalence, RTL match, gate-level runs | pass | fail: 12 L2 queue registers take bits 11 and 13 from the wrong flops (scan stitching fault, fixed in 333ee32); the synthesized netlist passes every gate-level run | open |
 | Hit return bandwidth | 67.8 GB/s | 67.9 GB/s | met |
-| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (current RTL, `workload` run, seed 1) | met |
-| Cells | about 50,000 (limit 100,000) | 44,220 synthesized, 61,073 placed with scan, tree and repair (42,977 synthesized from the current RTL in route-7) | met |
-| Outline at 52% | 3:2 | die 246.24 x 164.16 um, core 239.76 x 159.84 um, 52.0% at the floorplan, 58.8% routed | met |
+| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (`workload` run on the RTL, seed 1) | met |
+| Cells | about 50,000 (limit 100,000) | 42,811 synthesized, 57,094 placed with scan, tree and repair | met |
+| Outline at 52% | 3:2, at most 40,423 um2 | die 245.43 x 163.62 um (40,157 um2), core 238.95 x 159.30 um; 58.2% routed | met |
 | Pin sides, macro orientation, M7 reservation | as specified | `make check-floorplan` passes (33.3% of M7 tracks between straps reserved) | met |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | met |
-| Scan | 16 chains | 15 chains on clk, one on hclk; `make check-scan` shifts all and captures three times on 168 counter and register flops of both clocks (route-6's database) | met |
+| Scan | 16 chains | 15 chains on clk, one on hclk; `make check-scan` shifts all and captures three times on 168 counter and register flops of both clocks | met |
 | Reset | no unknown control output | `make check-reset-x` passes on the RTL and the synthesized netlist | met |
-| Gate-level bench | every run | all 12 runs pass on the synthesized and the final netlist, from random starts and from all ones | met |
-| Idle power | at most 15% of full load | 6.0% (1.84 of 30.44 mW standard-cell power, TT) | met |
-| Quarter-load power | at most 40% of full load | 40.8% (12.43 mW) | open |
-| Flops behind clock gates | at least 90% | 99.5% (12,576 of 12,643) | met |
-| No SRAM enabled at idle | none | none of 26 enable pins | met |
-| SLVT share | at most 25% | 1.4% of 60,752 standard cells | met |
-| Static IR drop | 2.4% at full-load power | VSS 2.09% (14.6 mV), VDD 1.64% | met |
-| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; 90.0% and 90.0% (current RTL and bench) | met |
+| Idle power | at most 15% of full load | 5.8% (1.79 of 31.02 mW standard-cell power, TT) on route-8's layout with its netlist corrected in two buffer inputs (estimate; runs/reports/route-8-power.txt) | met |
+| Quarter-load power | at most 40% of full load | 36.2% (11.23 mW) on the same corrected netlist; 40.8% in route-6, before the finer clock gates LC-7 to LC-11 | met (estimate) |
+| Flops behind clock gates | at least 90% | 99.5% (12,684 of 12,751) | met |
+| No SRAM enabled at idle | none | none of 26 enable pins, on the same corrected netlist | met |
+| SLVT share | at most 25% | 0.7% of 56,772 standard cells | met |
+| Static IR drop | 2.4% at full-load power | not measured on route-8; VSS 2.09%, VDD 1.64% in route-6 | open |
+| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; 90.0% and 90.0% | met |
 
 ## What is closed and what is open
 
@@ -52,11 +52,20 @@ Changes after freeze:
 
 Bench, coverage and mutants pass after these changes, and `make model` passes with the replay register and rule 12 in the pipeline model. The model's mutant that removes rule 12 is not caught (document "Protocol models"), so the rule rests on its argument and on the `races` case that reaches it.
 
-Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing and fill; the own checks (floorplan and scan structure, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; one whole `make signoff` from a clean checkout (route-6); routing, DRC, LVS, equivalence, RTL match, crossings, gate-level runs and the static IR drop in sign-off of route-6.
+Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing and fill; the own checks (floorplan and scan structure, scan stitching, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; whole `make signoff` runs from a clean checkout (route-6, route-8); in route-8 routing, DRC, LVS, crossings, the placement, macro and grid checks, and clock pin slew.
 
-Open: every sign-off miss of route-6 stands in `signoff/pending` with its figure, because the current RTL has not been through a whole layout. Route-6's misses were read to their causes (record "Closure of route-6's misses"): hold buffers placed on global-route estimates cost the slot load and the fill inputs 220 to 360 ps at SS, the output slots were spread over the die, registers hung up to 58 um from their leaf buffers on M2 and M3, and 7,187 of 11,087 hold buffers sat on scan paths. The fixes are in the flow (leaf reach of 15 um, chains stitched again along the leaves, hold repair that keeps 50 ps of setup slack, a placement region for the L2 request outputs, sizing of scan flops) and in the RTL (read pointer copies, finer clock gates). On route-6's placement they cut the hold buffers after global route from 11,087 to 5,228 and the setup miss at global route from -85.5 to -32.5 ps (trial t1). Route-7, the first run of the RTL with LC-7 to LC-13, showed a new miss: the request queue's entry gates (LC-11) take `req_valid` into their enables, and setup repair at global route ended 211 ps short there. The entries are now gated one leaf above each group of about 32 flops (LC-14), which has passed the bench, coverage and mutants but no layout yet. It was stopped in the incremental global route after hold repair, which had moved cells up to 22 um. The output region had kept the tree's and the repair's new cells out of the east strip, away from the slot registers, so it is now released after global placement. The quarter-load power ratio of the current RTL is estimated at about 34% from gate-level activity on the synthesized netlist and route-6's per-unit power, and has not been measured on a layout. The repair on the routed database (`flow/route_eco.tcl`) runs only with `ROUTE_ECO=1`: on route-6's database it read timing within 2 ps of sign-off and repaired slew and most hold, but its detailed route left 1,133 violations after the first pass, so it is not in `make signoff`. Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. Mutants 91 (the D-stage store term of the L2 queue's room check) and 108 (the free-entry choice) are now caught by `races`.
+Open, from route-8 (record "Run route-8"):
 
-`runs/signoff.csv` still holds route-2's figures, because no whole sign-off has run since route-6; `make signoff` now writes it with `--record`, and the record row was taken out of `signoff/pending`.
+- The final netlist of route-8 is wrong in two buffer inputs. The stitching of the scan chains along the clock leaves moved the input of the buffer between a chain's last flop and its scan output, and in two chains that buffer also fed L2 queue data registers. Sign-off's equivalence check found it; the stitching now stops at the first shared net and checks that no functional pin changed its driver (333ee32, `make check-scan-order`, in CI). No layout has been built with the fix.
+- Setup at SS misses by 85.8 ps on input paths, where hold cells placed at the tree step and at global route take up to 416 ps (input ports have a minimum delay of 0 from the mean clock arrival). The slot-load miss of route-6 is gone, and TT and FF gained 57 and 86 ps.
+- Hold misses by 11.0 ps at SS (1 endpoint) and 7.9 ps at FF (7 endpoints). The repair on the routed database, meant for them, is not in the flow: its detailed route's first pass visits the whole die, and its first two passes on route-6's database took 37 and 32 minutes and left 933 violations.
+- The port-register window misses at every corner (82.3 ps at FF against 47.15 ps), and 59 pins at SS miss the slew limit, now on inputs of leaf clock buffers.
+- Sign-off's power and IR drop did not run on route-8. The project's power check, run on route-8's layout with the two buffer inputs reconnected in the netlist only, gives 5.8% at idle and 36.2% at quarter load (TT, standard cells), with the bench windows passing on that netlist; these are estimates until a layout with the fix is signed off. IR drop stands at route-6's.
+- Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. No directed test has been written for a survivor of an earlier draw, a clock gate's test enable held on in functional mode.
+
+Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 2 (routed repair, setup margin at global route), clocks 2 (leaf reach, which met the clock pin slew; port window still open), slew 2, power 1.
+
+`runs/signoff.csv` holds route-8's figures, written by its `make signoff` with `--record`, and `signoff/pending` lists route-8's misses.
 
 Each reset alone in mid-traffic is tested by `core_reset` and `fabric_reset`, and the first access after each release by `core_reset`, `random` and `fabric_reset`.
 
@@ -64,11 +73,11 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 ## Using the repository
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd).
+The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd); side by side, on a machine that was building route-8 at the same time, 2,156 s (d5cce26). CI has not been timed side by side on a quiet machine.
 
-`make signoff` builds the layout to GDS on 14 threads, the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-6, one `make signoff` from a clean checkout of 5c6eed8 into an empty build folder, took 12,016 s (3 h 20 min) on this machine: 10,257 s for the layout and 1,759 s for the views, own checks and sign-off beside each other (runs/reports/route-6-steps.txt).
+`make signoff` builds the layout to GDS on 14 threads, the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-8, one `make signoff` from a clean checkout of 167e815 into an empty build folder, took 14,722 s (4 h 5 min) on this machine: 13,007 s for the layout, 1 h 56 min of it in detailed route, and 1,715 s for the views, own checks and sign-off beside each other (runs/reports/route-8-steps.txt).
 
-Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `report-place`, `picture-final`, `power-report` (routed power at idle, quarter and full load at TT, SS and FF, with clock tree, registers, logic and macros apart), `do-route-eco` (the repair on the routed database, opt-in with `ROUTE_ECO=1`), and the checks `check-floorplan`, `check-shares`, `check-resets`, `check-power-sources`, `check-reset-x`, `check-scan`, `check-power`, `check-views`, each with a `-bad` form that must see the check fail, as do `power-report-bad` and `check-route-eco-bad`.
+Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `report-place`, `picture-final`, `power-report` (routed power at idle, quarter and full load at TT, SS and FF, with clock tree, registers, logic and macros apart), `do-route-eco` (the repair on the routed database, opt-in with `ROUTE_ECO=1`), and the checks `check-floorplan`, `check-shares`, `check-resets`, `check-power-sources`, `check-reset-x`, `check-scan`, `check-power`, `check-views`, `check-scan-order`, each with a `-bad` form that must see the check fail, as do `power-report-bad` and `check-route-eco-bad`.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and rumur for `make model`. `build/` is a scratch folder and can be a link to a cache.
 
