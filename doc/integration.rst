@@ -85,6 +85,22 @@ Power
 
 The power targets are given in the document "Tunduru-L1D specification" (Power). Full load is a probe every 16th cycle and a request in each of the other cycles, with one load in eight missing. At idle, with both clocks running, every unit's clock gate is closed and no macro is clocked. For the IR analysis each enabled data macro is taken at 8 mW and each tag and merged-load macro at 3 mW, which are estimates from the typical-only views.
 
+The latest power figures come from the gate-level bench on run route-8's routed netlist with its extracted parasitics, after two buffer inputs that its scan stitching had moved were reconnected in the netlist (document "Run route-8", Power). That layout is not signed off, so treat them as estimates. The macro figures rest on the typical-only views at every corner.
+
+=======  ======================================  ============  ============  ============
+Corner   Load                                    Cells, mW     Macros, mW    Cells of full
+=======  ======================================  ============  ============  ============
+TT       idle, both clocks running               1.79          1.68          5.8%
+TT       quarter: 0.234 requests a cycle,        11.23         7.93          36.2%
+         23% stores
+TT       full: 0.933 requests a cycle, 25%       31.02         24.08         100%
+         stores
+SS       full                                    25.67         24.08         100%
+FF       full                                    41.40         24.08         100%
+=======  ======================================  ============  ============  ============
+
+Of the full-load standard-cell power at TT, 10.72 mW is the clock tree with its gates, 7.34 mW the registers and 12.95 mW the logic. The report ``runs/reports/route-8-power.txt`` gives every corner and load.
+
 Scan test
 ---------
 
