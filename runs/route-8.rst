@@ -12,6 +12,8 @@ The equivalence check found 12 registers whose next state differs from the synth
 
 The stitching now walks back from each scan output only as far as the first net with other loads, and it checks that no input pin but the scan inputs and the moved scan-output pins changed its driver (333ee32). ``make check-scan-order`` runs it on the placed database and shifts the result through all chains; its bad case moves one buffer input and must fail. Both run in CI. On route-8's placed database the old walk moved no functional pin, because there every flop hangs on one clock net and the chains keep their last flops; only the leaf order after the tree moves them. So the CI case does not reproduce route-8's fault, and the check inside the stitching is what stops a run at the tree step if it recurs.
 
+Trial t5 ran the tree step of the current flow (333ee32) on route-8's placed database. The stitching gave the same leaf changes as in route-8 (9,412 to 2,214), its check found the drivers of all 99,622 functional pins unchanged, and the inverters in front of ``u_l2q.data_q[0][11]`` and ``[13]`` are again driven from ``u_l2q.middle_data_q[11]`` and ``[13]``.
+
 The layout's timing, clocks and slew are those of a netlist that differs from the intended one in two buffer inputs; they are read below as route-8's figures.
 
 Stage figures
@@ -86,6 +88,8 @@ FF      quarter   7.141 / 2.716 / 5.181        15.038      36.3%
 ======  ========  ===========================  ==========  ============
 
 The quarter-load run took 0.2343 requests per cycle with 23.3% stores, and the full-load run 0.9330 of 0.9373 offered with 25.0% stores. Macro power is 1.68, 7.93 and 24.08 mW at idle, quarter and full load (typical-only views, estimates). No SRAM enable toggles at idle. The quarter-load ratio fell from route-6's 40.8% to 36.2%, against the 34% estimated before layout; the clock tree's share at quarter load is 46% of the standard-cell power. These figures are estimates until a layout with the fix is signed off (runs/reports/route-8-power.txt).
+
+Trial t5 also gave the tree step's hold repair the 50 ps setup margin that global route's has. On placement estimates it changed almost nothing: 4,196 hold cells after the tree against route-8's 4,193, 1,379 of them on input port paths against 1,417, and hold after repair -15.1 ps against -12.7 ps. Those paths show ample setup slack until the wires are routed, so a margin at the tree cannot keep the delay cells off them. The trial was stopped after the tree and the change was not kept. The input paths need their capturing registers' clocks nearer the mean arrival (the port window), or hold repair judged on routed wires.
 
 Repair on the routed database, second run on route-6's database
 ---------------------------------------------------------------

@@ -270,3 +270,14 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - 0 router violations; DRC and LVS pass
      - 58.2%
      - route-8.rst
+   * - t5
+     - route-8's placement (RTL of 3c8f529), stitching fix (333ee32), 50 ps setup margin for the tree's hold repair
+     - clock tree, stopped
+     - 42,811
+     - +1.3 after the tree's repair
+     -
+     - -15.1 ps after the tree's repair (4,196 hold cells)
+     -
+     - not run
+     -
+     - route-8.rst
