@@ -343,4 +343,9 @@ The sign-off mutant draw on the RTL with replays from the data macros and the fi
      - issue stalls in other cycles
      - Issue stops while the oldest walk is 16 cycles old but not held, and does not stop for an install held 16 cycles by stores or probes to its set. An install cannot be held for ever without the stop, because a load to its line is rejected while the entry is closed and holds back the requests behind it, so the stores that hold the install stop coming. Every outcome stays the same and only latency changes. ``workload`` measures the request rate (at least 98% of the offered rate) but no run times a held install, so the mutant survives. This outcome is argued from the RTL and was not traced in simulation.
 
-The survivor said earlier to show nothing at the ports, a clock gate's test enable stuck on in functional mode, is not in this draw, and no test was added for it. It would cost only power, which the power check measures at idle, quarter and full load.
+The survivor said earlier to show nothing at the ports, a clock gate's test enable stuck on in functional mode, is not in this draw. Its directed test, ``make power-se-stuck``, ties the test enable of one clock gate high in the final database and runs the power check on it. It ran on route-8's layout with the two buffer inputs of its stitching fault reconnected in the netlist (record "Run route-8"), once with the request queue's unit gate and once with all 192 gates:
+
+- With the unit gate held open, every bench window passes, so the ports show nothing in those runs. The power check shows it: idle standard-cell power rises from 1.789 to 2.713 mW (5.8% to 8.7% of full load) and quarter load from 36.2% to 37.7%, both still within their limits, so the check passes and the mutant is caught only by comparing the figures.
+- With every gate held open, the bench fails (a request is never answered), because the gates that synthesis inferred took over their registers' enables, and a register clocked in every cycle loads whatever is at its input.
+
+So the mutant on a unit gate is equivalent at the ports and costs about 0.9 mW at idle. No check fails on it by itself.

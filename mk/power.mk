@@ -167,3 +167,19 @@ power-report-bad:
 	  > $(POWER_REPORT_BAD)/rates/report.log 2>&1
 	grep "FAIL: .*/workload.window.log prints neither request rates nor the idle note" $(POWER_REPORT_BAD)/rates/report.log
 	@echo "power-report-bad: every bad input failed as it must"
+
+# Directed test for a clock gate whose test enable is held on in functional mode
+# The power check runs on the final database with the named gate's SE tied high, in a folder of its
+# own. With the request queue's unit gate (the default) the bench passes and idle power rises; with
+# SE_GATE=all the bench fails, because the gates that synthesis inferred replaced their registers'
+# enables. The figures are compared by hand with those of check-power (doc "Design review").
+SE_GATE ?= u_reqq.u_gate.u_icg
+SE_STUCK = $(POWER_DIR)/se_stuck
+
+.PHONY: power-se-stuck
+power-se-stuck:
+	rm -rf $(SE_STUCK)
+	mkdir -p $(SE_STUCK)
+	GOOD_ODB=$(POWER_ODB) BAD_ODB=$(SE_STUCK)/se_stuck.odb SE_GATE=$(SE_GATE) \
+	  openroad -exit -no_init -threads 1 tests/cases/power_se_stuck.tcl
+	$(MAKE) --no-print-directory check-power POWER_ODB=$(SE_STUCK)/se_stuck.odb POWER_DIR=$(SE_STUCK)/power

@@ -28,7 +28,7 @@ The figures come from run route-8, one `make signoff` from a clean checkout of c
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | met |
 | Scan | 16 chains | 15 chains on clk, one on hclk; `make check-scan` shifts all and captures three times on 168 counter and register flops of both clocks | met |
 | Reset | no unknown control output | `make check-reset-x` passes on the RTL and the synthesized netlist | met |
-| Idle power | at most 15% of full load | 5.8% (1.79 of 31.02 mW standard-cell power, TT) on route-8's layout with its netlist corrected in two buffer inputs (estimate; runs/reports/route-8-power.txt) | met |
+| Idle power | at most 15% of full load | 5.8% (1.79 of 31.02 mW standard-cell power, TT) on route-8's layout with its netlist corrected in two buffer inputs (estimate; runs/reports/route-8-power.txt) | met (estimate) |
 | Quarter-load power | at most 40% of full load | 36.2% (11.23 mW) on the same corrected netlist; 40.8% in route-6, before the finer clock gates LC-7 to LC-11 | met (estimate) |
 | Flops behind clock gates | at least 90% | 99.5% (12,684 of 12,751) | met |
 | No SRAM enabled at idle | none | none of 26 enable pins, on the same corrected netlist | met |
@@ -61,7 +61,7 @@ Open, from route-8 (record "Run route-8"):
 - Hold misses by 11.0 ps at SS (1 endpoint) and 7.9 ps at FF (7 endpoints). The repair on the routed database, meant for them, is not in the flow: its detailed route's first pass visits the whole die, and its first two passes on route-6's database took 37 and 32 minutes and left 933 violations.
 - The port-register window misses at every corner (82.3 ps at FF against 47.15 ps), and 59 pins at SS miss the slew limit, now on inputs of leaf clock buffers.
 - Sign-off's power and IR drop did not run on route-8. The project's power check, run on route-8's layout with the two buffer inputs reconnected in the netlist only, gives 5.8% at idle and 36.2% at quarter load (TT, standard cells), with the bench windows passing on that netlist; these are estimates until a layout with the fix is signed off. IR drop stands at route-6's.
-- Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. No directed test has been written for a survivor of an earlier draw, a clock gate's test enable held on in functional mode.
+- Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
 
 Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 2 (leaf reach, which met the clock pin slew; port window still open), slew 2, power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
@@ -73,11 +73,11 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 ## Using the repository
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd); side by side, on a machine that was building route-8 at the same time, 2,156 s (d5cce26). CI has not been timed side by side on a quiet machine.
+The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd). Side by side, on a machine that was running other jobs at the same time, they took 2,156 s at d5cce26 and 1,709 s at 333ee32, which added the scan stitching check. CI has not been timed side by side on a quiet machine.
 
 `make signoff` builds the layout to GDS on 14 threads, the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-8, one `make signoff` from a clean checkout of 167e815 into an empty build folder, took 14,722 s (4 h 5 min) on this machine: 13,007 s for the layout, 1 h 56 min of it in detailed route, and 1,715 s for the views, own checks and sign-off beside each other (runs/reports/route-8-steps.txt).
 
-Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `report-place`, `picture-final`, `power-report` (routed power at idle, quarter and full load at TT, SS and FF, with clock tree, registers, logic and macros apart), `do-route-eco` (the repair on the routed database, opt-in with `ROUTE_ECO=1`), and the checks `check-floorplan`, `check-shares`, `check-resets`, `check-power-sources`, `check-reset-x`, `check-scan`, `check-power`, `check-views`, `check-scan-order`, each with a `-bad` form that must see the check fail, as do `power-report-bad` and `check-route-eco-bad`.
+Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `report-place`, `picture-final`, `power-report` (routed power at idle, quarter and full load at TT, SS and FF, with clock tree, registers, logic and macros apart), `do-route-eco` (the repair on the routed database, opt-in with `ROUTE_ECO=1`), `power-se-stuck` (the power check with one clock gate's test enable held on), and the checks `check-floorplan`, `check-shares`, `check-resets`, `check-power-sources`, `check-reset-x`, `check-scan`, `check-power`, `check-views`, `check-scan-order`, each with a `-bad` form that must see the check fail, as do `power-report-bad` and `check-route-eco-bad`.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and rumur for `make model`. `build/` is a scratch folder and can be a link to a cache.
 
