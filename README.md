@@ -73,7 +73,7 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 ## Using the repository
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd). Side by side, on a machine that was running other jobs at the same time, they took 2,156 s at d5cce26 and 1,709 s at 333ee32, which added the scan stitching check. CI has not been timed side by side on a quiet machine.
+The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd). Side by side they took 1,593 s (26.5 minutes) on 8 cores from a clean checkout of 300df0a with an empty HOME and no other job on the machine, including the scan stitching check added in 333ee32. The flow through placement is most of it (about 16 minutes), so CI stays above the 20 minutes it aims at.
 
 `make signoff` builds the layout to GDS on 14 threads, the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-8, one `make signoff` from a clean checkout of 167e815 into an empty build folder, took 14,722 s (4 h 5 min) on this machine: 13,007 s for the layout, 1 h 56 min of it in detailed route, and 1,715 s for the views, own checks and sign-off beside each other (runs/reports/route-8-steps.txt).
 
