@@ -357,6 +357,53 @@ proc ::clock_balance::root_pins { registers } {
   return $found
 }
 
+# Shift each leaf buffer toward the target
+# Branch moves leave the leaves of one gate as far apart as their wires make them: the return
+# register's 512 flops under one gate spanned 80 ps at the slow corner on route-9's tree. Each leaf
+# buffer is taken by the mean of its own registers, gets delay stages in front of it when early,
+# and moves up one buffer when late.
+proc ::clock_balance::leaf_pass { clock threshold } {
+  variable target
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { [dict size $target] } {
+    set means $target
+  }
+  set groups [dict create]
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+      continue
+    }
+    dict lappend groups [[$driver getInst] getName] $pin
+  }
+  set removals {}
+  set additions {}
+  set block [ord::get_db_block]
+  dict for {leaf members} $groups {
+    set need [dict create]
+    dict for {corner mean} $means {
+      set sum 0.0
+      foreach pin $members {
+        set sum [expr { $sum + [dict get $pins $pin $corner] }]
+      }
+      dict set need $corner [expr { $mean - $sum / [llength $members] }]
+    }
+    if { [tcl::mathfunc::max {*}[lmap value [dict values $need] { expr { abs($value) } }]] < $threshold } {
+      continue
+    }
+    set input [[$block findInst $leaf] findITerm A]
+    lassign [plan $clock $input $need 1] up count
+    if { $up == 0 && $count == 0 } {
+      continue
+    }
+    lappend removals $input $up
+    lappend additions $input $count
+  }
+  puts "Clock balance: [expr { [llength $additions] / 2 }] leaf buffers moved"
+  return [apply_moves $removals $additions]
+}
+
 # Print the spread of register arrivals at each corner, and return the count beyond the limit
 proc ::clock_balance::report { clock label limit } {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -396,6 +443,15 @@ proc ::clock_balance::run { clock passes macro_offset } {
     detailed_placement
     estimate_parasitics -placement
     set outside [report $clock "pass $i" 30e-12]
+    if { $changes == 0 } {
+      break
+    }
+  }
+  for { set i 1 } { $i <= $::env(CLOCK_LEAF_PASSES) } { incr i } {
+    set changes [leaf_pass $clock 15e-12]
+    detailed_placement
+    estimate_parasitics -placement
+    report $clock "leaf pass $i" 30e-12
     if { $changes == 0 } {
       break
     }

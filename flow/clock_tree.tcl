@@ -6,6 +6,10 @@ source /opt/signoff/sdc.tcl
 # Bound every register's distance from its leaf buffer
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
+# Bound every trunk net's fanout and span
+source [file join [file dirname [info script]] clock_trunks.tcl]
+::clock_trunks::run
+
 # Balance the gated branches against the mean arrival
 # Port budgets count from the mean arrival at the registers, and sign-off wants every register on
 # a port path within 30 ps of it at both corners, so each branch is measured the same way.

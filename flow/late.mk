@@ -30,6 +30,18 @@ export CTS_BUF_DISTANCE = 30
 # 10 um stayed under 45 ps. The tree builder leaves about 1,400 registers beyond 15 um.
 export CLOCK_LEAF_REACH = 15
 
+# Trunk bounds and leaf balancing, off
+# Trial t6 split every trunk net to at most 8 tree cells within 60 um (CLOCK_TRUNK_FANOUT = 8,
+# CLOCK_TRUNK_SPAN = 60) and balanced each leaf buffer on its own registers (CLOCK_LEAF_PASSES = 2).
+# On placement estimates the port registers came within -19 to +36 ps of the mean at the slow
+# corner (route-9's tree: -67 to +41 ps), but on global-route parasitics the clock spread to
+# 300 ps (route-9: 219 ps) and setup ended at -128.6 ps (route-9: -53.8 ps), so both stay off
+# (record "Run route-9", trial t6).
+export CLOCK_TRUNK_FANOUT = 0
+export CLOCK_TRUNK_SPAN = 60
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_PASSES = 0
+
 export CLOCK_BALANCE_PASSES = 6
 export SRAM_CLOCK_OFFSET = 0
 export CTS_SETUP_ITERATIONS = 1000

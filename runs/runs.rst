@@ -281,3 +281,25 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - not run
      -
      - route-8.rst
+   * - route-9
+     - 7b44315 (route-8's RTL and flow with the stitching fix 333ee32), clean checkout, ``make signoff``
+     - detailed route, stopped in its first optimization pass when the session landed
+     - 42,811
+     - -53.8 at global route
+     -
+     - -31.8 ps at global route
+     - 0
+     - 22,500 after the first pass of detailed route
+     -
+     - route-9.rst
+   * - t6
+     - route-9's placement, trunk bounds and leaf balancing in the tree step
+     - global route
+     - 42,811
+     - -128.6 at global route (+5.1 after the tree's repair)
+     -
+     - +1.1 ps at global route (-4.3 ps after the tree's repair, 3,580 hold cells)
+     - 0
+     - not run
+     -
+     - route-9.rst

@@ -8,7 +8,7 @@ The picture is the routed layout of run route-8 (signal wires on M2 to M7 withou
 
 ## Targets and results
 
-The figures come from run route-8, one `make signoff` from a clean checkout of commit 167e815 into an empty build folder with an empty HOME (record "Run route-8"), unless a row names another run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: route-8's verdict is SIGNOFF FAIL. Besides the open timing, clock and slew items, its final netlist is wrong in two buffer inputs, which the scan stitching after the clock tree had moved (fixed in 333ee32, not yet laid out), so equivalence, the RTL match and the gate-level runs fail, and power and IR drop could not be measured on it. No release has been made.
+The figures come from run route-8, one `make signoff` from a clean checkout of commit 167e815 into an empty build folder with an empty HOME (record "Run route-8"), unless a row names another run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: route-8's verdict is SIGNOFF FAIL. Besides the open timing, clock and slew items, its final netlist is wrong in two buffer inputs, which the scan stitching after the clock tree had moved (fixed in 333ee32, not yet laid out), so equivalence, the RTL match and the gate-level runs fail, and power and IR drop could not be measured on it. No release has been made: route-9, a clean-checkout `make signoff` of 7b44315 meant as the release run, was still in detailed route when its session had to land, so it has stage figures only (record "Run route-9 and trial t6").
 
 | Target | Specification | Measured (run route-8) | Status |
 |---|---|---|---|
@@ -59,11 +59,11 @@ Open, from route-8 (record "Run route-8"):
 - The final netlist of route-8 is wrong in two buffer inputs. The stitching of the scan chains along the clock leaves moved the input of the buffer between a chain's last flop and its scan output, and in two chains that buffer also fed L2 queue data registers. Sign-off's equivalence check found it; the stitching now stops at the first shared net and checks that no functional pin changed its driver (333ee32, `make check-scan-order`, in CI). No layout has been built with the fix.
 - Setup at SS misses by 85.8 ps on input paths, where hold cells placed at the tree step and at global route take up to 416 ps (input ports have a minimum delay of 0 from the mean clock arrival). The slot-load miss of route-6 is gone, and TT and FF gained 57 and 86 ps.
 - Hold misses by 11.0 ps at SS (1 endpoint) and 7.9 ps at FF (7 endpoints). The repair on the routed database, meant for them, is not in the flow: its detailed route's first pass visits the whole die, and its first two passes on route-6's database took 37 and 32 minutes and left 933 violations.
-- The port-register window misses at every corner (82.3 ps at FF against 47.15 ps), and 59 pins at SS miss the slew limit, now on inputs of leaf clock buffers.
+- The port-register window misses at every corner (82.3 ps at FF against 47.15 ps), and 59 pins at SS miss the slew limit, now on inputs of leaf clock buffers. Read on route-9's stage databases, the window is set at global route: whole gated branches balanced on placement estimates land up to 58 ps (route-9) and 68 ps (trial t6) from the mean at global route, and route-9's clock spread at SS doubles from 114 ps after the tree to 219 ps. The return register's branch, whose 512 flops span the die, has trunk nets of 117 and 125 um whose far leaves come 98 ps after the near ones on placement estimates. Balancing the branches again on global-route parasitics has not been run.
 - Sign-off's power and IR drop did not run on route-8. The project's power check, run on route-8's layout with the two buffer inputs reconnected in the netlist only, gives 5.8% at idle and 36.2% at quarter load (TT, standard cells), with the bench windows passing on that netlist; these are estimates until a layout with the fix is signed off. IR drop stands at route-6's.
 - Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
 
-Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 2 (leaf reach, which met the clock pin slew; port window still open), slew 2, power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
+Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (leaf reach, which met the clock pin slew; port window still open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are now in the flow but off), slew 2, power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
 `runs/signoff.csv` holds route-8's figures, written by its `make signoff` with `--record`, and `signoff/pending` lists route-8's misses.
 
@@ -73,7 +73,7 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 ## Using the repository
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd). Side by side they took 1,593 s (26.5 minutes) on 8 cores from a clean checkout of 300df0a with an empty HOME and no other job on the machine, including the scan stitching check added in 333ee32. The flow through placement is most of it (about 16 minutes), so CI stays above the 20 minutes it aims at.
+The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement, and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs. Run one after another these steps took 1,776 s on 8 cores (clean checkout of df8c6cd). Side by side they took 1,593 s (26.5 minutes) on 8 cores from a clean checkout of 300df0a with an empty HOME and no other job on the machine, including the scan stitching check added in 333ee32, and the CI service's run of 7b44315 took 916 s, within the 20 minutes that CI aims at. The flow through placement is most of it (about 16 minutes on this machine).
 
 `make signoff` builds the layout to GDS on 14 threads, the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-8, one `make signoff` from a clean checkout of 167e815 into an empty build folder, took 14,722 s (4 h 5 min) on this machine: 13,007 s for the layout, 1 h 56 min of it in detailed route, and 1,715 s for the views, own checks and sign-off beside each other (runs/reports/route-8-steps.txt).
 
