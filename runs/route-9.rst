@@ -90,6 +90,8 @@ Overflow, wire length                          0, 764,493 um                    
 
 **Reading.** The trunk bounds did what they were meant to do inside the return register's branch: the nets that feed its leaf buffers span at most 29 um (the two trunk nets above them still span 107 and 111 um, with 4 and 7 loads too far apart to group), and on global-route parasitics 24 of its 26 leaf buffers switch within 23 ps of each other (1,120 to 1,143 ps). The other two, nearest the old trunk's driver, had kept one more level on placement estimates and come 35 ps after them. But whole branches moved against each other. The return register's gate itself switches 61 ps later at global route than on placement estimates (886 to 948 ps), while the mean rises 17 ps, so the whole branch lands 41.5 ps late on average, and the request queue's control branch of entry 1 lands 68 ps late. The leaf and gate passes had balanced those branches on placement estimates, which global route does not keep. In route-9 the same drift is there (its spread doubles from 114 to 219 ps at global route) but it partly cancels against the early far side of the return branch. Setup at global route is worse in t6 on the L2 queue's slot data inputs; those paths were not read.
 
+**Slew.** The trunk bounds were also meant for route-8's slew misses, which sat on the inputs of the far leaf buffers of the return register's 125 um trunk net. With global-route parasitics OpenROAD's own check (``report_check_types -max_slew -violators``, both corners) finds 77 pins over 320 ps in route-9 (worst 515.6 ps, on a logic input; 13 of them clock cells) and 26 in trial t6. But t6's worst are worse: the leaf pass had moved three late leaf buffers up one level, onto ``clknet_1_1_0__37500_``, a trunk net of the tree's top levels with 9 loads, where one of them hangs 94 um from the net's driver, and their inputs see 634 to 638 ps. A move up can undo a trunk bound, so a leaf pass should only add delay.
+
 **What follows.** The spread that matters at sign-off comes in at global route, not at the tree, and it comes whole branch by branch. Balancing the gated branches again on global-route parasitics, before global route's repair, is the step that would correct it; a session of its own can read the global route back from the database (``estimate_parasitics -global_routing`` on ``5_1_grt.odb`` worked for this record). With that step in place, the trunk bounds can be tried again, since they remove the within-branch spread that a branch move cannot. Neither was run.
 
 Not run

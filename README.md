@@ -63,7 +63,7 @@ Open, from route-8 (record "Run route-8"):
 - Sign-off's power and IR drop did not run on route-8. The project's power check, run on route-8's layout with the two buffer inputs reconnected in the netlist only, gives 5.8% at idle and 36.2% at quarter load (TT, standard cells), with the bench windows passing on that netlist; these are estimates until a layout with the fix is signed off. IR drop stands at route-6's.
 - Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
 
-Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (leaf reach, which met the clock pin slew; port window still open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are now in the flow but off), slew 2, power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
+Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (leaf reach, which met the clock pin slew; port window still open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are now in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
 `runs/signoff.csv` holds route-8's figures, written by its `make signoff` with `--record`, and `signoff/pending` lists route-8's misses.
 
