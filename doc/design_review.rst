@@ -3,7 +3,7 @@ Tunduru-L1D design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". A later change to the architecture gets the same review, and the third table holds those.
 
-Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-6 is the last whole ``make signoff`` (commit 5c6eed8, which holds the RTL of b201767). Its sign-off groups, its own checks and its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and on the routed netlist, from three random flop states and from all ones) ran on that RTL, which predates LC-7 to LC-13, and none of them has been repeated on a later layout. On this revision the own checks ``check-resets`` and ``check-reset-x`` and the ``gatesim`` runs on the synthesized netlist were run again, and they pass. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and on this revision the testbench passes at 48 and at 32 entries.
+Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-8 is the last whole ``make signoff`` that reached a verdict (commit 167e815, with the RTL of 3c8f529, which holds LC-7 to LC-14). Its gate-level runs of the testbench on the synthesized netlist (the ``gatesim`` group: every run from three random flop states and from all ones) passed, and those on its routed netlist failed on a scan stitching fault in two buffer inputs, fixed in 333ee32 and not yet laid out to the end (route-9 stopped in detailed route). Route-6 (commit 5c6eed8, with the RTL of b201767, before LC-7) is the last layout whose routed netlist passed every gate-level run, equivalence and the RTL match. On this revision the own checks ``check-resets`` and ``check-reset-x`` and the ``gatesim`` runs on the synthesized netlist were run again, and they pass. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and on this revision the testbench passes at 48 and at 32 entries.
 
 First review
 ------------
@@ -76,7 +76,7 @@ First review
      - The valid inputs end on root clock gates whose clocks arrive about 120 ps early, beyond the 47 ps or 30 ps allowed from the mean clock arrival on port paths.
      - high
      - Root enables come from registered state only. A wake flop at each port opens its gate for the next cycle.
-     - ``idle`` (each port's first transfer after idle, one cycle after its valid). Route-6's sign-off timed the port paths and found 285 of 5,039 port registers at SS more than 47 ps from the mean clock arrival (94 ps at worst), which is open. The request queue's entry gates of LC-11 have not been timed on a layout.
+     - ``idle`` (each port's first transfer after idle, one cycle after its valid). Route-6's sign-off timed the port paths and found 285 of 5,039 port registers at SS more than 47 ps from the mean clock arrival (94 ps at worst), which is open. Route-8's sign-off, with the request queue's group gates of LC-14 in place of LC-11's entry gates, found 466 at SS (70.5 ps at worst) and 322 at FF (82.3 ps), still open (record "Run route-8").
    * - DR-13
      - The IR analysis could take the average of about 4.2 enabled data macros instead of all eight.
      - low
