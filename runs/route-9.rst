@@ -92,7 +92,7 @@ Overflow, wire length                          0, 764,493 um                    
 
 **Slew.** The trunk bounds were also meant for route-8's slew misses, which sat on the inputs of the far leaf buffers of the return register's 125 um trunk net. With global-route parasitics OpenROAD's own check (``report_check_types -max_slew -violators``, both corners) finds 77 pins over 320 ps in route-9 (worst 515.6 ps, on a logic input; 13 of them clock cells) and 26 in trial t6. But t6's worst are worse: the leaf pass had moved three late leaf buffers up one level, onto ``clknet_1_1_0__37500_``, a trunk net of the tree's top levels with 9 loads, where one of them hangs 94 um from the net's driver, and their inputs see 634 to 638 ps. A move up can undo a trunk bound, so a leaf pass should only add delay.
 
-**What follows.** The spread that matters at sign-off comes in at global route, not at the tree, and it comes whole branch by branch. Balancing the gated branches again on global-route parasitics, before global route's repair, is the step that would correct it; a session of its own can read the global route back from the database (``estimate_parasitics -global_routing`` on ``5_1_grt.odb`` worked for this record). With that step in place, the trunk bounds can be tried again, since they remove the within-branch spread that a branch move cannot. Neither was run.
+**What follows.** The spread that matters at sign-off comes in at global route, not at the tree, and it comes whole branch by branch. Balancing the gated branches again on global-route parasitics, before global route's repair, is the step that would correct it; a session of its own can read the global route back from the database (``estimate_parasitics -global_routing`` on ``5_1_grt.odb`` worked for this record). The step before it, which stopped with EST-0104 when it was first tried, was tried once more in such a session on route-9's global-route database: with ``detailed_placement`` run once first, a delay buffer inserted in front of the return register's gate between ``global_route -start_incremental`` and ``-end_incremental`` gave no error, and the parasitics read again afterwards. Whether the new net got its global route was not checked, and before the first ``detailed_placement`` the insertion crashed in the legaliser (signal 8 in ``dpl::Opendp::pointOffMacro``). With that step in place, the trunk bounds can be tried again, since they remove the within-branch spread that a branch move cannot. Neither was run.
 
 Not run
 -------
