@@ -56,14 +56,14 @@ Closed: the specification, interface, design review and protocol documents; the 
 
 Open, from route-8 (record "Run route-8"):
 
-- The final netlist of route-8 is wrong in two buffer inputs. The stitching of the scan chains along the clock leaves moved the input of the buffer between a chain's last flop and its scan output, and in two chains that buffer also fed L2 queue data registers. Sign-off's equivalence check found it; the stitching now stops at the first shared net and checks that no functional pin changed its driver (333ee32, `make check-scan-order`, in CI). No layout has been built with the fix.
+- The final netlist of route-8 is wrong in two buffer inputs. The stitching of the scan chains along the clock leaves moved the input of the buffer between a chain's last flop and its scan output, and in two chains that buffer also fed L2 queue data registers. Sign-off's equivalence check found it; the stitching now stops at the first shared net and checks that no functional pin changed its driver (333ee32, `make check-scan-order`, in CI). Route-9 carries the fix and stopped in detailed route, so no finished layout has it yet.
 - Setup at SS misses by 85.8 ps on input paths, where hold cells placed at the tree step and at global route take up to 416 ps (input ports have a minimum delay of 0 from the mean clock arrival). The slot-load miss of route-6 is gone, and TT and FF gained 57 and 86 ps.
 - Hold misses by 11.0 ps at SS (1 endpoint) and 7.9 ps at FF (7 endpoints). The repair on the routed database, meant for them, is not in the flow: its detailed route's first pass visits the whole die, and its first two passes on route-6's database took 37 and 32 minutes and left 933 violations.
 - The port-register window misses at every corner (82.3 ps at FF against 47.15 ps), and 59 pins at SS miss the slew limit, now on inputs of leaf clock buffers. Read on route-9's stage databases, the window is set at global route: whole gated branches balanced on placement estimates land up to 58 ps (route-9) and 68 ps (trial t6) from the mean at global route, and route-9's clock spread at SS doubles from 114 ps after the tree to 219 ps. The return register's branch, whose 512 flops span the die, has trunk nets of 117 and 125 um whose far leaves come 98 ps after the near ones on placement estimates. Balancing the branches again on global-route parasitics has not been run.
 - Sign-off's power and IR drop did not run on route-8. The project's power check, run on route-8's layout with the two buffer inputs reconnected in the netlist only, gives 5.8% at idle and 36.2% at quarter load (TT, standard cells), with the bench windows passing on that netlist; these are estimates until a layout with the fix is signed off. IR drop stands at route-6's.
 - Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
 
-Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (leaf reach, which met the clock pin slew; port window still open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are now in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
+Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (the leaf reach, and the output region released after global placement so that the leaf step leaves no register beyond reach, which together met the clock pin slew in route-8 and left the port window open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are now in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
 `runs/signoff.csv` holds route-8's figures, written by its `make signoff` with `--record`, and `signoff/pending` lists route-8's misses.
 
