@@ -1,7 +1,7 @@
 Run route-9 and trial t6: the clock spread from placement estimates to global route
 ===================================================================================
 
-Route-9 is one ``make signoff`` from a fresh clone of 7b44315 into an empty build folder, with an empty HOME, on 14 threads. It is route-8's flow with the scan stitching fix (333ee32), and it was meant as the release run. It did not reach sign-off in its session: detailed route was still in its second pass when the session had to land, so route-9 has no sign-off figures, no power, no views and no verdict. Its figures below are OpenROAD's own at the stage named, at SS and FF in func mode, with placement estimates for the clock tree and global-route parasitics from global route on.
+Route-9 is one ``make signoff`` from a fresh clone of 7b44315 into an empty build folder, with an empty HOME, on 14 threads. It is route-8's flow with the scan stitching fix (333ee32), and it was meant as the release run. It did not reach sign-off in its session: detailed route was in its third optimization pass when the session had to land, so route-9 has no sign-off figures, no power, no views and no verdict. Its figures below are OpenROAD's own at the stage named, at SS and FF in func mode, with placement estimates for the clock tree and global-route parasitics from global route on.
 
 Trial t6 ran the clock tree and global route again on route-9's placed database, with the trunk bounds and leaf balancing of flow/clock_trunks.tcl and flow/clock_balance.tcl. It is the third attempt on the port-register window. Both are in the flow and off (``CLOCK_TRUNK_FANOUT = 0``, ``CLOCK_LEAF_PASSES = 0``), because global route undid what the tree step gained.
 
@@ -35,7 +35,7 @@ Global-route step                              53 min 29 s                      
 
 Up to the tree the two runs agree, as they should: the stitching fix changes which pins move, not the placement. Route-9's hold after global route is worse than route-8's, and its worst endpoint is the same input path into the fill unit's data register.
 
-Placement took 32 min 19 s, the tree step 16 min 23 s and global route 66 min 28 s on 14 threads. Detailed route's first pass took 64 min 35 s and left 22,500 violations, and its first optimization pass was at 60% with 12,138 after 43 minutes. From 11:13 to 14:04 trial t6 ran beside it on 2 to 3 threads, and its pin access alone took 44 minutes, so route-9's detailed route ran with less of the machine than route-8's.
+Placement took 32 min 19 s, the tree step 16 min 23 s and global route 66 min 28 s on 14 threads. Detailed route's first pass took 64 min 35 s and left 22,500 violations, its first optimization pass 78 min 16 s and left 3,050, and its second 51 min 5 s and left 2,057; the third was at 20% when the session landed, 3 h 30 min into detailed route, against route-8's 1 h 56 min for the whole of it. From 11:13 to 14:04 trial t6 ran beside it on 2 to 3 threads, and its pin access alone took 44 minutes, so route-9's detailed route ran with less of the machine than route-8's.
 
 The return register's branch
 ----------------------------

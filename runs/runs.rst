@@ -283,13 +283,13 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - route-8.rst
    * - route-9
      - 7b44315 (route-8's RTL and flow with the stitching fix 333ee32), clean checkout, ``make signoff``
-     - detailed route, stopped in its first optimization pass when the session landed
+     - detailed route, in its third optimization pass when the session landed
      - 42,811
      - -53.8 at global route
      -
      - -31.8 ps at global route
      - 0
-     - 22,500 after the first pass of detailed route
+     - 2,057 router violations after detailed route's second optimization pass
      -
      - route-9.rst
    * - t6
