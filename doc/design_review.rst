@@ -41,7 +41,7 @@ First review
      - At full load every issue slot is used, and a replay that stops issue after 4 cycles costs about 5.6 slots in 128 cycles, so the offered load cannot be taken.
      - medium
      - Fill beats, replays and acknowledgements wait for free cycles. Issue stops only after one has waited 16 cycles.
-     - ``workload`` at 25% stores (0.933 of 0.937 requests per cycle on this revision, at least 98% required). The same run at 0, 10, 25 and 50% stores with ``+store_percent`` at seeds 1 to 5, outside the list of runs, after LC-12 (lowest 0.926). ``stream`` holds every acknowledgement and replay to its bound while hits go on.
+     - ``workload`` at 25% stores (0.933 of 0.937 requests per cycle on this revision, at least 98% required). The same run at 0, 10, 25 and 50% stores with ``+store_percent`` at seeds 1 to 5, outside the list of runs, after LC-12 (lowest 0.926). ``stream`` holds every acknowledgement and replay to its bound while hits go on. ``fills`` (``fill_install_held``) holds an install with stores and probes to its set in every cycle and checks that issue stops for it.
    * - DR-6
      - A core reset clears a probe before its acknowledgement, and the directory waits forever. A store acknowledged before L2 took it is lost at the reset.
      - high
@@ -61,7 +61,7 @@ First review
      - MBIST starts while a load hit is in D, and the hit returns March data. A queued load issues after the start and installs a line during the run.
      - high
      - The start closes ``req_ready`` and drains everything before the valid bits are cleared and the multiplexers switch. ``req_ready`` rises two cycles after they switch back.
-     - ``mbist`` (a start with requests queued, under traffic and probes, at each offset of a burst of requests, and behind a stream of back-to-back hits, with probes at every offset around the start and the end)
+     - ``mbist`` (a start with requests queued, under traffic and probes, at each offset of a burst of requests, and behind a stream of back-to-back hits, with probes at every offset around the start and the end, and ``mbist_probe_at_drain`` with two probes at every offset over the end of a drain that a held fill keeps open)
    * - DR-10
      - With the MBIST select held constant in both at-speed modes, no mode times a change of the register that drives about 1,800 multiplexer selects.
      - medium
@@ -304,7 +304,7 @@ No bench run reached rule 12: with the rule removed, all 12 runs passed. The ``r
 Mutant survivors
 ----------------
 
-The sign-off mutant draw on the RTL with replays from the data macros and the finer clock gates left three survivors of the 30 mutants drawn over all modules (3, 10 and 22) and four of the 20 drawn in control logic (91, 95, 97 and 108), in the run ``signoff run signoff/tunduru_l1d.toml --only mutants``. Two of them now fail a testbench run. Three change nothing that a port can show, for the reasons given in the table, and each of them was run against a directed test that would show it. Two change only timing, which no run checks to the cycle in those cases. Mutant numbers are those of the sign-off draw, whose seed is the default. With the new tests, ``signoff run signoff/tunduru_l1d.toml --only bench,coverage,mutants`` catches 90.0% of all mutants and 90.0% of the control mutants (90.0% and 80.0% before), and coverage is 99.2% of lines and 98.3% of branches.
+The sign-off mutant draw on the RTL with replays from the data macros and the finer clock gates left three survivors of the 30 mutants drawn over all modules (3, 10 and 22) and four of the 20 drawn in control logic (91, 95, 97 and 108), in the run ``signoff run signoff/tunduru_l1d.toml --only mutants``. Three of them now fail a testbench run. Three change nothing that a port can show, for the reasons given in the table, and each of them was run against a directed test that would show it. One (22) changes only timing that no requirement fixes. Mutant numbers are those of the sign-off draw, whose seed is the default. With the tests for 91 and 108, ``signoff run signoff/tunduru_l1d.toml --only bench,coverage,mutants`` catches 90.0% of all mutants and 90.0% of the control mutants (90.0% and 80.0% before), and coverage is 99.2% of lines and 98.3% of branches. That group has not been run since the tests for 22 and 97 were added. Each of those two mutants was applied by hand to a copy of the RTL and run in Verilator with the testbench run that holds its test, with the results given in its row.
 
 .. list-table::
    :header-rows: 1
@@ -336,12 +336,12 @@ The sign-off mutant draw on the RTL with replays from the data macros and the fi
      - The carried value can be 1 only when entry 17 and a lower entry match the CAM line at once. Two valid entries never hold one line, because a second miss to a line merges or is rejected (document "Tunduru-L1D interface", Two misses to one set), so the value dropped is always 0. The look-ahead itself is now exercised at every entry index by the three back-to-back loads in ``races``.
    * - 22
      - ``l1d_tagpipe``: ``drained_q`` may rise while a probe is in T.
-     - the March starts up to two cycles early
-     - The probe in T has already read and compared its tags, and it acknowledges with the same result. The valid bits that its D stage would clear are cleared by the drain at the same edge. Only the start of the March, and with it ``MBIST_DONE`` and the rise of ``req_ready`` after the run, move one or two cycles earlier. The interface gives the run length as about 2,567 cycles plus the drain, and ``mbist`` does not time the run to the cycle, so the mutant survives. This outcome is argued from the RTL and was not traced in simulation.
+     - no change at the ports, the March starts two cycles early
+     - Directed test: ``mbist`` (``mbist_probe_at_drain``). A miss whose fill L2 holds back keeps the drain open after the start. Two probes of valid lines, one edge apart, follow the release of the fill at each of 18 offsets, so that in one run the first probe is in T as the core becomes quiet and the second arrives after it. The case checks what the interface defines: a probe served as usual is acknowledged with hit 1 within its bound, a probe that arrives once the block is quiet waits for the March and is acknowledged with hit 0 after it, probes hit up to one offset and miss from there on, the run ends with DONE and PASS, and the line filled during the drain misses after the run. The documents do not give the number of cycles from the end of the drain to the start of the March, and they give the run only as about 2,567 cycles plus the drain, so the case does not time them. The case fails on two broken copies of the RTL, one in which the drain ignores a probe in I and one in which probes are held back only once the drain is done: a probe at one offset hits in one run and misses in the other, and no run has the first probe served and the second waiting. The other cases of ``mbist`` pass both copies. On the RTL the first probe is in flight at the end of the drain at offset 9, and the waiting probe is acknowledged 3 cycles after it. The mutant passes the case in simulation, with the waiting probe acknowledged 1 cycle after the first. It also passes ``races`` and ``fills``. The probe in T has already read and compared its tags. Its result is taken at the edge at which ``select_q`` rises, so the probe unit's answer of hit 0 during the run never reaches it, and the drain clears the valid bits at that same edge, together with the probe's own clear. Only the start of the March moves, and with it the acknowledgement of probes that wait for it, ``MBIST_DONE`` and the rise of ``req_ready`` after the run. The mutant is therefore equivalent at the ports apart from that timing.
    * - 97
      - ``l1d_fill``: ``walk_waiting_q`` inverted in the starvation term of the merged-load walk.
-     - issue stalls in other cycles
-     - Issue stops while the oldest walk is 16 cycles old but not held, and does not stop for an install held 16 cycles by stores or probes to its set. An install cannot be held for ever without the stop, because a load to its line is rejected while the entry is closed and holds back the requests behind it, so the stores that hold the install stop coming. Every outcome stays the same and only latency changes. ``workload`` measures the request rate (at least 98% of the offered rate) but no run times a held install, so the mutant survives. This outcome is argued from the RTL and was not traced in simulation.
+     - caught by ``fills``
+     - Directed test: ``fills`` (``fill_install_held``). A load misses, L2 holds the second beat for 40 cycles, and stores to eight other lines of the set are offered at every edge from six cycles before that beat, alone or with a probe of another line of the set every fourth cycle. A store or probe of the set is then in T in every cycle and holds the install (rule 5). Issue must stop once the oldest walk has waited 16 cycles, so the line is installed within 20 cycles of the beat's acceptance (2 to write the beat, 16 of waiting and 2 to drain issue). A probe of the line 28 cycles after the beat must be acknowledged with hit 1. With stores alone, some edge up to 24 cycles after the beat must take no store, because the stop fills the four-entry request queue. On the RTL the first edge without a store is 22 cycles after the beat, and every probe hits. The mutant fails the case in simulation in all four variants (6 failures): the probe finds the entry still pending and is acknowledged with hit 0, so the line is not installed, and with stores alone a store is taken at every edge. The earlier reason for its survival, that only latency changes, therefore did not hold. Without the stop the hold ends only in a cycle with no store or probe of the set in T, for example when a load to the line is rejected and holds back the requests behind it. The ports do not show whether a store or probe of the set was in T in every cycle of the case. The mutant's failure shows that it was on this revision, but a later change that leaves a gap in the stream would let the case pass without reaching the stop.
 
 The survivor said earlier to show nothing at the ports, a clock gate's test enable stuck on in functional mode, is not in this draw. Its directed test, ``make power-se-stuck``, ties the test enable of one clock gate high in the final database and runs the power check on it. It ran on route-8's layout with the two buffer inputs of its stitching fault reconnected in the netlist (record "Run route-8"), once with the request queue's unit gate and once with all 192 gates:
 

@@ -3435,6 +3435,94 @@ module tb_tunduru_l1d;
       fail($sformatf("reading back every column of two full sets caused %0d misses, expected none", total_misses - base));
   endtask
 
+  // Install held by stores and probes to its set for longer than 16 cycles. The second beat is
+  // written two edges after it is accepted, and its walk is the oldest from then on. Once that walk
+  // has waited 16 cycles, issue stops and drains in two cycles, so the line is valid for any lookup
+  // after that. With requests offered at every edge, the stop also fills the four-entry request queue
+  // within four more edges, so req_ready falls. Probes take issue slots of their own and lower
+  // req_ready at other edges, so that check is made only where stores alone hold the install.
+  localparam int INSTALL_BOUND = 2 + 16 + 2;
+  localparam int INSTALL_STOP_BOUND = INSTALL_BOUND + 4;
+
+  task automatic fill_install_held();
+    int cases;
+    cases = 0;
+    note("fills: an install held by back-to-back stores and probes to its set (starvation stop)");
+    for (int with_probes = 0; with_probes < 2; with_probes++)
+      for (int first_half = 0; first_half < 2; first_half++) begin
+        line_t line;
+        line_t others[$];
+        longint base;
+        longint planned_beat;
+        longint beat;
+        longint stop;
+        int accepted_index;
+        bit seen;
+        line = new_line(52 + cases);
+        for (int i = 0; i < 8; i++)
+          others.push_back(new_line(52 + cases));
+        cases++;
+
+        // Send a miss whose second beat L2 holds back until the stream has started
+        base = total_misses;
+        fill_plans.delete();
+        push_plan(first_half, 2, 40);
+        push_load(half_of(line, first_half));
+        wait_until_misses(base + 1);
+        planned_beat = model.last_miss[line] + 40;
+
+        // Send stores to other lines of the set from before the beat to well past the bound
+        for (int i = 0; i < 56; i++)
+          push_store(half_of(others[i % 8], i % 2), planned_beat - 6);
+        if (with_probes)
+          for (int i = 0; i < 12; i++)
+            push_probe(others[(i + 3) % 8], planned_beat - 4 + 4 * i);
+        push_probe(line, planned_beat + INSTALL_BOUND + 8);
+
+        probe_log.delete();
+        acceptance_log.delete();
+        log_probes = 1'b1;
+        log_acceptance = 1'b1;
+        wait_idle();
+        log_probes = 1'b0;
+        log_acceptance = 1'b0;
+        beat = last_beat_of[line];
+
+        // Find the first edge after the beat at which no store was accepted
+        stop = -1;
+        accepted_index = 0;
+        for (longint t = beat + 1; t <= beat + INSTALL_STOP_BOUND && stop < 0; t++) begin
+          while (accepted_index < acceptance_log.size() && acceptance_log[accepted_index] < t)
+            accepted_index++;
+          if (accepted_index >= acceptance_log.size() || acceptance_log[accepted_index] != t)
+            stop = t;
+        end
+        if (!with_probes && stop < 0)
+          fail($sformatf("stores to the set of line %h accepted at every edge up to %0d edges after its second beat: issue did not stop for the held install",
+                         line, INSTALL_STOP_BOUND));
+
+        // Check that the probe of the line finds it installed
+        seen = 1'b0;
+        foreach (probe_log[k])
+          if (probe_log[k].line == line) begin
+            seen = 1'b1;
+            note($sformatf("install held by %s: second beat at edge %0d, first edge without a store %0d edges later, probe of the line accepted %0d edges later, hit %0b",
+                           with_probes ? "stores and probes" : "stores", beat, stop < 0 ? -1 : stop - beat,
+                           probe_log[k].accepted - beat, probe_log[k].hit));
+            if (probe_log[k].accepted <= beat + INSTALL_BOUND)
+              fail($sformatf("bench: the probe of line %h was accepted %0d edges after its second beat, not more than %0d",
+                             line, probe_log[k].accepted - beat, INSTALL_BOUND));
+            else if (!probe_log[k].hit)
+              fail($sformatf("probe of line %h accepted %0d edges after its second beat acknowledged with hit 0: the install held by stores and probes to its set was not served within %0d cycles",
+                             line, probe_log[k].accepted - beat, INSTALL_BOUND));
+          end
+        if (!seen)
+          fail($sformatf("bench: no acknowledgement of the probe of line %h", line));
+        expect_misses(line, 1, "install held by its set");
+      end
+    fill_plans.delete();
+  endtask
+
   task automatic run_fills();
     clear_counters();
     fill_victim_choice();
@@ -3447,6 +3535,7 @@ module tb_tunduru_l1d;
     fill_pmt_full();
     fill_ways_reserved();
     fill_set_columns();
+    fill_install_held();
     check_counters("after the fill cases");
   endtask
 
@@ -4304,6 +4393,120 @@ module tb_tunduru_l1d;
     end
   endtask
 
+  // Probes around the end of the MBIST drain. A miss with its fill held keeps the drain open, so
+  // the end of the drain follows the release of the fill by a fixed number of edges and does not
+  // depend on the hclk crossing of the start. Two probes of valid lines follow the release at every
+  // offset over the end of the drain. A probe served as usual finds its line valid. One that
+  // arrives once the block is quiet waits for the March and is acknowledged with hit 0.
+  localparam int DRAIN_OFFSETS = 18;
+
+  task automatic mbist_probe_at_drain();
+    int last_hit;
+    int first_miss;
+    int boundary_runs;
+    note("MBIST: two probes of valid lines at every offset over the end of the drain");
+    last_hit = -1000;
+    first_miss = 1000;
+    boundary_runs = 0;
+    for (int offset = 0; offset < DRAIN_OFFSETS; offset++) begin
+      line_t valid_lines[2];
+      line_t slow_line;
+      longint base;
+      longint release_at;
+      longint deadline;
+      logic [31:0] status;
+      probe_record_t acks[2];
+      int found;
+
+      // Fill two valid lines and send a miss whose fill L2 holds back
+      for (int k = 0; k < 2; k++) begin
+        valid_lines[k] = new_line(40 + 8 * k + offset % 8);
+        push_load(half_of(valid_lines[k], k));
+      end
+      wait_idle();
+      slow_line = new_line(60);
+      held_lines[slow_line] = 1'b1;
+      base = total_misses;
+      push_load(half_of(slow_line, 0));
+      wait_until_misses(base + 1);
+      held_lines.delete(slow_line);
+
+      // Start the run, let req_ready fall, then release the fill with the probes behind it
+      mbist_window = 1'b1;
+      ahb_write(REG_CTRL, 32'h0000_0005);
+      wait_edges(40);
+      if (req_ready)
+        fail("req_ready high 40 cycles after MBIST_START, with the drain held by a fill");
+      release_at = edge_count + 1;
+      release_line_fills(slow_line, 0, 1, 2);
+      push_probe(valid_lines[0], release_at + offset);
+      push_probe(valid_lines[1], release_at + offset + 1);
+      probe_log.delete();
+      log_probes = 1'b1;
+
+      // Wait for the end of the run
+      deadline = edge_count + 6000;
+      wait_edges(2600);
+      status = '0;
+      while (status[1] !== 1'b1 && edge_count < deadline) begin
+        wait_edges(20);
+        ahb_read(REG_STATUS, status);
+      end
+      wait_idle();
+      log_probes = 1'b0;
+      model.cache_cleared();
+      mbist_window = 1'b0;
+      if (status[2:0] !== 3'b110 || status[28:16] !== '0)
+        fail($sformatf("STATUS %h after an MBIST run with probes at the end of the drain, expected DONE and PASS", status));
+
+      // Sort the two acknowledgements by offset from the release of the fill
+      found = 0;
+      foreach (probe_log[i])
+        for (int k = 0; k < 2; k++)
+          if (probe_log[i].line == valid_lines[k]) begin
+            acks[k] = probe_log[i];
+            found++;
+          end
+      if (found != 2) begin
+        fail($sformatf("MBIST drain offset %0d: %0d acknowledgements of the two probes, expected 2", offset, found));
+        continue;
+      end
+      for (int k = 0; k < 2; k++) begin
+        int at;
+        at = int'(acks[k].accepted - release_at);
+        if (acks[k].hit) begin
+          if (at > last_hit)
+            last_hit = at;
+          if (acks[k].acknowledged > acks[k].accepted + PROBE_BOUND)
+            fail($sformatf("probe of valid line %h accepted %0d edges after the fill release acknowledged with hit 1 %0d edges later, beyond the %0d of a probe served as usual",
+                           acks[k].line, at, acks[k].acknowledged - acks[k].accepted, PROBE_BOUND));
+        end else if (at < first_miss) begin
+          first_miss = at;
+        end
+      end
+      if (acks[0].hit && !acks[1].hit) begin
+        boundary_runs++;
+        note($sformatf("MBIST drain offset %0d: probe in flight at the end of the drain acknowledged with hit 1 at edge %0d, the waiting probe with hit 0 %0d edges later",
+                       offset, acks[0].acknowledged - release_at, acks[1].acknowledged - acks[0].acknowledged));
+        if (acks[1].acknowledged <= acks[0].acknowledged)
+          fail("the probe waiting for the March was acknowledged before the probe in flight at the end of the drain");
+      end
+
+      // Load the line filled during the drain, which misses because the run empties the cache
+      push_load(half_of(slow_line, 1));
+      wait_idle();
+      expect_misses(slow_line, 2, "line installed during the MBIST drain, loaded after the run");
+    end
+
+    // Check that probes hit until the block is quiet and miss from then on
+    if (last_hit >= first_miss)
+      fail($sformatf("a probe accepted %0d edges after the fill release hit, after one accepted at %0d missed", last_hit, first_miss));
+    if (boundary_runs == 0)
+      fail("bench: no run had one probe looked up at the end of the drain and the other waiting for the March");
+    note($sformatf("MBIST drain: probes hit up to %0d edges after the fill release and wait for the March from %0d",
+                   last_hit, first_miss));
+  endtask
+
   task automatic run_mbist();
     // Each MBIST sweep run takes about 2,900 cycles
     edge_limit = 500000;
@@ -4326,6 +4529,7 @@ module tb_tunduru_l1d;
     for (int offset = 1; offset <= 12; offset++)
       mbist_burst(offset, offset % 4);
     mbist_probe_sweep();
+    mbist_probe_at_drain();
 
     note("a core reset clears the MBIST result");
     core_reset(6);
