@@ -304,7 +304,7 @@ No bench run reached rule 12: with the rule removed, all 12 runs passed. The ``r
 Mutant survivors
 ----------------
 
-The sign-off mutant draw on the RTL with replays from the data macros and the finer clock gates left three survivors of the 30 mutants drawn over all modules (3, 10 and 22) and four of the 20 drawn in control logic (91, 95, 97 and 108), in the run ``signoff run signoff/tunduru_l1d.toml --only mutants``. Three of them now fail a testbench run. Three change nothing that a port can show, for the reasons given in the table, and each of them was run against a directed test that would show it. One (22) changes only timing that no requirement fixes. Mutant numbers are those of the sign-off draw, whose seed is the default. With the tests for 91 and 108, ``signoff run signoff/tunduru_l1d.toml --only bench,coverage,mutants`` catches 90.0% of all mutants and 90.0% of the control mutants (90.0% and 80.0% before), and coverage is 99.2% of lines and 98.3% of branches. That group has not been run since the tests for 22 and 97 were added. Each of those two mutants was applied by hand to a copy of the RTL and run in Verilator with the testbench run that holds its test, with the results given in its row.
+The sign-off mutant draw on the RTL with replays from the data macros and the finer clock gates left three survivors of the 30 mutants drawn over all modules (3, 10 and 22) and four of the 20 drawn in control logic (91, 95, 97 and 108), in the run ``signoff run signoff/tunduru_l1d.toml --only mutants``. Three of them now fail a testbench run. Three change nothing that a port can show, for the reasons given in the table, and each of them was run against a directed test that would show it. One (22) changes only timing that no requirement fixes. Mutant numbers are those of the sign-off draw, whose seed is the default. With the tests for 91 and 108, ``signoff run signoff/tunduru_l1d.toml --only bench,coverage,mutants`` caught 90.0% of all mutants and 90.0% of the control mutants (90.0% and 80.0% before). With the tests for 22 and 97 added (commit 0caac98) the same run catches 90.0% of all mutants and 95.0% of the control mutants, and the survivors are 3, 10, 22 and 95. Coverage is 99.2% of lines and 98.3% of branches. Before that run, each of those two mutants was applied by hand to a copy of the RTL and run in Verilator with the testbench run that holds its test, with the results given in its row.
 
 .. list-table::
    :header-rows: 1
