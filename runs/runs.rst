@@ -303,3 +303,14 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - not run
      -
      - route-9.rst
+   * - route-10
+     - a3be89a (route-9's RTL and flow), clean checkout, ``make signoff``, release run
+     - detailed route, in its fourth optimization pass at the time of this row
+     - 42,811
+     - -53.8 at global route
+     -
+     - -31.8 ps at global route
+     - 0
+     - 2,057 router violations after detailed route's second optimization pass
+     -
+     - route-10.rst

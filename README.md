@@ -8,7 +8,7 @@ The picture is the routed layout of run route-8 (signal wires on M2 to M7 withou
 
 ## Targets and results
 
-The figures come from run route-8, one `make signoff` from a clean checkout of commit 167e815 into an empty build folder with an empty HOME (record "Run route-8"), unless a row names another run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: route-8's verdict is SIGNOFF FAIL. Besides the open timing, clock and slew items, its final netlist is wrong in two buffer inputs, which the scan stitching after the clock tree had moved (fixed in 333ee32, not yet laid out), so equivalence, the RTL match and the gate-level runs fail, and power and IR drop could not be measured on it. No release has been made: route-9, a clean-checkout `make signoff` of 7b44315 meant as the release run, was still in detailed route when its session had to land, so it has stage figures only (record "Run route-9 and trial t6").
+The figures come from run route-8, one `make signoff` from a clean checkout of commit 167e815 into an empty build folder with an empty HOME (record "Run route-8"), unless a row names another run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: route-8's verdict is SIGNOFF FAIL. Besides the open timing, clock and slew items, its final netlist is wrong in two buffer inputs, which the scan stitching after the clock tree had moved (fixed in 333ee32, not yet laid out), so equivalence, the RTL match and the gate-level runs fail, and power and IR drop could not be measured on it. No release has been made. Route-9, a clean-checkout `make signoff` of 7b44315 meant as the release run, was still in detailed route when its session had to land, so it has stage figures only (record "Run route-9 and trial t6"). Route-10, the same from a clean checkout of a3be89a with the same design and flow and the machine to itself, was in detailed route's fourth optimization pass when this commit was made (record "Run route-10").
 
 | Target | Specification | Measured (run route-8) | Status |
 |---|---|---|---|
@@ -34,7 +34,7 @@ The figures come from run route-8, one `make signoff` from a clean checkout of c
 | No SRAM enabled at idle | none | none of 26 enable pins, on the same corrected netlist | met |
 | SLVT share | at most 25% | 0.7% of 56,772 standard cells | met |
 | Static IR drop | 2.4% at full-load power | not measured on route-8; VSS 2.09%, VDD 1.64% in route-6 | open |
-| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; 90.0% and 90.0% | met |
+| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; 90.0% and 95.0% (`signoff run --only bench,coverage,mutants` on 0caac98) | met |
 
 ## What is closed and what is open
 
@@ -61,7 +61,7 @@ Open, from route-8 (record "Run route-8"):
 - Hold misses by 11.0 ps at SS (1 endpoint) and 7.9 ps at FF (7 endpoints). The repair on the routed database, meant for them, is not in the flow: its detailed route's first pass visits the whole die, and its first two passes on route-6's database took 37 and 32 minutes and left 933 violations.
 - The port-register window misses at every corner (82.3 ps at FF against 47.15 ps), and 59 pins at SS miss the slew limit, now on inputs of leaf clock buffers. Read on route-9's stage databases, the window is set at global route: whole gated branches balanced on placement estimates land up to 58 ps (route-9) and 68 ps (trial t6) from the mean at global route, and route-9's clock spread at SS doubles from 114 ps after the tree to 219 ps. The return register's branch, whose 512 flops span the die, has trunk nets of 117 and 125 um whose far leaves come 98 ps after the near ones on placement estimates. Balancing the branches again on global-route parasitics has not been run.
 - Sign-off's power and IR drop did not run on route-8. The project's power check, run on route-8's layout with the two buffer inputs reconnected in the netlist only, gives 5.8% at idle and 36.2% at quarter load (TT, standard cells), with the bench windows passing on that netlist; these are estimates until a layout with the fix is signed off. IR drop stands at route-6's.
-- Five mutant survivors stand (3, 10, 22, 95, 97): three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line), and two change only timing (the MBIST drain with a probe in T, and the walk's starvation term). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
+- Four mutant survivors stand (3, 10, 22, 95). Three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line). The fourth (22, the MBIST drain ending with a probe in T) moves only the start of the March, for which the documents give no cycle count, and its directed test in `mbist` shows every outcome the interface defines unchanged. Mutant 97 (the walk's starvation term) is now caught by a directed test in `fills`, which holds an install with stores and probes to its set in every cycle (0caac98). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
 
 Attempts per class so far: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (the leaf reach, and the output region released after global placement so that the leaf step leaves no register beyond reach, which together met the clock pin slew in route-8 and left the port window open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are now in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, measured at 36.2% on route-8's corrected netlist). Setup and hold at SS and FF are now limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
