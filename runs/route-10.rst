@@ -20,9 +20,11 @@ Clock spread at global route, slow / fast      219.2 / 192.0 ps                 
 Global-route step                              66 min 28 s                           57 min 7 s
 Detailed route, first pass                     64 min 35 s, 22,500 violations        48 min 47 s, 22,500 violations
 First optimization pass                        78 min 16 s, 3,050 violations         71 min 35 s, 3,050 violations
-Second optimization pass                       51 min 5 s, 2,057 violations          about 42 min, 2,057 violations
+Second optimization pass                       51 min 5 s, 2,057 violations          48 min 30 s, 2,057 violations
+Third optimization pass                        stopped at 20%                        36 min 5 s, 39 violations
+Fourth and fifth passes (guide tiles)          not run                               3 min 18 s and 1 min 30 s, 11 left
 =============================================  ====================================  ====================================
 
 Placement took 22 min 27 s, the floorplan and grid 3 min 4 s and synthesis 2 min 34 s. The tree step took 12 min 16 s. Pin access took 5 min 12 s before the router's first pass.
 
-Detailed route takes far longer than route-8's (1 h 56 min for the whole of it, 0 violations), with the same settings, although route-10 had the machine to itself. Its first pass leaves 22,500 violations and the next two leave 3,050 and 2,057, so each later pass still reroutes a large part of the die. Why the router converges so much more slowly on this netlist than on route-8's was not read.
+Detailed route takes far longer than route-8's (1 h 56 min for the whole of it, 0 violations), with the same settings, although route-10 had the machine to itself. Its first pass leaves 22,500 violations and the next two leave 3,050 and 2,057, so each of those passes still reroutes a large part of the die. The third pass brings it to 39, and the sixth, over the stubborn tiles, takes about 4 minutes for each tenth of the die with 11 violations left (5 metal spacing, 1 short and 1 end-of-line keep-out on M2 and M3). Why the router converges so much more slowly on this netlist than on route-8's was not read.

@@ -305,7 +305,7 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - route-9.rst
    * - route-10
      - a3be89a (route-9's RTL and flow), clean checkout, ``make signoff``, release run
-     - detailed route, in its third optimization pass at the time of this row
+     - detailed route, 11 violations after its fifth pass at the time of this row
      - 42,811
      - -53.8 at global route
      -

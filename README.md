@@ -8,7 +8,7 @@ The picture is the routed layout of run route-8 (signal wires on M2 to M7 withou
 
 ## Targets and results
 
-The figures come from run route-8, one `make signoff` from a clean checkout of commit 167e815 into an empty build folder with an empty HOME (record "Run route-8"), unless a row names another run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: route-8's verdict is SIGNOFF FAIL. Besides the open timing, clock and slew items, its final netlist is wrong in two buffer inputs, which the scan stitching after the clock tree had moved (fixed in 333ee32, not yet laid out), so equivalence, the RTL match and the gate-level runs fail, and power and IR drop could not be measured on it. No release has been made. Route-9, a clean-checkout `make signoff` of 7b44315 meant as the release run, was still in detailed route when its session had to land, so it has stage figures only (record "Run route-9 and trial t6"). Route-10, the same from a clean checkout of a3be89a with the same design and flow and the machine to itself, was in detailed route's third optimization pass when this commit was made (record "Run route-10").
+The figures come from run route-8, one `make signoff` from a clean checkout of commit 167e815 into an empty build folder with an empty HOME (record "Run route-8"), unless a row names another run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. The design is not signed off: route-8's verdict is SIGNOFF FAIL. Besides the open timing, clock and slew items, its final netlist is wrong in two buffer inputs, which the scan stitching after the clock tree had moved (fixed in 333ee32, not yet laid out), so equivalence, the RTL match and the gate-level runs fail, and power and IR drop could not be measured on it. No release has been made. Route-9, a clean-checkout `make signoff` of 7b44315 meant as the release run, was still in detailed route when its session had to land, so it has stage figures only (record "Run route-9 and trial t6"). Route-10, the same from a clean checkout of a3be89a with the same design and flow and the machine to itself, was in detailed route's sixth pass with 11 violations left when this commit was made (record "Run route-10").
 
 | Target | Specification | Measured (run route-8) | Status |
 |---|---|---|---|
