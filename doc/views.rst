@@ -80,7 +80,7 @@ Each mode is read on the routed database with the clock tree built, so every por
 Figures of route-6
 ------------------
 
-The views of run route-6 (commit 5c6eed8, with the RTL of b201767) were built from its final database in 571 s. They predate the RTL changes LC-7 to LC-13 of the document "Tunduru-L1D design review", and the release run will write them again. Every timing figure below rests on the typical-only macro views and is an estimate.
+The views of run route-6 (commit 5c6eed8, with the RTL of b201767) were built from its final database in 571 s. They predate the RTL changes LC-7 to LC-13 of the document "Tunduru-L1D design review". Release run route-10 (commit a3be89a) wrote every view again from its final database in 809 s, and ``make check-views`` passed on them. The figures in this section were not read again from route-10's views, so use them as route-6's. Every timing figure below rests on the typical-only macro views and is an estimate.
 
 The abstract is 246.24 by 164.16 um with 2,469 signal pin bits. M7 has 45 reserved bands, each 1.6 um wide except the outermost two, and together they leave 73.28 um of the width open between 46 obstruction strips. The netlists leave out 30 physical-only masters.
 

@@ -23,8 +23,65 @@ First optimization pass                        78 min 16 s, 3,050 violations    
 Second optimization pass                       51 min 5 s, 2,057 violations          48 min 30 s, 2,057 violations
 Third optimization pass                        stopped at 20%                        36 min 5 s, 39 violations
 Fourth and fifth passes (guide tiles)          not run                               3 min 18 s and 1 min 30 s, 11 left
+Sixth pass (stubborn tiles)                    not run                               about 42 min, 0 violations
+Detailed-route step                            stopped after 3 h 30 min              4 h 23 min 39 s (15,819 s)
 =============================================  ====================================  ====================================
 
 Placement took 22 min 27 s, the floorplan and grid 3 min 4 s and synthesis 2 min 34 s. The tree step took 12 min 16 s. Pin access took 5 min 12 s before the router's first pass.
 
-Detailed route takes far longer than route-8's (1 h 56 min for the whole of it, 0 violations), with the same settings, although route-10 had the machine to itself. Its first pass leaves 22,500 violations and the next two leave 3,050 and 2,057, so each of those passes still reroutes a large part of the die. The third pass brings it to 39, and the sixth, over the stubborn tiles, takes about 4 minutes for each tenth of the die with 11 violations left (5 metal spacing, 1 short and 1 end-of-line keep-out on M2 and M3). Why the router converges so much more slowly on this netlist than on route-8's was not read.
+Detailed route takes far longer than route-8's (1 h 56 min for the whole of it, 0 violations), with the same settings, although route-10 had the machine to itself. Its first pass leaves 22,500 violations and the next two leave 3,050 and 2,057, so each of those passes still reroutes a large part of the die. The third pass brings it to 39, and the sixth, over the stubborn tiles, takes about 4 minutes for each tenth of the die to clear the last 11 (metal spacing, a short and an end-of-line keep-out on M2 and M3), ending with 0 violations. Why the router converges so much more slowly on this netlist than on route-8's was not read.
+
+The layout took 22,311 s (6 h 12 min), the views 809 s, and the own checks and sign-off beside them 2,791 s, 25,102 s in all (runs/reports/route-10-steps.txt). Every own check passed.
+
+Sign-off
+--------
+
+SIGNOFF OPEN: 25 groups pass, and slack, clocks and electrical miss and are listed in ``signoff/pending`` (runs/reports/route-10-signoff.txt). Equivalence, the RTL match and the 24 gate-level runs pass on route-10's final netlist, so the scan stitching fix holds, and power and IR drop ran on a routed netlist with the finer clock gates for the first time.
+
+=====================================  =================================  =================================
+Figure                                 Route-8 (167e815)                  Route-10 (a3be89a)
+=====================================  =================================  =================================
+Setup func SS / TT / FF                -85.8 / +101.6 / +167.1 ps         -58.5 / +83.8 / +133.2 ps
+Setup endpoints missing at SS          142                                55
+Hold SS / TT / FF                      -11.0 / +1.9 / -7.9 ps             -35.6 / -13.2 / -19.7 ps
+Hold endpoints missing at FF           7                                  155
+Shift setup at SS                      +5.51 ns                           +5.55 ns
+Port registers from the mean, SS       70.5 ps, 466 beyond 47.15 ps       95.2 ps, 149 beyond
+Port registers from the mean, TT / FF  74.3 ps (385) / 82.3 ps (322)      80.1 ps (122) / 71.3 ps (118)
+Clock pin slew at TT                   33.9 ps                            31.8 ps
+Pins over 320 ps of slew, SS/TT/FF     59 / 53 / 61                       93 / 66 / 102
+Synthesized / placed cells             42,811 / 57,094                    42,798 / 56,293
+Utilization, die                       58.2%, 245.43 x 163.62 um          58.0%, 245.43 x 163.62 um
+Routing, DRC, LVS                      clean                              clean
+Equivalence, RTL match, gate level     fail (scan stitching fault)        pass
+IR drop VSS / VDD                      not run                            2.06% (14.4 mV) / 1.57% (11 mV)
+Workload power (sign-off, TT)          not run                            134.2 mW, 103.3 mW of it macros
+=====================================  =================================  =================================
+
+The worst setup path at SS is ``u_tagpipe.cam_line_low[28]`` into ``u_tagpipe.d_slot``, inside the tag stage, and route-8's input paths through hold cells are no longer the worst. The hold misses are on the fill inputs, ``l2fill_valid`` into the wake register at SS and TT and 155 ``l2fill_data`` bits at FF. The worst port register is ``u_ret.rsp_data[276]``, 95.2 ps before the mean at SS, in the return register's branch described in the record "Run route-9 and trial t6". The worst slew pin is ``_49651_/A1`` (404.4 ps at SS). None of these paths was read further in this run.
+
+Power
+-----
+
+``make check-power`` and ``make power-report`` ran on route-10's routed netlist with its extracted parasitics (0 of 58,322 nets with loads unannotated) and the activity of the testbench's own runs on that netlist (runs/reports/route-10-power.txt). The quarter-load window took 0.2343 requests per cycle with 23.3% stores, and the full-load window 0.9330 of 0.9373 offered with 25.0% stores, each with 0.0627 probes per cycle. Macro figures rest on the typical-only views at every corner and are estimates.
+
+======  ========  ===========================  ==========  ==========  ============
+Corner  Load      Clock / registers / logic    Cells (mW)  Macros      Of full load
+======  ========  ===========================  ==========  ==========  ============
+TT      idle      1.650 / 0.078 / 0.053        1.782       1.676       5.8%
+TT      quarter   5.142 / 2.110 / 3.908        11.161      7.934       36.3%
+TT      full      10.687 / 7.336 / 12.743      30.766      24.077      100%
+SS      idle      1.659 / 0.112 / 0.446        2.217       1.676       8.7%
+SS      quarter   4.526 / 1.716 / 3.436        9.678       7.934       38.0%
+SS      full      9.070 / 5.844 / 10.558       25.471      24.077      100%
+FF      idle      2.248 / 0.097 / 0.033        2.378       1.676       5.8%
+FF      quarter   7.102 / 2.714 / 5.120        14.936      7.934       36.4%
+FF      full      14.894 / 9.440 / 16.715      41.049      24.077      100%
+======  ========  ===========================  ==========  ==========  ============
+
+No SRAM enable toggles in the idle window. The quarter-load ratio is 36.3% at TT, as estimated on route-8's corrected netlist (36.2%), against route-6's 40.8% before the finer clock gates.
+
+Not run
+-------
+
+``signoff run --release``, since the verdict is not SIGNOFF PASS. The repair on the routed database. A reading of route-10's worst setup, hold and slew paths.

@@ -304,13 +304,13 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      -
      - route-9.rst
    * - route-10
-     - a3be89a (route-9's RTL and flow), clean checkout, ``make signoff``, release run
-     - detailed route, 11 violations after its fifth pass at the time of this row
-     - 42,811
-     - -53.8 at global route
+     - a3be89a (route-9's RTL and flow), clean checkout, ``make signoff``, release run 1.0
+     - sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - 42,798
+     - -58.5 sign-off SS (55 endpoints); +83.8 TT, +133.2 FF
      -
-     - -31.8 ps at global route
+     - -35.6 ps SS, -13.2 ps TT, -19.7 ps FF (sign-off)
      - 0
-     - 2,057 router violations after detailed route's second optimization pass
-     -
+     - 0 router violations, DRC and LVS pass
+     - 58.0%
      - route-10.rst
