@@ -3,7 +3,7 @@ Tunduru-L1D design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it. Each finding below has a failing case, and its fix is now part of the document "Tunduru-L1D specification". A later change to the architecture gets the same review, and the third table holds those.
 
-Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-10 is the release run, one whole ``make signoff`` of a3be89a (RTL of 3c8f529, which holds LC-7 to LC-14, with the scan stitching fix 333ee32 in the flow) that ended SIGNOFF OPEN. Its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and the routed netlist), equivalence and the RTL match pass. On this revision the own checks ``check-resets`` and ``check-reset-x`` and the ``gatesim`` runs on the synthesized netlist were run again, and they pass. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and on this revision the testbench passes at 48 and at 32 entries.
+Coverage names the testbench runs by their ``+test`` argument and the cases inside them by their task, the protocol models by ``make model`` and their mutants, and the project's own checks by their make target. Every testbench run named here passes on the RTL of this revision, and the models pass as listed in the document "Protocol models". Route-10 is the release run, one whole ``make signoff`` of a3be89a (RTL of 3c8f529, which holds LC-7 to LC-14, with the scan stitching fix 333ee32 in the flow) that ended SIGNOFF OPEN. Its gate-level runs of the testbench (the ``gatesim`` group: every run on the synthesized and the routed netlist), equivalence and the RTL match pass. Route-10 also ran the own checks ``check-resets`` and ``check-reset-x``, and they pass. After it, with the tests of 0caac98, the bench, coverage and mutant groups were run again on the RTL, and they pass. Where a row has no run, the cell says so. The design is built with ``PMT_ENTRIES`` = 48, and on this revision the testbench passes at 48 and at 32 entries.
 
 First review
 ------------
