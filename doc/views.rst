@@ -46,17 +46,17 @@ Views
 Abstract
 --------
 
-The pins sit on the die edge as 0.2 um stubs. The request and return pins are on the west edge and the L2 and probe links on the east edge, on M4 and M6 alternating. AHB-Lite, the clocks, the resets, ``test_mode``, ``scan_en`` and chain 15 are on M5 in the middle of the south edge. The other scan chains are spread along the south edge on M5, chains 0 to 7 west of the middle and 8 to 14 east of it. The spans below are read from route-6's abstract.
+The pins sit on the die edge as 0.2 um stubs. The request and return pins are on the west edge and the L2 and probe links on the east edge, on M4 and M6 alternating. AHB-Lite, the clocks, the resets, ``test_mode``, ``scan_en`` and chain 15 are on M5 in the middle of the south edge. The other scan chains are spread along the south edge on M5, chains 0 to 7 west of the middle and 8 to 14 east of it. The spans below are read from route-10's abstract.
 
 ==========================================  ======  =================================  ========  ======
 Pins                                        Edge    Span from the south-west corner    Layers    Bits
 ==========================================  ======  =================================  ========  ======
-``rsp_*``                                   west    y 78 to 162 um                     M4, M6    522
-``req_*``                                   west    y 10 to 76 um                      M4, M6    629
-``l2fill_*``                                east    y 78 to 162 um                     M4, M6    521
-``l2req_*``, ``probe_*``                    east    y 10 to 76 um                      M4, M6    673
-AHB-Lite, clocks, resets, test, chain 15    south   x 101 to 145 um                    M5        94
-Scan chains 0 to 14                         south   x 10 to 236 um                     M5        30
+``rsp_*``                                   west    y 78 to 161 um                     M4, M6    522
+``req_*``                                   west    y 10 to 75 um                      M4, M6    629
+``l2fill_*``                                east    y 78 to 161 um                     M4, M6    521
+``l2req_*``, ``probe_*``                    east    y 10 to 75 um                      M4, M6    673
+AHB-Lite, clocks, resets, test, chain 15    south   x 100 to 145 um                    M5        94
+Scan chains 0 to 14                         south   x 10 to 235 um                     M5        30
 ==========================================  ======  =================================  ========  ======
 
 The abstract blocks M1 to M6, M8 and M9 over the whole die. VDD and VSS are pins on the 1.5 um M9 straps, which run north and south and alternate every 2.5 um. Your bumps must connect to these pins from above, at the positions that the block's IR analysis assumed (document "Tunduru-L1D integration notes", Pins and layers). You cannot route over the block on M8 or M9, and your own power grid must not cross it on those layers.
@@ -77,31 +77,31 @@ Constraints
 
 Each mode is read on the routed database with the clock tree built, so every port delay is a number. It counts from the clock arrival at a named register (``-reference_pin``), the register nearest the mean arrival at both the slow and the fast corner. The header of each file gives the mean arrival of ``clk`` and ``hclk`` at both corners. The driving cells stay in these files. You use them to time the block's netlist with its parasitics, alone or inside a flat run of the chip, where each name takes the block's instance path.
 
-Figures of route-6
-------------------
+Figures of route-10
+-------------------
 
-The views of run route-6 (commit 5c6eed8, with the RTL of b201767) were built from its final database in 571 s. They predate the RTL changes LC-7 to LC-13 of the document "Tunduru-L1D design review". Release run route-10 (commit a3be89a) wrote every view again from its final database in 809 s, and ``make check-views`` passed on them. The figures in this section were not read again from route-10's views, so use them as route-6's. Every timing figure below rests on the typical-only macro views and is an estimate.
+Release run route-10 (commit a3be89a, with the RTL of 3c8f529, which holds the changes LC-7 to LC-14 of the document "Tunduru-L1D design review") wrote every view from its final database in 809 s. The figures in this section are read from route-10's abstract, timing models and constraints files and from the logs of the sessions that wrote them. Every timing figure below rests on the typical-only macro views and is an estimate.
 
-The abstract is 246.24 by 164.16 um with 2,469 signal pin bits. M7 has 45 reserved bands, each 1.6 um wide except the outermost two, and together they leave 73.28 um of the width open between 46 obstruction strips. The netlists leave out 30 physical-only masters.
+The abstract is 245.43 by 163.62 um with 2,469 signal pin bits. M7 has 45 reserved bands, each 1.6 um wide except the outermost two (1.79 um at the west end and 2.43 um at the east end), and together they leave 73.02 um of the width open between 46 obstruction strips. The netlists leave out 30 physical-only masters.
 
 =======================================  ==================  ==================  ==================
 Figure                                   SS                  TT                  FF
 =======================================  ==================  ==================  ==================
-Worst setup slack in the model session   -86.7 ps            +42.0 ps            +82.6 ps
-Worst hold slack in the model session    -19.6 ps            -8.4 ps             -11.9 ps
-Slowest clock-to-output, lightest load   892.1 ps            691.4 ps            589.0 ps
-``clk`` tree path, rise, min and max     368.8 and 526.8 ps  288.4 and 429.9 ps  244.3 and 376.6 ps
-``hclk`` tree path, rise, min and max    141.2 and 158.3 ps  106.0 and 120.9 ps  86.5 and 100.5 ps
+Worst setup slack in the model session   -58.5 ps            +98.9 ps            +143.2 ps
+Worst hold slack in the model session    -41.3 ps            -16.9 ps            -21.0 ps
+Slowest clock-to-output, lightest load   945.1 ps            715.4 ps            585.8 ps
+``clk`` tree path, rise, min and max     367.8 and 616.6 ps  279.7 and 501.7 ps  229.2 and 434.8 ps
+``hclk`` tree path, rise, min and max    129.2 and 157.2 ps  97.3 and 120.3 ps   79.5 and 99.7 ps
 =======================================  ==================  ==================  ==================
 
-The slack figures are OpenROAD's own in the session that wrote each model, not sign-off's, and they show that the models come from a layout that does not meet timing. Each model has 1,209 setup, 1,207 hold and 1,168 clock-to-output arcs from ``clk``, and 24, 23 and 34 from ``hclk``.
+The slack figures are OpenROAD's own in the session that wrote each model, not sign-off's, and they show that the models come from a layout that does not meet timing. Each model has 1,209 setup, 1,207 hold and 1,168 clock-to-output arcs from ``clk``, and 24, 23 and 33 from ``hclk``.
 
 ==========  ===============================  ===============================
 Mode        Mean ``clk`` arrival, SS / FF    Mean ``hclk`` arrival, SS / FF
 ==========  ===============================  ===============================
-``func``    459.9 / 283.1 ps                 173.1 / 98.6 ps
-``mbist``   459.9 / 283.1 ps                 173.1 / 98.6 ps
-``shift``   520.1 / 304.6 ps                 174.2 / 102.1 ps
+``func``    514.0 / 309.9 ps                 174.6 / 96.4 ps
+``mbist``   514.0 / 309.9 ps                 174.6 / 96.4 ps
+``shift``   548.4 / 320.5 ps                 179.2 / 104.1 ps
 ==========  ===============================  ===============================
 
 Checking the views
@@ -115,7 +115,7 @@ Checking the views
 * Each model has ``clk`` and ``hclk`` as clock pins, each with setup, hold and clock-to-output arcs.
 * The corner voltages rise and the slowest clock-to-output falls from the slow to the fast model.
 
-``make check-views-bad`` damages copies of the views (a missing pin, M7 fully blocked, a missing clock pin, no setup arcs, a fast model with slow timing, a missing model) and passes only when the check fails on each with the expected message. On route-6's views the check passed, and it failed on each damaged copy with the expected message.
+``make check-views-bad`` damages copies of the views (a missing pin, M7 fully blocked, a missing clock pin, no setup arcs, a fast model with slow timing, a missing model) and passes only when the check fails on each with the expected message. On route-10's views ``make check-views`` passed, as a step of ``make signoff``. ``make check-views-bad`` is not a step of ``make signoff``. Run on route-10's views afterwards, in the release clone at commit a3be89a, it passed in 28 s, with the check failing on each of the six damaged copies with the expected message.
 
 The check does not read back these views and properties:
 
@@ -127,7 +127,7 @@ The check does not read back these views and properties:
 Power by corner
 ---------------
 
-``make power-report`` writes ``build/power/report.txt``, the routed power of the idle, quarter-load and full-load windows at TT, SS and FF. It reads the files that ``make check-power`` leaves in ``build/power/``: the netlist, its parasitics, the activity of each window and the testbench's logs of both runs of that window. Each corner is an OpenSTA session of its own that reads the netlist once and the three activity files in turn, and two sessions run at a time. The three corners take under 3 minutes.
+``make power-report`` writes ``build/power/report.txt``, the routed power of the idle, quarter-load and full-load windows at TT, SS and FF. It reads the files that ``make check-power`` leaves in ``build/power/``: the netlist, its parasitics, the activity of each window and the testbench's logs of both runs of that window. Each corner is an OpenSTA session of its own that reads the netlist once and the three activity files in turn, and two sessions run at a time. In route-10 the three corners took 282 s, with each session between 137 and 145 s.
 
 ============  ================================================================================
 Column        Content
@@ -145,20 +145,20 @@ The SS and FF cell views are the typical list with the corner name changed. The 
 
 The report fails when an input or one of a corner's Liberty files is missing, when an activity file names less than 95% of the netlist's pins, when more than 1% of the nets with loads lack parasitics, or when a window's log gives no rates. ``make power-report-bad`` passes only when the report fails on a missing activity file, on a kit without SS views, on activity of the clock and reset ports alone, and on a full-load log without its rates.
 
-Run route-6 gives the following power in mW. Its quarter-load window took 0.2343 requests per cycle with 23.6% stores, and its full-load window 0.9273 of 0.9373 offered with 25.6% stores, each with 0.0627 probes per cycle.
+Run route-10 gives the following power in mW. Its quarter-load window took 0.2343 requests per cycle with 23.3% stores, and its full-load window 0.9330 of 0.9373 offered with 25.0% stores, each with 0.0627 probes per cycle.
 
 ======  ========  ======  =========  ======  ======  ==================
 Corner  Load      Clock   Registers  Logic   Cells   Macros (estimate)
 ======  ========  ======  =========  ======  ======  ==================
-TT      idle      1.645   0.118      0.075   1.839   1.676
-TT      quarter   5.148   3.126      4.155   12.429  7.668
-TT      full      8.867   7.398      14.172  30.437  22.874
-SS      idle      1.615   0.141      0.573   2.330   1.676, typical view
-SS      quarter   4.488   2.517      3.727   10.731  7.668, typical view
-SS      full      7.541   5.895      11.832  25.268  22.874, typical view
-FF      idle      2.248   0.147      0.048   2.443   1.676, typical view
-FF      quarter   7.112   4.008      5.443   16.562  7.668, typical view
-FF      full      12.321  9.524      18.662  40.507  22.874, typical view
+TT      idle      1.650   0.078      0.053   1.782   1.676
+TT      quarter   5.142   2.110      3.908   11.161  7.934
+TT      full      10.687  7.336      12.743  30.766  24.077
+SS      idle      1.659   0.112      0.446   2.217   1.676, typical view
+SS      quarter   4.526   1.716      3.436   9.678   7.934, typical view
+SS      full      9.070   5.844      10.558  25.471  24.077, typical view
+FF      idle      2.248   0.097      0.033   2.378   1.676, typical view
+FF      quarter   7.102   2.714      5.120   14.936  7.934, typical view
+FF      full      14.894  9.440      16.715  41.049  24.077, typical view
 ======  ========  ======  =========  ======  ======  ==================
 
 Views before routing
