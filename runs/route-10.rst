@@ -81,7 +81,28 @@ FF      full      14.894 / 9.440 / 16.715      41.049      24.077      100%
 
 No SRAM enable toggles in the idle window. The quarter-load ratio is 36.3% at TT, as estimated on route-8's corrected netlist (36.2%), against route-6's 40.8% before the finer clock gates.
 
+Worst paths
+-----------
+
+The worst setup, hold and slew misses were read after the run, on route-10's final database with sign-off's extracted parasitics, in an OpenROAD session of one corner with the func constraints. All three timing misses come back to the clock tree, not to the data paths.
+
+=====================  ==========================================================================================
+Miss                   Reading
+=====================  ==========================================================================================
+Setup, SS, -58.5 ps    ``u_tagpipe.cam_line_low[28]`` is clocked at 556.4 ps, behind two clock gates and a delay cell (``clkdelay_11415556``, 32.2 ps), and ``u_tagpipe.d_slot`` at 458.5 ps. The capture clock comes 97.9 ps before the launch clock, which costs more than the miss. The data path takes 883.6 ps from the launch clock pin through 17 cells, all but one of them LVT already.
+Hold, SS, -35.6 ps     ``u_fill.wake_q`` hangs on the ungated register tree behind 17 delay buffers (``delaybuf_138_clk`` to ``delaybuf_154_clk``) and is clocked at 572.7 ps, 96.2 ps after the reference register of the port delays. The data path from ``l2fill_valid`` takes 66.1 ps.
+Hold, FF, -19.7 ps     ``u_fill.bank_fill_data[325]`` is clocked 99.1 ps after the reference register, and its input path already has two HB4xp67 hold cells (69.7 ps).
+Slew, SS, 404.4 ps     ``net14017`` is driven by ``place14034`` (BUFx10, output slew 26.4 ps) at x 94 um and has 70 loads from x 49 to 92 um. It has 19.5 fF of wire and 52.6 to 64.0 fF in all, and its wire adds 112.3 ps of delay, so the slew at the far loads (343.3 ps at ``_49727_/A`` and up to 404.4 ps) comes from the wire's resistance and not from the driver. A clock net, ``clknet_2_3_0__37502_`` (BUFx24, 12 loads, 57.5 fF of wire), has 360.5 ps at its far loads for the same reason.
+=====================  ==========================================================================================
+
+Setup and hold at the ports therefore wait for the same fix as the port window, gated branches balanced to one latency on routed parasitics. A stronger or faster driver does not mend the slew misses, because the slew builds up in the wire. Those nets must be split by buffers, which only the repair on the routed database or an earlier, wire-aware repair can do.
+
+Repair on the routed database
+-----------------------------
+
+``make do-route-eco`` ran once more, on a copy of route-10's build at commit e685152, whose flow equals a3be89a's, on 12 threads. Its extraction took 106 s, and its timing before repair equalled sign-off's (setup -58.5 ps and hold -35.3 ps at SS, hold -19.7 ps at FF, 93 and 102 slew misses). Slew repair found only 13 of those and inserted 10 buffers in 12 nets, because the resizer judges slew at the drivers on its own wire estimate, which misses the far-load slew of the extracted wires. Hold repair found 206 endpoints and inserted 19 hold buffers, and left the worst at -35.3 ps (RSZ-0064), since the setup margin leaves no room on ``u_fill.wake_q``. In the next step, which puts delay cells in front of the pins that hold repair left, OpenROAD stopped on an assertion inside the timer (signal 6) 4 min 20 s into the stage, so no detailed route of the repair ran. The stage therefore stays out of ``make signoff``.
+
 Not run
 -------
 
-``signoff run --release``, since the verdict is not SIGNOFF PASS. The repair on the routed database. A reading of route-10's worst setup, hold and slew paths.
+``signoff run --release``, since the verdict is not SIGNOFF PASS. A detailed route of the repair on the routed database, since the repair stopped before it.

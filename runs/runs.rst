@@ -314,3 +314,14 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - 0 router violations, DRC and LVS pass
      - 58.0%
      - route-10.rst
+   * - e3
+     - route-10's routed database, repair on the routed database (``make do-route-eco``) at e685152
+     - hold repair, stopped by an assertion in the timer before its detailed route
+     - 42,798
+     - -58.5 before repair (repair leaves setup alone)
+     -
+     - -35.3 ps at SS before and after hold repair (19 hold buffers for 206 endpoints)
+     -
+     - not run
+     -
+     - route-10.rst
