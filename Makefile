@@ -13,6 +13,12 @@ include $(wildcard mk/*.mk)
 # The flow's own makefile runs its stages one at a time (-j1), also when CI runs steps side by side
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
+# CI's build places with the plain global placer and writes no stage reports
+# CI judges the placed database's constraints, taps, chains and floorplan, and none of those needs
+# the timing- and routability-driven passes, which took 10 of global placement's 12.5 minutes.
+ifeq ($(FLOW_VARIANT),ci)
+ORFS += GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1
+endif
 RESULTS = build/flow/results/asap7/tunduru_l1d/$(FLOW_VARIANT)
 REPORTS = build/flow/reports/asap7/tunduru_l1d/$(FLOW_VARIANT)
 
@@ -176,22 +182,23 @@ signoff:
 ci-checks: place
 	$(MAKE) ci-place-checks
 
-ci-place-checks:
-	$(MAKE) check-shares check-shares-bad SHARES_ODB=$(RESULTS)/3_place.odb
-	$(MAKE) check-power-sources check-power-sources-bad check-floorplan-bad
-	$(MAKE) check-reset-x check-reset-x-bad
-	$(MAKE) check-scan SCAN_ODB=$(RESULTS)/3_place.odb
-	$(MAKE) check-scan-order
-	$(MAKE) check-scan-order-bad
+ci-place-checks: $(CELL_MODELS)
+	$(MAKE) -j4 --output-sync=target check-shares check-shares-bad check-power-sources check-power-sources-bad \
+	  check-floorplan-bad check-reset-x check-reset-x-bad check-scan-placed check-scan-order check-scan-order-bad \
+	  SHARES_ODB=$(RESULTS)/3_place.odb
+
+# Scan shift on the placed database, in a folder of its own so that it can run beside the stitching check
+check-scan-placed: $(CELL_MODELS)
+	bash scripts/scan_shift.sh $(RESULTS)/3_place.odb $(CHECKS)/scan/placed $(CELL_MODELS)
 
 # The sign-off groups that need only the sources run beside the flow, and the reports, the early
 # sign-off and the own checks on the placed database run beside each other once it is built. Run
 # one after another they took 1,776 s on 8 cores (clean checkout of df8c6cd). Each step keeps its
 # output together in the log (--output-sync), and make fails when any step fails.
 ci:
-	$(MAKE) -j2 --output-sync=target ci-signoff ci-placed
+	$(MAKE) -j2 --output-sync=target ci-signoff ci-placed FLOW_VARIANT=ci
 
 ci-placed: place
 	$(MAKE) -j3 --output-sync=target ci-place-reports ci-early ci-place-checks
 
-.PHONY: run-signoff signoff ci-checks ci ci-signoff ci-early ci-placed ci-place-checks ci-place-reports check-scan-order check-scan-order-bad check-resets check-shares check-shares-bad power-sources check-power-sources check-power-sources-bad
+.PHONY: run-signoff signoff ci-checks ci ci-signoff ci-early ci-placed ci-place-checks ci-place-reports check-scan-placed check-scan-order check-scan-order-bad check-resets check-shares check-shares-bad power-sources check-power-sources check-power-sources-bad

@@ -99,11 +99,21 @@ puts $report [format "\nUtilization %.1f%% (%.0f um2 of %.0f um2)" [expr { 100.0
 set stream [open $::env(LOG_DIR)/3_3_place_gp.log]
 set placement_log [read $stream]
 close $stream
-set congestion [lindex [regexp -all -inline {Routability final weighted congestion: ([0-9.]+)} $placement_log] end]
-set tiles [lindex [regexp -all -inline {Number of overflowed tiles: (\d+ \([0-9.]+%\))} $placement_log] end]
-if { $congestion eq "" || $tiles eq "" } {
-  error "global placement log has no congestion figures"
+if { ![regexp -line {^global_placement .*} $placement_log command] } {
+  error "global placement log has no global_placement command"
 }
-puts $report "Weighted congestion $congestion at the end of global placement, last overflowed tiles $tiles"
+
+# Report congestion only where the placer estimated it
+# CI's build places without the routability-driven passes, which are what estimate it.
+if { [lsearch -exact $command -routability_driven] < 0 } {
+  puts $report "Congestion not estimated, because global placement ran without -routability_driven"
+} else {
+  set congestion [lindex [regexp -all -inline {Routability final weighted congestion: ([0-9.]+)} $placement_log] end]
+  set tiles [lindex [regexp -all -inline {Number of overflowed tiles: (\d+ \([0-9.]+%\))} $placement_log] end]
+  if { $congestion eq "" || $tiles eq "" } {
+    error "global placement log has no congestion figures"
+  }
+  puts $report "Weighted congestion $congestion at the end of global placement, last overflowed tiles $tiles"
+}
 close $report
 puts [exec cat $::env(REPORTS_DIR)/3_place_timing.rpt]
