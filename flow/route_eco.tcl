@@ -116,8 +116,16 @@ set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set delayed 0
 for { set round 1 } { $round <= 3 } { incr round } {
   set pins {}
+  set targets {}
+  set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-    set pin [[$path_end vertex] pin]
+    lappend ends [[$path_end vertex] pin]
+  }
+
+  # Read setup slack only once every endpoint pin is taken from its path end
+  # A slack query updates the timing and frees the path ends found before it, and reading the next
+  # one after it stopped OpenROAD on an assertion inside the timer on route-10's database.
+  foreach pin $ends {
     set name [get_full_name $pin]
     if { [string first / $name] < 0 || $name in $pins } {
       continue
@@ -128,13 +136,14 @@ for { set round 1 } { $round <= 3 } { incr round } {
       continue
     }
     lappend pins $name
+    lappend targets $pin
   }
-  if { [llength $pins] == 0 } {
+  if { [llength $targets] == 0 } {
     break
   }
-  foreach name $pins {
+  foreach pin $targets {
     incr delayed
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] -buffer_name route_eco_delay_$delayed \
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name route_eco_delay_$delayed \
       -net_name route_eco_delay_net_$delayed
   }
 }
