@@ -100,9 +100,22 @@ Setup and hold at the ports therefore wait for the same fix as the port window, 
 Repair on the routed database
 -----------------------------
 
-``make do-route-eco`` ran once more, on a copy of route-10's build at commit e685152, whose flow equals a3be89a's, on 12 threads. Its extraction took 106 s, and its timing before repair equalled sign-off's (setup -58.5 ps and hold -35.3 ps at SS, hold -19.7 ps at FF, 93 and 102 slew misses). Slew repair found only 13 of those and inserted 10 buffers in 12 nets, because the resizer judges slew at the drivers on its own wire estimate, which misses the far-load slew of the extracted wires. Hold repair found 206 endpoints and inserted 19 hold buffers, and left the worst at -35.3 ps (RSZ-0064), since the setup margin leaves no room on ``u_fill.wake_q``. In the next step, which puts delay cells in front of the pins that hold repair left, OpenROAD stopped on an assertion inside the timer (signal 6) 4 min 20 s into the stage, so no detailed route of the repair ran. The stage therefore stays out of ``make signoff``.
+``make do-route-eco`` ran twice more, on copies of route-10's build, whose flow files equal a3be89a's. In e3 (commit e685152, 12 threads) its extraction took 106 s, and its timing before repair equalled sign-off's (setup -58.5 ps and hold -35.3 ps at SS, hold -19.7 ps at FF, 93 and 102 slew misses). Slew repair found only 13 of those and inserted 10 buffers in 12 nets, because the resizer judges slew at the drivers on its own wire estimate, which misses the far-load slew of the extracted wires. Hold repair found 206 endpoints, inserted 19 hold buffers and left the worst at -35.3 ps (RSZ-0064). In the next step, which puts delay cells in front of the pins that hold repair left, OpenROAD stopped on an assertion inside the timer (signal 6) 4 min 20 s into the stage. The step read one endpoint's setup slack, which updated the timing and freed the path ends it was still walking. Commit c453f4b takes every endpoint's pin first.
+
+E4 ran the fixed stage on 10 threads. Four delay cells went in front of hold misses, among them the wake register's, and the repair's own estimate read hold +2.1 ps at SS and -19.7 ps at FF, with 3 and 13 slew and capacitance misses left. The 155 fill data inputs kept their FF misses, because each has only 64 to 90 ps of setup slack and the stage puts a delay cell only where 100 ps remain. The repair added 33 cells, resized 2 and left 67 nets to route again. The router then redid the whole die.
+
+=====================================  ==========================
+Step of e4                             Figure
+=====================================  ==========================
+Extraction, timing, repair, GRT        266 s (119, 72, 66 and 9 s)
+Pin access                             7 min 30 s
+First pass                             62 min 14 s, 3,297 violations
+Second pass                            74 min 33 s, 3,120 violations
+=====================================  ==========================
+
+The first pass cost as much as the first pass of route-10's whole detailed route (10 h 4 min of processor time against 10 h 51 min), although only 67 nets had changed. The same holds on a small design. On the platform's gcd example (about 380 cells), a second ``detailed_route`` in the session of the first ran pin access, track assignment and a whole first pass again and took 50 s against 93 s for the whole route, and a fresh session on the routed database took 53 s. This OpenROAD build therefore reroutes the whole die for any change, and a repair that adds cells costs about one more detailed route, 3 to 4 hours on this block. E4 was stopped after its second pass, which took longer than the first and removed only 177 violations, so the route was not converging, and neither it nor a sign-off run on it could have ended within the session. The stage stays out of ``make signoff``. A repair that needs no new wires, a change of threshold voltage in place, which keeps every cell's outline and pins, was not tried. By the reading above it could not add the 20 ps that the FF misses need, because their input paths are two RVT hold cells, the slowest flavour, around one LVT buffer of 11 ps.
 
 Not run
 -------
 
-``signoff run --release``, since the verdict is not SIGNOFF PASS. A detailed route of the repair on the routed database, since the repair stopped before it.
+``signoff run --release``, since the verdict is not SIGNOFF PASS. A sign-off run on a repaired database, since the repair's detailed route (e4) could not end within the session.

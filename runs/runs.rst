@@ -325,3 +325,14 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - not run
      -
      - route-10.rst
+   * - e4
+     - route-10's routed database, repair on the routed database with the fix of c453f4b
+     - detailed route of the repair, stopped after its second pass
+     - 42,798
+     - -58.5 before repair (repair leaves setup alone)
+     -
+     - +2.1 ps at SS, -19.7 ps at FF, repair estimate (33 cells added)
+     -
+     - 3,297 after the first pass, 3,120 after the second
+     -
+     - route-10.rst

@@ -8,7 +8,7 @@ The picture is the routed layout of run route-10, the release run (signal wires 
 
 ## Targets and results
 
-Release 1.0 is commit a3be89a. Its figures come from run route-10, one `make signoff` from a fresh clone of a3be89a into an empty build folder with an empty HOME (record "Run route-10"). Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. Route-10's verdict is SIGNOFF OPEN: 25 groups pass, and setup and hold (slack), the port-register window (clocks) and slew (electrical) miss and are listed in `signoff/pending`. **The design is not signed off.** `signoff run --release` was not run, because the release bars allow no open item. Commits after a3be89a change only tests and documents (the directed tests for mutants 22 and 97 in 0caac98, and the records of route-10).
+Release 1.0 is commit a3be89a. Its figures come from run route-10, one `make signoff` from a fresh clone of a3be89a into an empty build folder with an empty HOME (record "Run route-10"). Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. Route-10's verdict is SIGNOFF OPEN: 25 groups pass, and setup and hold (slack), the port-register window (clocks) and slew (electrical) miss and are listed in `signoff/pending`. **The design is not signed off.** `signoff run --release` was not run, because the release bars allow no open item. Commits after a3be89a change tests and documents (the directed tests for mutants 22 and 97 in 0caac98, the records of route-10 and the views guide), CI's build variant and step order (52937e9), and the repair on the routed database (c453f4b), which `make signoff` does not run, so a `make signoff` of the current commit builds the layout of a3be89a.
 
 | Target | Specification | Measured (run route-10) | Status |
 |---|---|---|---|
@@ -57,7 +57,7 @@ Closed: the specification, interface, design review and protocol documents; the 
 Open, from route-10 (record "Run route-10"), each listed in `signoff/pending`:
 
 - Setup at SS misses by 58.5 ps on 55 endpoints (worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`, a path inside the tag stage that route-8 did not show among its misses). Route-8 missed by 85.8 ps on input paths through hold cells. TT and FF meet with +83.8 and +133.2 ps. Read after the run, the path's capture clock comes 97.9 ps before its launch clock, two gated branches of the tag stage that the tree balanced apart, which costs more than the miss (record "Run route-10", Worst paths).
-- Hold misses by 35.6 ps at SS and 13.2 ps at TT on `l2fill_valid` into the fill unit's wake register (1 endpoint), and by 19.7 ps at FF on 155 `l2fill_data` inputs into the fill unit. These are input registers clocked 96 to 99 ps after the reference register of the port delays. The repair on the routed database, meant for them, is not in the flow. On route-6's database its detailed route's first two passes took 37 and 32 minutes and left 933 violations (e2). Run again on route-10's database in e3, its hold repair inserted 19 buffers for 206 endpoints and left the worst miss at -35.3 ps, because the setup margin leaves no room on the wake register, and OpenROAD then stopped on an assertion inside the timer before the detailed route.
+- Hold misses by 35.6 ps at SS and 13.2 ps at TT on `l2fill_valid` into the fill unit's wake register (1 endpoint), and by 19.7 ps at FF on 155 `l2fill_data` inputs into the fill unit. These are input registers clocked 96 to 99 ps after the reference register of the port delays. The repair on the routed database, meant for them, is not in the flow. On route-6's database its detailed route's first two passes took 37 and 32 minutes and left 933 violations (e2). Run again on route-10's database, it stopped on an assertion inside the timer before its detailed route (e3, fixed in c453f4b). In e4 the repair's own estimate then read hold +2.1 ps at SS, with a delay cell on the wake register, but the 155 FF misses stayed, since their paths have only 64 to 90 ps of setup slack and the stage keeps 100 ps. Its detailed route redid the whole die for 67 changed nets (first pass 62 min with 3,297 violations, second 75 min with 3,120), as this OpenROAD build does for any change, so the repair costs about one more detailed route. E4 was stopped, and the stage stays out of `make signoff` (record "Run route-10", Repair on the routed database).
 - The port-register window misses at every corner (95.2 ps at SS against 47.15 ps, 149 of 5,039 registers beyond it), worst on the return register `u_ret.rsp_data`, whose clocks come early. Read on route-9's stage databases, which route-10 repeats to the last digit up to global route, the window is set at global route: whole gated branches balanced on placement estimates land up to 58 ps from the mean at global route, and the clock spread at SS doubles from 114 ps after the tree to 219 ps. Balancing the branches again on global-route parasitics has not been run.
 - 93 pins at SS miss the slew limit (worst `_49651_/A1`, 404.4 ps), more than route-8's 59. Read after the run, the worst pins are the far loads of long nets (`net14017`, 70 loads and 112 ps of wire delay behind a driver slew of 26 ps), so the slew builds up in the wire and only buffers that split those nets can mend it. No slew repair runs after detailed route, and the resizer in e3 saw 13 of the 93 misses on its own wire estimate.
 - Four mutant survivors stand (3, 10, 22, 95). Three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line). The fourth (22, the MBIST drain ending with a probe in T) moves only the start of the March, for which the documents give no cycle count, and its directed test in `mbist` shows every outcome the interface defines unchanged. Mutant 97 (the walk's starvation term) is caught by a directed test in `fills` that holds an install with stores and probes to its set in every cycle (0caac98, after the release commit, so route-10's own mutant group still counts it as a survivor). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load on route-8's corrected netlist, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
