@@ -193,9 +193,9 @@ check-scan-placed: $(CELL_MODELS)
 
 # The sign-off groups that need only the sources run beside the flow, and the reports, the early
 # sign-off and the own checks on the placed database run beside each other once it is built, on the
-# ci variant's placement. A clean-checkout dry run of 52937e9 took 1,407 s with a detailed route on
-# 10 threads beside it. Each step keeps its output together in the log (--output-sync), and make
-# fails when any step fails.
+# ci variant's placement. A clean-checkout dry run of 24e0c7e took 1,169 s with no other job on the
+# machine. Each step keeps its output together in the log (--output-sync), and make fails when any
+# step fails.
 ci:
 	$(MAKE) -j2 --output-sync=target ci-signoff ci-placed FLOW_VARIANT=ci
 
