@@ -113,7 +113,7 @@ First pass                             62 min 14 s, 3,297 violations
 Second pass                            74 min 33 s, 3,120 violations
 =====================================  ==========================
 
-The first pass cost as much as the first pass of route-10's whole detailed route (10 h 4 min of processor time against 10 h 51 min), although only 67 nets had changed. The same holds on a small design. On the platform's gcd example (about 380 cells), a second ``detailed_route`` in the session of the first ran pin access, track assignment and a whole first pass again and took 50 s against 93 s for the whole route, and a fresh session on the routed database took 53 s. This OpenROAD build therefore reroutes the whole die for any change, and a repair that adds cells costs about one more detailed route, 3 to 4 hours on this block. E4 was stopped after its second pass, which took longer than the first and removed only 177 violations, so the route was not converging, and neither it nor a sign-off run on it could have ended within the session. The stage stays out of ``make signoff``. A repair that needs no new wires, a change of threshold voltage in place, which keeps every cell's outline and pins, was not tried. By the reading above it could not add the 20 ps that the FF misses need, because their input paths are two RVT hold cells, the slowest flavour, around one LVT buffer of 11 ps.
+The first pass cost as much as the first pass of route-10's whole detailed route (10 h 4 min of processor time against 10 h 51 min), although only 67 nets had changed. The same holds on a small design. On the platform's gcd example (about 380 cells), a second ``detailed_route`` in the session of the first ran pin access, track assignment and a whole first pass again and took 50 s against 93 s for the whole route, and a fresh session on the routed database took 53 s. A later reading (record "Detailed route time on route-10's database") corrects the cause: the router leaves every net that has wires alone in its first three passes, but gives every tile of the die a worker in each pass, and on route-10's untouched routed database its first pass alone reports 3,115 violations along the clock nets (1,985 on M1, 1,127 on M2), e4's figures to within a few. A repair that adds cells therefore costs one pass over the die and then passes around those violations, about one more detailed route, 3 to 4 hours on this block. E4 was stopped after its second pass, which took longer than the first and removed only 177 violations, so the route was not converging, and neither it nor a sign-off run on it could have ended within the session. The stage stays out of ``make signoff``. A repair that needs no new wires, a change of threshold voltage in place, which keeps every cell's outline and pins, was not tried. By the reading above it could not add the 20 ps that the FF misses need, because their input paths are two RVT hold cells, the slowest flavour, around one LVT buffer of 11 ps.
 
 Not run
 -------

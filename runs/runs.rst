@@ -336,3 +336,47 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - 3,297 after the first pass, 3,120 after the second
      -
      - route-10.rst
+   * - d1
+     - route-10's global-route database, detailed route's first pass alone (12 threads)
+     - first pass of detailed route, 52 min 16 s
+     - 42,798
+     -
+     -
+     -
+     -
+     - 22,500 after the first pass
+     -
+     - route-time.rst
+   * - g1
+     - route-10's global-route database, global route again with layer adjustment 0.5/0.4/0.3 on M2/M3/M4, then as d1
+     - first pass of detailed route, stopped at 60%
+     - 42,798
+     -
+     -
+     -
+     -
+     - 7,508 at 60% of the first pass (d1 9,218)
+     -
+     - route-time.rst
+   * - r1
+     - route-10's untouched routed database, detailed route's first pass alone (12 threads)
+     - first pass of detailed route, 55 min 53 s
+     - 42,798
+     -
+     -
+     -
+     -
+     - 3,115 after the first pass, 2,960 of them on clock nets
+     -
+     - route-time.rst
+   * - c1
+     - route-10's untouched routed database, the router's checker alone in 12 boxes
+     - check, 355 s
+     - 42,798
+     -
+     -
+     -
+     -
+     - 787 checker violations, none on M1
+     -
+     - route-time.rst

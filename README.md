@@ -57,11 +57,11 @@ Closed: the specification, interface, design review and protocol documents; the 
 Open, from route-10 (record "Run route-10"), each listed in `signoff/pending`:
 
 - Setup at SS misses by 58.5 ps on 55 endpoints (worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`, a path inside the tag stage that route-8 did not show among its misses). Route-8 missed by 85.8 ps on input paths through hold cells. TT and FF meet with +83.8 and +133.2 ps. Read after the run, the path's capture clock comes 97.9 ps before its launch clock, two gated branches of the tag stage that the tree balanced apart, which costs more than the miss (record "Run route-10", Worst paths).
-- Hold misses by 35.6 ps at SS and 13.2 ps at TT on `l2fill_valid` into the fill unit's wake register (1 endpoint), and by 19.7 ps at FF on 155 `l2fill_data` inputs into the fill unit. These are input registers clocked 96 to 99 ps after the reference register of the port delays. The repair on the routed database, meant for them, is not in the flow. On route-6's database its detailed route's first two passes took 37 and 32 minutes and left 933 violations (e2). Run again on route-10's database, it stopped on an assertion inside the timer before its detailed route (e3, fixed in c453f4b). In e4 the repair's own estimate then read hold +2.1 ps at SS, with a delay cell on the wake register, but the 155 FF misses stayed, since their paths have only 64 to 90 ps of setup slack and the stage keeps 100 ps. Its detailed route redid the whole die for 67 changed nets (first pass 62 min with 3,297 violations, second 75 min with 3,120), as this OpenROAD build does for any change, so the repair costs about one more detailed route. E4 was stopped, and the stage stays out of `make signoff` (record "Run route-10", Repair on the routed database).
+- Hold misses by 35.6 ps at SS and 13.2 ps at TT on `l2fill_valid` into the fill unit's wake register (1 endpoint), and by 19.7 ps at FF on 155 `l2fill_data` inputs into the fill unit. These are input registers clocked 96 to 99 ps after the reference register of the port delays. The repair on the routed database, meant for them, is not in the flow. On route-6's database its detailed route's first two passes took 37 and 32 minutes and left 933 violations (e2). Run again on route-10's database, it stopped on an assertion inside the timer before its detailed route (e3, fixed in c453f4b). In e4 the repair's own estimate then read hold +2.1 ps at SS, with a delay cell on the wake register, but the 155 FF misses stayed, since their paths have only 64 to 90 ps of setup slack and the stage keeps 100 ps. Its detailed route took 62 min for its first pass with 3,297 violations and 75 min for its second with 3,120, for 67 changed nets. The router visits every tile in each pass, and on route-10's untouched routed database its first pass alone reports 3,115 violations along the clock nets, e4's figures to within a few, so the repair costs about one more detailed route (record "Detailed route time on route-10's database", run r1). E4 was stopped, and the stage stays out of `make signoff` (record "Run route-10", Repair on the routed database).
 - The port-register window misses at every corner (95.2 ps at SS against 47.15 ps, 149 of 5,039 registers beyond it), worst on the return register `u_ret.rsp_data`, whose clocks come early. Read on route-9's stage databases, which route-10 repeats to the last digit up to global route, the window is set at global route: whole gated branches balanced on placement estimates land up to 58 ps from the mean at global route, and the clock spread at SS doubles from 114 ps after the tree to 219 ps. Balancing the branches again on global-route parasitics has not been run.
 - 93 pins at SS miss the slew limit (worst `_49651_/A1`, 404.4 ps), more than route-8's 59. Read after the run, the worst pins are the far loads of long nets (`net14017`, 70 loads and 112 ps of wire delay behind a driver slew of 26 ps), so the slew builds up in the wire and only buffers that split those nets can mend it. No slew repair runs after detailed route, and the resizer in e3 saw 13 of the 93 misses on its own wire estimate.
 - Four mutant survivors stand (3, 10, 22, 95). Three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line). The fourth (22, the MBIST drain ending with a probe in T) moves only the start of the March, for which the documents give no cycle count, and its directed test in `mbist` shows every outcome the interface defines unchanged. Mutant 97 (the walk's starvation term) is caught by a directed test in `fills` that holds an install with stores and probes to its set in every cycle (0caac98, after the release commit, so route-10's own mutant group still counts it as a survivor). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load on route-8's corrected netlist, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
-- `make signoff` took 25,102 s (7 h 0 min) in route-10, 15,819 s of it in detailed route, whose first three passes left 22,500, 3,050 and 2,057 violations. Why the router converges so much more slowly on this netlist than on route-8's (1 h 56 min) was not read.
+- `make signoff` took 25,102 s (7 h 0 min) in route-10, 15,819 s of it in detailed route, whose first three passes left 22,500, 3,050 and 2,057 violations. Read on route-10's global-route database (record "Detailed route time on route-10's database"): each pass gives all of about 2,500 tiles of 4 um a worker, which spends 3.8 s setting up and 2.3 s routing on average, so a pass costs about 50 min on 12 threads, and the first pass leaves its 22,500 violations in the standard-cell band 20 to 60 um from the south edge, where cells fill 54 to 78% of the area, so the next two passes revisit most of it. Less M2 to M4 capacity at global route cut the first pass's violations by a fifth only (trial g1). Lowering the cell density of that band needs a new layout run and was not tried. Why route-8 took 1 h 56 min was not read, since its logs were not kept.
 
 Attempts per class: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (the leaf reach, and the output region released after global placement so that the leaf step leaves no register beyond reach, which together met the clock pin slew and left the port window open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, now met at 36.3% in route-10). Setup and hold at SS and FF on the input paths are limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
