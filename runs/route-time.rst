@@ -6,24 +6,11 @@ Route-10's detailed route took 4 h 16 min of its 7 h ``make signoff`` (15,726 s 
 Runs
 ----
 
-==========  ==========================================================================  ==============================================
-Run         What ran                                                                    Threads
-==========  ==========================================================================  ==============================================
-d0          ``detailed_route -verbose 2`` on route-10's global-route database             8, stopped after 651 worker tiles of pass 0
-            (5_1_grt.odb), which prints each worker's tile and its set-up, routing and
-            wrap-up times; the same on the platform's gcd example
-d1          ``detailed_route -droute_end_iter 0 -output_drc`` on the same database: the     12
-            router's first pass alone, with its violations written out
-g1          ``global_route`` again on the same database with less M2 to M4 capacity         12, stopped at 60% of pass 0
-            (layer adjustment 0.5 on M2, 0.4 on M3, 0.3 on M4, the platform's 0.25 on
-            M5 to M7, route-10 has 0.25 on all), then as d1
-r1          ``detailed_route -droute_end_iter 0 -output_drc`` on route-10's untouched       12
-            routed database (5_2_route.odb): the first pass of a repair with no change
-c1          ``drt::check_drc`` on route-10's routed database (5_2_route.odb, which the      12
-            router ended with 0 violations), read back in a session of its own, first
-            on two 40 x 40 um boxes of the standard-cell band and then over the whole
-            die in 12 boxes
-==========  ==========================================================================  ==============================================
+- d0: ``detailed_route -verbose 2`` on route-10's global-route database (5_1_grt.odb), which prints each worker's tile and its set-up, routing and wrap-up times, on 8 threads, stopped after 651 worker tiles of the first pass; the same on the platform's gcd example on 4 threads.
+- d1: ``detailed_route -droute_end_iter 0 -output_drc`` on the same database, on 12 threads: the router's first pass alone, with its violations written out.
+- g1: ``global_route`` again on the same database with less M2 to M4 capacity (layer adjustment 0.5 on M2, 0.4 on M3, 0.3 on M4 and the platform's 0.25 on M5 to M7, where route-10 has 0.25 on all), then as d1, on 12 threads, stopped at 60% of the first pass.
+- r1: as d1, on route-10's untouched routed database (5_2_route.odb): the first pass of a repair with no change.
+- c1: ``drt::check_drc`` on route-10's routed database, which the router ended with 0 violations, read back in a session of its own, first on two 40 x 40 um boxes of the standard-cell band and then over the whole die in 12 boxes, on 12 threads.
 
 Where a pass spends its time
 ----------------------------
