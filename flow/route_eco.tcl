@@ -218,6 +218,27 @@ if { [llength $open] > 0 } {
   fail_stage "[llength $open] nets have neither wires nor a global route, among them [lrange $open 0 4]"
 }
 
+# Take the tree's non-default rules off the clock nets before the route
+# Read back from a routed database, the router checks a rule's doubled spacing between a clock net
+# and the pins of the cells on it, which it did not do when it routed the net. On the platform's gcd
+# example its first pass on the untouched routed database leaves 4 metal spacing violations on M1,
+# all on the tree's root net, and 0 once the rule is off; on route-10's routed database 2,960 of the
+# first pass's 3,115 violations involve a clock net (record "Detailed route time on route-10's
+# database"). The clock wires keep the spacing they were routed with, since only the changed nets
+# lose their wires, and a changed net that carried a rule stops the stage.
+set ruled 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] eq "NULL" } {
+    continue
+  }
+  if { [$net getName] in $changed } {
+    fail_stage "changed net [$net getName] carries the non-default rule [[$net getNonDefaultRule] getName]"
+  }
+  $net setNonDefaultRule NULL
+  incr ruled
+}
+puts "route_eco: non-default rule taken off $ruled clock nets"
+
 # Route the changed nets in detail
 # On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose old wires block the new access point. That net's wires are removed and the route is run
