@@ -51,12 +51,12 @@ The routed database read back (c1)
 
 Route-10's router ended with 0 violations, and the sign-off's DRC group passes on its GDS. Read back from 5_2_route.odb in a new session, the router's own checker reports 144 violations in the box from (160, 20) to (200, 60) um and 95 in the box from (0, 20) to (40, 60) um, in 48 s and 46 s. Only 15 and 3 of them lie within 1 um of the box edge, and none involves a supply net. In the two boxes together they are end-of-line keep-out on M3 and M2 (64 and 59), metal spacing on M3 and M2 (17 and 16), corner spacing, end-of-line spacing and minimum width. Over the whole die, in 12 boxes, the checker reports 787 violations in 355 s: end-of-line keep-out on M3, M2, M5 and M4 (217, 198, 64 and 42), metal spacing on M3 and M2 (57 and 49), corner spacing, end-of-line spacing and minimum width, none on M1 and none with a supply net. The checker's pass over the whole die takes 6 min on 12 threads against 52 min for the router's first pass, so rule checking is a small part of a worker's set-up.
 
-R1 ran the router's first pass on the untouched routed database, as the repair stage would with nothing changed. It took 62 min 42 s with pin access (55 min 53 s for the pass, 10 h 51 min of processor time) and left 3,115 violations: metal spacing on M1 (1,985), M2 (1,127) and M3 (3). These are e4's first-pass figures to within a few (1,985 on M1 and 1,131 on M2 there), so e4's violations did not come from its 33 cells and 67 nets: the router makes them by itself on any routed database of this block. 2,960 of the 3,115 involve a clock net (``clknet_*`` and ``clkleaf_*``), and 1,194 of the M1 ones lie between a clock net and a cell. The checker alone (c1) reports none of them. What the router reads differently on the clock nets when it takes a routed database back was not read further.
+R1 ran the router's first pass on the untouched routed database, as the repair stage would with nothing changed. It took 62 min 42 s with pin access (55 min 53 s for the pass, 10 h 51 min of processor time) and left 3,115 violations: metal spacing on M1 (1,985), M2 (1,127) and M3 (3). These are e4's first-pass figures to within a few (1,985 on M1 and 1,131 on M2 there), so e4's violations did not come from its 33 cells and 67 nets: the router makes them by itself on any routed database of this block. 2,960 of the 3,115 involve a clock net (``clknet_*`` and ``clkleaf_*``), and 1,194 of the M1 ones lie between a clock net and a cell. The checker alone (c1) reports none of them. What the router reads differently on the clock nets when it takes a routed database back was read later (record "Run route-11"): it checks the tree's non-default rules, double spacing on 559 clock nets, against the pins of the cells on them, and with the rules taken off the repair's route ended clean in 16 minutes.
 
 Any routing step on this database therefore starts from about 3,100 violations along the clock nets as well as from the changed nets, and its later passes rip up wires around each of them. That explains why e4's second pass still left 3,120 violations, and route-6's repair (e2) 933 of 1,133.
 
 What follows
 ------------
 
-- The repair on the routed database costs one pass over every tile (about 55 min on 12 to 14 threads), and its later passes start from the 3,115 violations that the router makes along the clock nets on read-back. Until the cause of those is found and removed, the stage costs about as much as a detailed route, and it stays out of ``make signoff``.
+- The repair on the routed database costs one pass over every tile (about 55 min on 12 to 14 threads), and its later passes start from the 3,115 violations that the router makes along the clock nets on read-back. Until the cause of those is found and removed, the stage costs about as much as a detailed route, and it stays out of ``make signoff``. (Later: the cause was the clock nets' non-default rules; with them taken off, the stage runs inside ``make signoff`` from dccba96 on, record "Run route-11".)
 - Detailed route's time is set by the violations that the first pass leaves in the dense cell band. Lowering that density (the placement density target of 0.62, the hold cells gathered on the input paths) is the lever that remains, and it needs a new layout run of 7 h, which does not fit beside the records in one session.

@@ -380,3 +380,36 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - 787 checker violations, none on M1
      -
      - route-time.rst
+   * - route-11
+     - dccba96 (route-10's RTL and flow, repair on the routed database in ``make signoff`` with the tree's rules taken off before its route), ``make signoff`` continuing from global route built earlier in the same empty build folder, new machine
+     - sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - 42,798
+     - -58.5 sign-off SS (51 endpoints); +83.9 TT, +133.2 FF
+     -
+     - +11.9 ps SS, +4.3 ps TT, -19.5 ps FF (sign-off, 150 endpoints)
+     - 0
+     - repair route 193 after its first pass, 0 after its fourth; 0 router violations, DRC and LVS pass
+     - 58.0%
+     - route-11.rst
+   * - a1
+     - route-11's global-route database, detailed route's first pass alone with the rule taken off all 559 clock nets (12 threads)
+     - first pass of detailed route, 9 min 40 s beside another run
+     - 42,798
+     -
+     -
+     -
+     -
+     - 19,337 after the first pass (22,500 with the rules), 1 h 30 min of processor time against 3 h 54 min
+     -
+     - route-11.rst
+   * - n1
+     - route-11's placed database, tree step and global route with the rule taken off the 112 leaf nets (2 threads)
+     - global route
+     - 42,798
+     - -106.5 after global-route repair (route-11 -53.8)
+     -
+     - -49.5 ps after global-route repair (route-11 -31.8)
+     - 0
+     - not run
+     -
+     - route-11.rst

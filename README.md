@@ -4,37 +4,37 @@ Tunduru-L1D is the vector L1 data cache of one compute unit: 32 KB, four ways, 1
 
 ![Routed layout](runs/layout-route.png)
 
-The picture is the routed layout of run route-10, the release run (signal wires on M2 to M7 without the power grid; the eight data macros along the north edge, the four tag macros and the merged-load macro in the band below).
+The picture is the routed layout of run route-11 (signal wires on M2 to M7 without the power grid; the eight data macros along the north edge, the four tag macros and the merged-load macro in the band below).
 
 ## Targets and results
 
-Release 1.0 is commit a3be89a. Its figures come from run route-10, one `make signoff` from a fresh clone of a3be89a into an empty build folder with an empty HOME (record "Run route-10"). Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. Route-10's verdict is SIGNOFF OPEN: 25 groups pass, and setup and hold (slack), the port-register window (clocks) and slew (electrical) miss and are listed in `signoff/pending`. **The design is not signed off.** `signoff run --release` was not run, because the release bars allow no open item. Commits after a3be89a change tests and documents (the directed tests for mutants 22 and 97 in 0caac98, the records of route-10 and the views guide), CI's build variant and step order (52937e9), and the repair on the routed database (c453f4b), which `make signoff` does not run, so a `make signoff` of the current commit builds the layout of a3be89a.
+The figures below come from run route-11 at commit dccba96, the first whole run with the repair on the routed database inside `make signoff` (record "Run route-11"). The build folder was empty at the start of its session on a new machine; synthesis to global route were built there with `make cts` and `make do-grt` on 14 threads from content equal to dccba96's, and `make signoff` at dccba96 went on from global route, so it is not a fresh-clone run. Every stage up to detailed route repeated route-10's figures to the last digit. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. Route-11's verdict is SIGNOFF OPEN: 25 groups pass, and setup at SS and hold at FF (slack), the port-register window (clocks) and slew on 6 to 13 pins (electrical) miss and are listed in `signoff/pending`. **The design is not signed off.** Release 1.0 stays commit a3be89a with run route-10 (a fresh-clone `make signoff`, SIGNOFF OPEN with the same classes open); `signoff run --release` was not run for either, because the release bars allow no open item. The commits after dccba96 change records and documents only.
 
-| Target | Specification | Measured (run route-10) | Status |
+| Target | Specification | Measured (run route-11) | Status |
 |---|---|---|---|
-| Core clock, setup at SS | 0.943 ns, slack >= 0 | -58.5 ps (55 endpoints, worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`); +83.8 ps at TT, +133.2 ps at FF | open |
-| Hold | slack >= 0 at every corner | -35.6 ps at SS and -13.2 ps at TT (`l2fill_valid` into the fill unit's wake register, 1 endpoint), -19.7 ps at FF (155 endpoints, `l2fill_data` into the fill unit) | open |
+| Core clock, setup at SS | 0.943 ns, slack >= 0 | -58.5 ps (51 endpoints, worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`); +83.9 ps at TT, +133.2 ps at FF | open |
+| Hold | slack >= 0 at every corner | +11.9 ps at SS and +4.3 ps at TT; -19.5 ps at FF (150 endpoints, `l2fill_data` into the fill unit's data register) | open |
 | Fabric clock and scan shift | 2.5 ns, 10 ns | met in every mode (shift setup +5.55 ns at SS) | met |
-| Port registers near the mean clock arrival | within 47.15 ps | 95.2 ps at SS (149 of 5,039 beyond), 80.1 ps at TT (122), 71.3 ps at FF (118), worst `u_ret.rsp_data[276]`; `hclk` 5.9 ps | open |
+| Port registers near the mean clock arrival | within 47.15 ps | 93.5 ps at SS (131 of 5,039 beyond), 78.7 ps at TT (112), 70.1 ps at FF (106), worst `u_ret.rsp_data[276]`; `hclk` 6.0 ps | open |
 | Clock pin slew at TT | at most 60 ps | 31.8 ps | met |
-| Slew, capacitance | Liberty's limits | 93 pins above 320 ps at SS, 66 at TT, 102 at FF (worst `_49651_/A1`, 404.4 ps at SS) | open |
+| Slew, capacitance | Liberty's limits | 6 pins above 320 ps at SS, 8 at TT, 13 at FF (worst the D pins of `u_l2q.slot_data_q[0][11]` and `[1][11]`, 512.9 ps at SS, behind a cell that the repair stage added); 0 capacitance misses | open |
 | Constraints, exceptions | as specified, each with a reason | sdc, constrained and exceptions pass in func, shift and mbist | met |
 | Equivalence, RTL match, gate-level runs | pass | pass (24 gate-level runs on the synthesized and final netlists) | met |
 | Hit return bandwidth | 67.8 GB/s | 67.9 GB/s | met |
-| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (`workload` run on the RTL, seed 1); 0.933 at 25% on the routed netlist | met |
-| Cells | about 50,000 (limit 100,000) | 42,798 synthesized, 56,293 placed with scan, tree and repair | met |
-| Outline at 52% | 3:2, at most 40,423 um2 | die 245.43 x 163.62 um (40,157 um2), core 238.95 x 159.30 um; 58.0% routed | met |
+| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (`workload` run on the RTL, seed 1); 0.933 at 25% on route-11's routed netlist | met |
+| Cells | about 50,000 (limit 100,000) | 42,798 synthesized, 56,293 placed in route-10 with scan, tree and repair, and 33 more from the repair on the routed database | met |
+| Outline at 52% | 3:2, at most 40,423 um2 | die 245.43 x 163.62 um (40,157 um2), core 238.95 x 159.30 um; 58.0% routed in route-10 | met |
 | Pin sides, macro orientation, M7 reservation | as specified | `make check-floorplan` passes | met |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | met |
 | Scan | 16 chains | 15 chains on clk, one on hclk; `make check-scan` shifts all and captures three times on 168 counter and register flops of both clocks | met |
 | Reset | no unknown control output | `make check-reset-x` passes on the RTL and the synthesized netlist | met |
-| Idle power | at most 15% of full load | 5.8% (1.78 of 30.77 mW standard-cell power, TT) | met |
+| Idle power | at most 15% of full load | 5.8% (1.78 of 30.76 mW standard-cell power, TT) | met |
 | Quarter-load power | at most 40% of full load | 36.3% (11.16 mW, TT; 38.0% at SS, 36.4% at FF) | met |
 | Flops behind clock gates | at least 90% | 99.5% (12,684 of 12,751) | met |
-| SLVT share | at most 25% | 0.6% of 55,971 standard cells | met |
+| SLVT share | at most 25% | 0.6% of 56,004 standard cells | met |
 | No SRAM enabled at idle | none | none of 26 enable pins | met |
 | Static IR drop | 2.4% at full-load power | VSS 2.06% (14.4 mV), VDD 1.57% (11 mV) | met (estimate) |
-| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; 90.0% and 90.0% on a3be89a, 90.0% and 95.0% on 0caac98 | met |
+| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; mutants 90.0% and 95.0% (route-11's run of the mutant group; 90.0% and 90.0% in route-10 at a3be89a, before the directed test for mutant 97) | met |
 
 ## What is closed and what is open
 
@@ -52,20 +52,20 @@ Changes after freeze:
 
 Bench, coverage and mutants pass after these changes, and `make model` passes with the replay register and rule 12 in the pipeline model. The model's mutant that removes rule 12 is not caught (document "Protocol models"), so the rule rests on its argument and on the `races` case that reaches it.
 
-Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing and fill; the own checks (floorplan and scan structure, scan stitching, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; release run route-10 from a clean checkout. In route-10 routing, DRC, LVS, equivalence, the RTL match, the 24 gate-level runs (on the synthesized and final netlists, MBIST of all 13 macros and test access among them), crossings, the placement, macro and grid checks, clock pin slew, power at idle and quarter load, and IR drop pass.
+Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing, the repair on the routed database and fill; the own checks (floorplan and scan structure, scan stitching, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; release run route-10 from a clean checkout; run route-11 with the repair on the routed database in `make signoff`. In route-11 routing (the repair's route included), DRC, LVS, equivalence, the RTL match, the 24 gate-level runs (on the synthesized and final netlists, MBIST of all 13 macros and test access among them), crossings, the placement, macro and grid checks, clock pin slew, capacitance, hold at SS and TT, power at idle and quarter load, and IR drop pass, as every own check does.
 
-Open, from route-10 (record "Run route-10"), each listed in `signoff/pending`:
+Open, from route-11 (record "Run route-11"; route-10's readings of the same paths in record "Run route-10"), each listed in `signoff/pending`:
 
-- Setup at SS misses by 58.5 ps on 55 endpoints (worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`, a path inside the tag stage that route-8 did not show among its misses). Route-8 missed by 85.8 ps on input paths through hold cells. TT and FF meet with +83.8 and +133.2 ps. Read after the run, the path's capture clock comes 97.9 ps before its launch clock, two gated branches of the tag stage that the tree balanced apart, which costs more than the miss (record "Run route-10", Worst paths).
-- Hold misses by 35.6 ps at SS and 13.2 ps at TT on `l2fill_valid` into the fill unit's wake register (1 endpoint), and by 19.7 ps at FF on 155 `l2fill_data` inputs into the fill unit. These are input registers clocked 96 to 99 ps after the reference register of the port delays. The repair on the routed database, meant for them, is not in the flow. On route-6's database its detailed route's first two passes took 37 and 32 minutes and left 933 violations (e2). Run again on route-10's database, it stopped on an assertion inside the timer before its detailed route (e3, fixed in c453f4b). In e4 the repair's own estimate then read hold +2.1 ps at SS, with a delay cell on the wake register, but the 155 FF misses stayed, since their paths have only 64 to 90 ps of setup slack and the stage keeps 100 ps. Its detailed route took 62 min for its first pass with 3,297 violations and 75 min for its second with 3,120, for 67 changed nets. The router visits every tile in each pass, and on route-10's untouched routed database its first pass alone reports 3,115 violations along the clock nets, e4's figures to within a few, so the repair costs about one more detailed route (record "Detailed route time on route-10's database", run r1). E4 was stopped, and the stage stays out of `make signoff` (record "Run route-10", Repair on the routed database).
-- The port-register window misses at every corner (95.2 ps at SS against 47.15 ps, 149 of 5,039 registers beyond it), worst on the return register `u_ret.rsp_data`, whose clocks come early. Read on route-9's stage databases, which route-10 repeats to the last digit up to global route, the window is set at global route: whole gated branches balanced on placement estimates land up to 58 ps from the mean at global route, and the clock spread at SS doubles from 114 ps after the tree to 219 ps. Balancing the branches again on global-route parasitics has not been run.
-- 93 pins at SS miss the slew limit (worst `_49651_/A1`, 404.4 ps), more than route-8's 59. Read after the run, the worst pins are the far loads of long nets (`net14017`, 70 loads and 112 ps of wire delay behind a driver slew of 26 ps), so the slew builds up in the wire and only buffers that split those nets can mend it. No slew repair runs after detailed route, and the resizer in e3 saw 13 of the 93 misses on its own wire estimate.
+- Setup at SS misses by 58.5 ps on 51 endpoints (55 in route-10; worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`, a path inside the tag stage that route-8 did not show among its misses). Route-8 missed by 85.8 ps on input paths through hold cells. TT and FF meet with +83.9 and +133.2 ps. Read after route-10, the path's capture clock comes 97.9 ps before its launch clock, two gated branches of the tag stage that the tree balanced apart, which costs more than the miss (record "Run route-10", Worst paths).
+- Hold misses by 19.5 ps at FF on 150 `l2fill_data` inputs into the fill unit's data register; SS and TT meet (+11.9 and +4.3 ps) since the repair on the routed database runs in `make signoff` (route-10 missed by 35.6 ps at SS and 13.2 ps at TT on `l2fill_valid` into the wake register, which the repair mends with a delay cell). These are input registers clocked 96 to 99 ps after the reference register of the port delays (read on route-10). The repair's hold repair gives up on them (RSZ-0064), and its delay cells go only where 100 ps of setup slack at SS remain, against their 52 to 90 ps. The repair's detailed route used to cost about one more detailed route (e4 on route-10's database: 62 min and 3,297 violations for its first pass, 75 min and 3,120 for its second, stopped), because the router, reading a routed database back, checks the clock tree's non-default rules (double spacing on 559 clock nets) against the pins of the cells on them; on the platform's gcd example the same read-back gave 4 violations with the rules and 0 without. The stage now takes the rules off before its route, which then ends clean in 16 min on route-11's database (193 violations after its first pass, 0 after its fourth), and `ROUTE_ECO` defaults to 1 (record "Run route-11").
+- The port-register window misses at every corner (93.5 ps at SS against 47.15 ps, 131 of 5,039 registers beyond it; 95.2 ps and 149 in route-10), worst on the return register `u_ret.rsp_data`, whose clocks come early. Read on route-9's stage databases, which route-10 repeats to the last digit up to global route, the window is set at global route: whole gated branches balanced on placement estimates land up to 58 ps from the mean at global route, and the clock spread at SS doubles from 114 ps after the tree to 219 ps. Balancing the branches again on global-route parasitics has not been run.
+- 6 pins at SS, 8 at TT and 13 at FF miss the slew limit (route-10: 93, 66 and 102 before the repair). The worst, 512.9 ps at SS on the D pins of `u_l2q.slot_data_q[0][11]` and `[1][11]`, is new: both hang on `wire22992`, a cell that the repair stage added and that ends as an `HB1xp67` delay cell, the kit's weakest buffer, and the repair's own estimate did not see it; which of its steps chose that cell was not read. The others are the far loads of the clock net `clknet_2_3_0__37502_` (a BUFx24 with 13 loads), worst `clkleaf_515224/A` at 362.4 ps at FF, which route-10 also had.
 - Four mutant survivors stand (3, 10, 22, 95). Three change nothing at the ports (a merge-slot bit constant with two rows per entry, one data-macro address bit inverted on every functional access, and a look-ahead term that needs two entries on one line). The fourth (22, the MBIST drain ending with a probe in T) moves only the start of the March, for which the documents give no cycle count, and its directed test in `mbist` shows every outcome the interface defines unchanged. Mutant 97 (the walk's starvation term) is caught by a directed test in `fills` that holds an install with stores and probes to its set in every cycle (0caac98, after the release commit, so route-10's own mutant group still counts it as a survivor). The design review gives the reason for each. A survivor of an earlier draw, a clock gate's test enable held on in functional mode, has its directed test in `make power-se-stuck`: on the request queue's unit gate the bench passes and idle power rises from 5.8% to 8.7% of full load on route-8's corrected netlist, within the limit, so it is equivalent at the ports (design review, Mutant survivors).
-- `make signoff` took 25,102 s (7 h 0 min) in route-10, 15,819 s of it in detailed route, whose first three passes left 22,500, 3,050 and 2,057 violations. Read on route-10's global-route database (record "Detailed route time on route-10's database"): each pass gives all of about 2,500 tiles of 4 um a worker, which spends 3.8 s setting up and 2.3 s routing on average, so a pass costs about 50 min on 12 threads, and the first pass leaves its 22,500 violations in the standard-cell band 20 to 60 um from the south edge, where cells fill 54 to 78% of the area, so the next two passes revisit most of it. Less M2 to M4 capacity at global route cut the first pass's violations by a fifth only (trial g1). Lowering the cell density of that band needs a new layout run and was not tried. Why route-8 took 1 h 56 min was not read, since its logs were not kept.
+- Detailed route's time: 4 h 24 min in route-10 on the earlier machine and 1 h 31 min in route-11 on the new one, with the same passes (22,500, 3,050 and 2,057 violations after the first three). Read on route-10's global-route database (record "Detailed route time on route-10's database"), each pass gives every one of about 2,500 tiles of 4 um a worker, and the first pass leaves its violations in the standard-cell band 20 to 60 um from the south edge, where cells fill 54 to 78% of the area. In trial a1 the first pass with the rules taken off all 559 clock nets left 19,337 violations against 22,500 and took 1 h 30 min of processor time against 3 h 54 min; its later passes and what the clock nets lose at default spacing were not run, so the rules stay on for the first route. Taking the rules off only the 112 leaf nets that inherit them from the leaf step (trial n1) changed global route and left setup and hold at -106.5 and -49.5 ps after its repair, against -53.8 and -31.8 ps. Lowering the band's cell density was not tried.
 
-Attempts per class: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (the leaf reach, and the output region released after global placement so that the leaf step leaves no register beyond reach, which together met the clock pin slew and left the port window open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, now met at 36.3% in route-10). Setup and hold at SS and FF on the input paths are limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
+Attempts per class: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (the leaf reach, and the output region released after global placement so that the leaf step leaves no register beyond reach, which together met the clock pin slew and left the port window open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, met at 36.3% in route-10 and route-11). The repair on the routed database in route-11 is no new attempt: it is hold's and slew's second, now run inside the flow. Setup and hold at SS and FF on the input paths are limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
-`runs/signoff.csv` holds route-10's figures, written by its `make signoff` with `--record`, and `signoff/pending` lists route-10's misses.
+`runs/signoff.csv` holds route-11's figures, written by its `make signoff` with `--record`, and `signoff/pending` lists route-11's misses.
 
 Each reset alone in mid-traffic is tested by `core_reset` and `fabric_reset`, and the first access after each release by `core_reset`, `random` and `fabric_reset`.
 
@@ -75,9 +75,9 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement in a build variant of its own (`ci`), and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs, four at a time. The `ci` variant places without the timing- and routability-driven passes of global placement and writes no stage reports, because no CI check reads them, so `make report-place` gives no congestion figure there. The release flow keeps both. On a clean checkout of e685152 with an empty HOME and the old CI steps, synthesis took 199 s, the floorplan 231 s, placement 1,303 s (752 s of it global placement, of which the two driven passes took about 625 s) and the checks on the placed database 663 s one after another, 2,396 s in all, and the CI service took 2,450 s and 2,658 s on the last two landings. With the `ci` variant and the checks side by side, a clean-checkout dry run of `.ci/run` at 24e0c7e, with an empty HOME and no other job on the machine, passed in 1,169 s (synthesis 204 s, floorplan 143 s, placement 414 s and the checks on the placed database 408 s), within the 20 minutes that CI aims at. One at 52937e9 took 1,407 s with a detailed route on 10 threads beside it (record "CI time").
 
-`make signoff` builds the layout to GDS on 14 threads, the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-10, the release run from a clean checkout of a3be89a into an empty build folder, took 25,102 s (7 h 0 min) on this machine with no other layout run beside it: 22,311 s for the layout, 4 h 24 min of it in detailed route, and 2,791 s for the views, own checks and sign-off beside each other (runs/reports/route-10-steps.txt). Route-8 took 14,722 s, 1 h 56 min of it in detailed route. Start a release run at the beginning of a working day.
+`make signoff` builds the layout to GDS on 14 threads, with the repair on the routed database (`ROUTE_ECO=0` leaves it out), the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-10, the release run from a clean checkout of a3be89a into an empty build folder, took 25,102 s (7 h 0 min) on the earlier machine: 22,311 s for the layout, 4 h 24 min of it in detailed route, and 2,791 s for the views, own checks and sign-off beside each other (runs/reports/route-10-steps.txt). On the new machine, route-11's layout steps took 9,540 s in all (1 h 31 min in detailed route, 19 min in the repair) and the views, own checks and sign-off 1,501 s beside each other (runs/reports/route-11-steps.txt), about 3 h 4 min for a whole run, estimated from those parts. Start a release run at the beginning of a working day.
 
-Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `report-place`, `picture-final`, `power-report` (routed power at idle, quarter and full load at TT, SS and FF, with clock tree, registers, logic and macros apart), `do-route-eco` (the repair on the routed database, opt-in with `ROUTE_ECO=1`), `power-se-stuck` (the power check with one clock gate's test enable held on), and the checks `check-floorplan`, `check-shares`, `check-resets`, `check-power-sources`, `check-reset-x`, `check-scan`, `check-power`, `check-views`, `check-scan-order`, each with a `-bad` form that must see the check fail, as do `power-report-bad` and `check-route-eco-bad`.
+Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `report-place`, `picture-final`, `power-report` (routed power at idle, quarter and full load at TT, SS and FF, with clock tree, registers, logic and macros apart), `do-route-eco` (the repair on the routed database alone, on the detailed route already built), `power-se-stuck` (the power check with one clock gate's test enable held on), and the checks `check-floorplan`, `check-shares`, `check-resets`, `check-power-sources`, `check-reset-x`, `check-scan`, `check-power`, `check-views`, `check-scan-order`, each with a `-bad` form that must see the check fail, as do `power-report-bad` and `check-route-eco-bad`.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS signs the design off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, Python 3, and rumur for `make model`. `build/` is a scratch folder and can be a link to a cache.
 
