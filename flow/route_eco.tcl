@@ -103,6 +103,10 @@ foreach inst [$block getInsts] {
 # Repair slew, capacitance and hold on the extracted wires
 # Setup is left alone here, because the resizer rebuilds a net's tree from its global route while
 # the router is incremental, and stopped on a routed net with RSZ-0074.
+# The flow's list of cells not to use holds here too. The filler step that sources this file does not
+# apply it, and in route-11 slew repair put HB1xp67 delay cells in as wire buffers (wire22992 to
+# wire22999), one of which left 512.9 ps of slew at its loads.
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
