@@ -3,7 +3,7 @@ Run route-11: ``make signoff`` with the repair on the routed database
 
 Route-11 is the first whole run with the repair on the routed database (flow/route_eco.tcl) inside ``make signoff``, at commit dccba96. That commit makes two changes to route-10's flow (a3be89a), both in the repair stage's own files: the stage takes the clock tree's non-default rules off before its detailed route, and ``ROUTE_ECO`` now defaults to 1. The design, constraints and every stage before the repair are route-10's.
 
-The run was made on a new machine (15 cores, 47 GB), whose build folder was empty at the start of the session. Synthesis, floorplan, placement and the tree were built with ``make cts NUM_CORES=14`` and global route with ``make do-grt NUM_CORES=14`` from content equal to dccba96's (the commit came in between and changed only the repair stage's files, which those stages do not read and which have a stamp of their own); ``make signoff`` at dccba96 then went on from global route, on 14 threads, in the same build folder. It is not a run from a fresh clone. A fresh-clone ``make signoff`` of dccba96 with an empty HOME was started after it (run route-11c) and had not ended when this record was written. Figures are OpenROAD's own at the stage named unless a line names the ``signoff`` command. Every figure with a macro path or macro power rests on the typical-only SRAM views and is an estimate.
+The run was made on a new machine (15 cores, 47 GB), whose build folder was empty at the start of the session. Synthesis, floorplan, placement and the tree were built with ``make cts NUM_CORES=14`` and global route with ``make do-grt NUM_CORES=14`` from content equal to dccba96's (the commit came in between and changed only the repair stage's files, which those stages do not read and which have a stamp of their own); ``make signoff`` at dccba96 then went on from global route, on 14 threads, in the same build folder. It is not a run from a fresh clone. A fresh-clone ``make signoff`` of dccba96 with an empty HOME was started after it (run route-11c) and was stopped in its detailed route when the slew fault below was found. Figures are OpenROAD's own at the stage named unless a line names the ``signoff`` command. Every figure with a macro path or macro power rests on the typical-only SRAM views and is an estimate.
 
 Why the repair's route was slow
 -------------------------------
@@ -93,7 +93,7 @@ Misses left
 - Setup at SS, -58.5 ps on 51 endpoints, worst ``u_tagpipe.cam_line_low[28]`` into ``u_tagpipe.d_slot``: route-10's path and cause (97.9 ps of clock skew between two gated branches of the tag stage). The repair leaves setup alone.
 - Hold at FF, -19.5 ps on 150 endpoints, all ``l2fill_data`` inputs into the fill unit's data register, input registers clocked late against the reference register. Hold repair gave up on them (RSZ-0064), and the stage's delay cells need 100 ps of setup slack at SS, which they do not have.
 - Port-register window at every corner (93.5, 78.7 and 70.1 ps against 47.15 ps), worst ``u_ret.rsp_data[276]``, as in route-10.
-- Slew: 6 pins at SS, 8 at TT and 13 at FF. The worst, 512.9 ps at SS on the D pins of ``u_l2q.slot_data_q[0][11]`` and ``[1][11]``, is new: both hang on the net of ``wire22992``, a cell that the repair stage added (it is in neither 5_1_grt.odb nor 5_2_route.odb) and that ends as an ``HB1xp67`` delay cell, the weakest drive of the kit's buffers. Which of the stage's steps chose that cell was not read. The repair's own estimate did not see the miss (6 slew and capacitance misses at SS, with other pins). The others at TT and FF are the far loads of the clock net ``clknet_2_3_0__37502_`` (a BUFx24 with 13 loads), worst ``clkleaf_515224/A`` at 362.4 ps at FF, which route-10 also had.
+- Slew: 6 pins at SS, 8 at TT and 13 at FF. The worst, 512.9 ps at SS on the D pins of ``u_l2q.slot_data_q[0][11]`` and ``[1][11]``, is new: both hang on the net of ``wire22992``, a cell that the repair stage added (it is in neither 5_1_grt.odb nor 5_2_route.odb) and that ends as an ``HB1xp67`` delay cell, the weakest drive of the kit's buffers. Read after the run: the filler step that sources the repair does not apply the flow's list of cells not to use, so slew repair took HB1xp67 delay cells as wire buffers (``wire22992`` to ``wire22999``, R, L and SL flavours); cb910d8 applies the list, and run route-12 repeats the repair with it (record "Run route-12"). The repair's own estimate did not see the miss (6 slew and capacitance misses at SS, with other pins). The others at TT and FF are the far loads of the clock net ``clknet_2_3_0__37502_`` (a BUFx24 with 13 loads), worst ``clkleaf_515224/A`` at 362.4 ps at FF, which route-10 also had.
 
 Trials beside the run
 ---------------------
@@ -106,6 +106,6 @@ These ran on this machine beside route-11's later steps and the fresh-clone run,
 What follows
 ------------
 
-- The repair stage now runs inside ``make signoff`` and routes clean in 16 minutes on this machine; it mends hold at SS and TT and 87 of the 93 slew misses at SS, and adds one slew miss of its own (``wire22992``).
+- The repair stage now runs inside ``make signoff`` and routes clean in 16 minutes on this machine; it mends hold at SS and TT and 87 of the 93 slew misses at SS, and adds one slew miss of its own (``wire22992``), which route-12 removes.
 - The misses left are those of route-10, each after three attempts (record "Run route-10"), and the new slew pin.
 - Taking the rules off the clock nets before the first detailed route (a1) would more than halve the router's first pass; it needs a whole run to judge slack and slew, and was not put in the flow.

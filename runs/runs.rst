@@ -413,3 +413,25 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - not run
      -
      - route-11.rst
+   * - route-11c
+     - dccba96, fresh clone, empty build folder and empty HOME, ``make signoff``
+     - stopped in detailed route after 3,351 s of layout, once the repair's dont-use fault was found
+     - 42,798
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - route-11.rst
+   * - route-12
+     - cb910d8 (dccba96 with the repair applying the flow's dont-use list), ``make signoff`` from route-11's detailed route in the same build folder
+     - sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - 42,798
+     - -58.5 sign-off SS (49 endpoints); +82.9 TT, +133.2 FF
+     -
+     - +12.4 ps SS, +3.3 ps TT, -19.5 ps FF (sign-off, 150 endpoints)
+     - 0
+     - repair route 201 after its first pass, 0 after its fourth; 0 router violations, DRC and LVS pass
+     - 58.0%
+     - route-12.rst
