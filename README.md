@@ -38,7 +38,7 @@ The figures below come from run route-12 at commit cb910d8 (record "Run route-12
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit b201767. Its change gave the L2 request port's head pointer a copy for each group of output pins (design review LC-6), which route-2 called for: the single pointer drove all 626 output selects through five buffer levels. Bench, coverage (99.2% of lines, 98.2% of branches) and mutants (86.7% and 90.0%, the same six survivors) pass on it. At freeze the outline is a die of 246.24 x 164.16 um (40,423 um2) around a core of 239.76 x 159.84 um (38,323 um2). That is 52.0% utilization, measured at the floorplan as the synthesized standard-cell area with scan flops (7,459.6 um2) plus the 13 macros (12,453.1 um2) over the core area. A change after freeze needs a reason from a report, a review or a failing test. It goes into rtl/ directly, with that reason in its commit message and in the list below, and is followed by the bench, coverage, mutants and, where the pipeline or protocol changed, `make model`. The ECO mechanism is kept for a change that is asked for as an ECO, and none has been.
+RTL freeze is declared at commit b201767. Its change gave the L2 request port's head pointer a copy for each group of output pins (design review LC-6), which route-2 called for: the single pointer drove all 626 output selects through five buffer levels. Bench, coverage (99.2% of lines, 98.2% of branches) and mutants (86.7% and 90.0%, the same six survivors) pass on it. At freeze the outline is a die of 246.24 x 164.16 um (40,423 um2) around a core of 239.76 x 159.84 um (38,323 um2). That is 52.0% utilization, measured at the floorplan as the synthesized standard-cell area with scan flops (7,459.6 um2) plus the 13 macros (12,453.1 um2) over the core area. The flow sizes the core for 52% of the synthesized area, so since the changes after freeze below it gives a smaller die, 245.43 x 163.62 um (40,157 um2), within that outline. A change after freeze needs a reason from a report, a review or a failing test. It goes into rtl/ directly, with that reason in its commit message and in the list below, and is followed by the bench, coverage, mutants and, where the pipeline or protocol changed, `make model`. The ECO mechanism is kept for a change that is asked for as an ECO, and none has been.
 
 Changes after freeze:
 
