@@ -435,3 +435,14 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - repair route 201 after its first pass, 0 after its fourth; 0 router violations, DRC and LVS pass
      - 58.0%
      - route-12.rst
+   * - route-13
+     - 1760bfb (flow, constraints and RTL of cb910d8), fresh clone, empty build folder and empty HOME, ``make signoff``, 10,780 s
+     - sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - 42,798
+     - -58.5 sign-off SS (49 endpoints); +82.9 TT, +133.2 FF
+     -
+     - +12.4 ps SS, +3.3 ps TT, -19.5 ps FF (sign-off, 150 endpoints)
+     - 0
+     - first route 22,500 after its first pass, 0 router violations; repair route 201 after its first pass, 0 after its fourth; DRC and LVS pass
+     - 58.0%
+     - route-13.rst

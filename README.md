@@ -4,13 +4,13 @@ Tunduru-L1D is the vector L1 data cache of one compute unit: 32 KB, four ways, 1
 
 ![Routed layout](runs/layout-route.png)
 
-The picture is the routed layout of run route-12 (signal wires on M2 to M7 without the power grid; the eight data macros along the north edge, the four tag macros and the merged-load macro in the band below).
+The picture is the routed layout of run route-13, the same as route-12's pixel for pixel (signal wires on M2 to M7 without the power grid; the eight data macros along the north edge, the four tag macros and the merged-load macro in the band below).
 
 ## Targets and results
 
-The figures below come from run route-12 at commit cb910d8 (record "Run route-12"), the second run with the repair on the routed database inside `make signoff`; the first, route-11 at dccba96 (record "Run route-11"), found that the repair took delay cells as wire buffers, which cb910d8 mends. Neither is a fresh-clone run: the build folder was empty at the start of their session on a new machine, synthesis to global route were built there with `make cts` and `make do-grt` on 14 threads from content equal to dccba96's, `make signoff` at dccba96 went on from global route (route-11), and `make signoff` at cb910d8 went on from route-11's detailed route, which cb910d8 does not change (route-12). Every stage up to detailed route repeated route-10's figures to the last digit. A fresh-clone run of dccba96 (route-11c) was stopped in detailed route once the fault was found, and none of cb910d8 has been run. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. Route-12's verdict is SIGNOFF OPEN: 25 groups pass, and setup at SS and hold at FF (slack), the port-register window (clocks) and slew on 3 to 13 pins (electrical) miss and are listed in `signoff/pending`. **The design is not signed off.** Release 1.0 stays commit a3be89a with run route-10 (a fresh-clone `make signoff`, SIGNOFF OPEN with the same classes open); `signoff run --release` was not run, because the release bars allow no open item. The commits after cb910d8 change records and documents only.
+The figures below come from run route-13 (record "Run route-13"): `make signoff` in a fresh clone of commit 1760bfb, with an empty build folder and an empty HOME, 10,780 s (3 h 0 min) on a 15-core machine with the layout on 14 threads. Commit 1760bfb carries the RTL, constraints and flow of cb910d8; later commits change documents and records only. Route-13 repeats route-12 (cb910d8, run in the working copy's build folder from route-11's detailed route) exactly: the same final DEF, layout picture and sign-off figures. Sign-off figures are the `signoff` command's own, on extracted parasitics with 5% OCV and 10% on the macros. Every figure with an SRAM path or SRAM power rests on the typical-only macro views and is an estimate. Route-13's verdict is SIGNOFF OPEN: 24 groups pass (the lock group is not applicable in a clone away from the locked limits, and passes on the same commit in the working copy), and setup at SS and hold at FF (slack), the port-register window (clocks) and slew on 3 to 13 pins (electrical) miss and are listed in `signoff/pending`, each after three attempts. **The design is not signed off.** Release 1.0 stays commit a3be89a with run route-10 (a fresh-clone `make signoff`, SIGNOFF OPEN with the same classes open); `signoff run --release` was not run, because the release bars allow no open item.
 
-| Target | Specification | Measured (run route-12) | Status |
+| Target | Specification | Measured (run route-13) | Status |
 |---|---|---|---|
 | Core clock, setup at SS | 0.943 ns, slack >= 0 | -58.5 ps (49 endpoints, worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`); +82.9 ps at TT, +133.2 ps at FF | open |
 | Hold | slack >= 0 at every corner | +12.4 ps at SS and +3.3 ps at TT; -19.5 ps at FF (150 endpoints, `l2fill_data` into the fill unit's data register) | open |
@@ -21,9 +21,9 @@ The figures below come from run route-12 at commit cb910d8 (record "Run route-12
 | Constraints, exceptions | as specified, each with a reason | sdc, constrained and exceptions pass in func, shift and mbist | met |
 | Equivalence, RTL match, gate-level runs | pass | pass (24 gate-level runs on the synthesized and final netlists) | met |
 | Hit return bandwidth | 67.8 GB/s | 67.9 GB/s | met |
-| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (`workload` run on the RTL, seed 1); 0.933 at 25% on route-12's routed netlist | met |
+| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (`workload` run on the RTL, seed 1); 0.933 at 25% on route-13's routed netlist | met |
 | Cells | about 50,000 (limit 100,000) | 42,798 synthesized, 56,293 placed in route-10 with scan, tree and repair, and 31 more from the repair on the routed database | met |
-| Outline at 52% | 3:2, at most 40,423 um2 | die 245.43 x 163.62 um (40,157 um2), core 238.95 x 159.30 um; 58.0% routed in route-10 | met |
+| Outline at 52% | 3:2, at most 40,423 um2 | die 245.43 x 163.62 um (40,157 um2), core 238.95 x 159.30 um; 58.0% routed in route-13 (and route-10) | met |
 | Pin sides, macro orientation, M7 reservation | as specified | `make check-floorplan` passes | met |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | met |
 | Scan | 16 chains | 15 chains on clk, one on hclk; `make check-scan` shifts all and captures three times on 168 counter and register flops of both clocks | met |
@@ -34,7 +34,7 @@ The figures below come from run route-12 at commit cb910d8 (record "Run route-12
 | SLVT share | at most 25% | 0.6% of 56,002 standard cells | met |
 | No SRAM enabled at idle | none | none of 26 enable pins | met |
 | Static IR drop | 2.4% at full-load power | VSS 2.06% (14.4 mV), VDD 1.57% (11 mV) | met (estimate) |
-| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; mutants 90.0% and 95.0% (route-12's run of the mutant group; 90.0% and 90.0% in route-10 at a3be89a, before the directed test for mutant 97) | met |
+| Coverage, mutants | 90%; 85% and 70% | 99.2% of lines, 98.3% of branches; mutants 90.0% and 95.0% (route-13's run of the mutant group; 90.0% and 90.0% in route-10 at a3be89a, before the directed test for mutant 97) | met |
 
 ## What is closed and what is open
 
@@ -52,9 +52,9 @@ Changes after freeze:
 
 Bench, coverage and mutants pass after these changes, and `make model` passes with the replay register and rule 12 in the pipeline model. The model's mutant that removes rule 12 is not caught (document "Protocol models"), so the rule rests on its argument and on the `races` case that reaches it.
 
-Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing, the repair on the routed database and fill; the own checks (floorplan and scan structure, scan stitching, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; release run route-10 from a clean checkout; runs route-11 and route-12 with the repair on the routed database in `make signoff`. In route-12 routing (the repair's route included), DRC, LVS, equivalence, the RTL match, the 24 gate-level runs (on the synthesized and final netlists, MBIST of all 13 macros and test access among them), crossings, the placement, macro and grid checks, clock pin slew, capacitance, hold at SS and TT, power at idle and quarter load, and IR drop pass, as every own check does.
+Closed: the specification, interface, design review and protocol documents; the protocol models (`make model`); the RTL and testbench, coverage and mutants, with full load met at 0 to 50% stores and the replay change reviewed independently (design review LC-12); the constraints for func, shift and mbist; the flow from synthesis to GDS with scan, clock gates, the floorplan, the M1 to M9 grid with the M7 reservation, the clock tree, routing, the repair on the routed database and fill; the own checks (floorplan and scan structure, scan stitching, reset, shares, bump points, four-state reset, scan shift and capture, power at three loads and the power report by corner, hand-off views), each seen to fail on its bad input; `make views`; release run route-10 from a clean checkout; runs route-11 and route-12 with the repair on the routed database in `make signoff`, and route-13, the same from a fresh clone, which repeats route-12 exactly. In route-13 routing (the repair's route included), DRC, LVS, equivalence, the RTL match, the 24 gate-level runs (on the synthesized and final netlists, MBIST of all 13 macros and test access among them), crossings, the placement, macro and grid checks, clock pin slew, capacitance, hold at SS and TT, power at idle and quarter load, and IR drop pass, as every own check does.
 
-Open, from route-12 (record "Run route-12"; the repair's route and trials in record "Run route-11"; route-10's readings of the same paths in record "Run route-10"), each listed in `signoff/pending`:
+Open, from route-13 (record "Run route-13"; route-12 gave the same figures, record "Run route-12"; the repair's route and trials in record "Run route-11"; route-10's readings of the same paths in record "Run route-10"), each listed in `signoff/pending`:
 
 - Setup at SS misses by 58.5 ps on 49 endpoints (55 in route-10; worst `u_tagpipe.cam_line_low[28]` into `u_tagpipe.d_slot`, a path inside the tag stage that route-8 did not show among its misses). Route-8 missed by 85.8 ps on input paths through hold cells. TT and FF meet with +82.9 and +133.2 ps. Read after route-10, the path's capture clock comes 97.9 ps before its launch clock, two gated branches of the tag stage that the tree balanced apart, which costs more than the miss (record "Run route-10", Worst paths).
 - Hold misses by 19.5 ps at FF on 150 `l2fill_data` inputs into the fill unit's data register; SS and TT meet (+12.4 and +3.3 ps) since the repair on the routed database runs in `make signoff` (route-10 missed by 35.6 ps at SS and 13.2 ps at TT on `l2fill_valid` into the wake register, which the repair mends with a delay cell). These are input registers clocked 96 to 99 ps after the reference register of the port delays (read on route-10). The repair's hold repair gives up on them (RSZ-0064), and its delay cells go only where 100 ps of setup slack at SS remain, against their 52 to 90 ps. The repair's detailed route used to cost about one more detailed route (e4 on route-10's database: 62 min and 3,297 violations for its first pass, 75 min and 3,120 for its second, stopped), because the router, reading a routed database back, checks the clock tree's non-default rules (double spacing on 559 clock nets) against the pins of the cells on them; on the platform's gcd example the same read-back gave 4 violations with the rules and 0 without. The stage now takes the rules off before its route, which then ends clean in 14 to 16 min (route-12: 201 violations after its first pass, 0 after its fourth), and `ROUTE_ECO` defaults to 1 (record "Run route-11").
@@ -65,7 +65,7 @@ Open, from route-12 (record "Run route-12"; the repair's route and trials in rec
 
 Attempts per class: setup 3 (flow fixes of trials t1 and t3, read pointer copies and finer gates in the RTL, route-8), hold 3 (routed repair, setup margin at global route, setup margin at the tree in trial t5, which changed nothing), clocks 3 (the leaf reach, and the output region released after global placement so that the leaf step leaves no register beyond reach, which together met the clock pin slew and left the port window open; trunk bounds and leaf balancing in trial t6, which brought the port registers within -19.3 to +35.8 ps of the mean at SS on placement estimates but spread to -42.3 to +79.3 ps at global route, and are in the flow but off), slew 3 (the third is trial t6's trunk bounds: 26 pins over 320 ps at global route against route-9's 77, but 634 to 638 ps on three leaf buffers that its leaf pass moved back onto a long trunk net), power 2 (finer clock gates, met at 36.3% in route-10 and route-11). The repair on the routed database in route-11 is no new attempt: it is hold's and slew's second, now run inside the flow. Setup and hold at SS and FF on the input paths are limited by the same thing: input ports have a minimum delay of 0 from the mean clock arrival, and the input registers whose clocks come later than the mean need delay cells at FF that cost two to three times as much at SS. Bringing those registers' clocks to the mean (the port window) is what both wait for.
 
-`runs/signoff.csv` holds route-12's figures, written by its `make signoff` with `--record`, and `signoff/pending` lists route-12's misses.
+`runs/signoff.csv` holds route-13's figures, written by its `make signoff` with `--record` (the same as route-12's), and `signoff/pending` lists route-13's misses.
 
 Each reset alone in mid-traffic is tested by `core_reset` and `fabric_reset`, and the first access after each release by `core_reset`, `random` and `fabric_reset`.
 
@@ -75,7 +75,7 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement in a build variant of its own (`ci`), and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs, four at a time. The `ci` variant places without the timing- and routability-driven passes of global placement and writes no stage reports, because no CI check reads them, so `make report-place` gives no congestion figure there. The release flow keeps both. On a clean checkout of e685152 with an empty HOME and the old CI steps, synthesis took 199 s, the floorplan 231 s, placement 1,303 s (752 s of it global placement, of which the two driven passes took about 625 s) and the checks on the placed database 663 s one after another, 2,396 s in all, and the CI service took 2,450 s and 2,658 s on the last two landings. With the `ci` variant and the checks side by side, a clean-checkout dry run of `.ci/run` at 24e0c7e, with an empty HOME and no other job on the machine, passed in 1,169 s (synthesis 204 s, floorplan 143 s, placement 414 s and the checks on the placed database 408 s), within the 20 minutes that CI aims at. One at 52937e9 took 1,407 s with a detailed route on 10 threads beside it (record "CI time"). On the new machine of runs route-11 and route-12, clean-checkout dry runs with an empty HOME passed in 508 s at dccba96 and 471 s at cb910d8, each with other runs beside it.
 
-`make signoff` builds the layout to GDS on 14 threads, with the repair on the routed database (`ROUTE_ECO=0` leaves it out), the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-10, the release run from a clean checkout of a3be89a into an empty build folder, took 25,102 s (7 h 0 min) on the earlier machine: 22,311 s for the layout, 4 h 24 min of it in detailed route, and 2,791 s for the views, own checks and sign-off beside each other (runs/reports/route-10-steps.txt). On the new machine, route-11's layout steps took 9,540 s in all (1 h 31 min in detailed route, 19 min in the repair; 16 min in route-12) and the views, own checks and sign-off 1,383 to 1,501 s beside each other (runs/reports/route-11-steps.txt and route-12-steps.txt), about 3 h for a whole run, estimated from those parts; no whole fresh-clone run has been timed on it. Start a release run at the beginning of a working day.
+`make signoff` builds the layout to GDS on 14 threads, with the repair on the routed database (`ROUTE_ECO=0` leaves it out), the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-10, the release run from a clean checkout of a3be89a into an empty build folder, took 25,102 s (7 h 0 min) on the earlier machine: 22,311 s for the layout, 4 h 24 min of it in detailed route, and 2,791 s for the views, own checks and sign-off beside each other (runs/reports/route-10-steps.txt). On the new machine, route-11's layout steps took 9,540 s in all (1 h 31 min in detailed route, 19 min in the repair; 16 min in route-12) and the views, own checks and sign-off 1,383 to 1,501 s beside each other (runs/reports/route-11-steps.txt and route-12-steps.txt), and route-13, a whole `make signoff` from a fresh clone with an empty build folder, took 10,780 s (3 h 0 min): 9,359 s for the layout (1 h 28 min in detailed route, 16 min in the repair) and 1,421 s for the views, own checks and sign-off (runs/reports/route-13-steps.txt). Start a release run at the beginning of a working day.
 
 Other targets: `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`, `report-place`, `picture-final`, `power-report` (routed power at idle, quarter and full load at TT, SS and FF, with clock tree, registers, logic and macros apart), `do-route-eco` (the repair on the routed database alone, on the detailed route already built), `power-se-stuck` (the power check with one clock gate's test enable held on), and the checks `check-floorplan`, `check-shares`, `check-resets`, `check-power-sources`, `check-reset-x`, `check-scan`, `check-power`, `check-views`, `check-scan-order`, each with a `-bad` form that must see the check fail, as do `power-report-bad` and `check-route-eco-bad`.
 
