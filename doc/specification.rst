@@ -237,6 +237,97 @@ Scan shift   both      10 ns       Every scan flop, in mode ``shift``
 
 Clock uncertainty is 28 ps for setup and 10 ps for hold. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C), with 5% OCV on cells and 10% on the macros, whose views are typical only. Control crosses from ``hclk`` to ``clk`` by a toggle request and acknowledge handshake through ``l1d_sync``. Status and counters cross back through a snapshot register and the same kind of handshake, which runs continuously. The status is taken in every round, and the counters only when a counter has changed or been cleared since they were last taken; a flag that travels with the status (``held_status_q[30]``) tells the ``hclk`` side to capture them, so what a read returns is the same in every cycle and an idle cache moves no count flop.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The core clock reaches every register through the same sequence of cells: seven buffers of a fixed layout from the pin to a tap, then one branch buffer, one clock gate and one leaf buffer. Each level's cells and wires are alike over the whole die, so the levels track each other across corners, and the spread that is left comes from load and wire differences inside a level, which sizing removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Level
+     - Cells
+     - Cell
+     - Structure
+   * - Feed
+     - 3
+     - ``BUFx16f``
+     - From the ``clk`` pin at x = 141.6 um on the south edge to the core centre (122.7, 81.8 um), about 101 um, with a repeater every 45 um or less.
+   * - H-tree
+     - 31
+     - ``BUFx16f``
+     - Five levels that halve the core alternately in x and y, into 8 x 4 regions of 29.9 x 39.8 um. Each node sits at the centre of its box and drives the centres of its two halves, over 59.7, 39.8, 29.9, 19.9 and 14.9 um. A branch with no register below it is left out.
+   * - Tap
+     - 31
+     - ``BUFx6f`` to ``BUFx24``
+     - One at the centre of each occupied region. The region at the north-west corner holds no register.
+   * - Branch
+     - 83
+     - ``BUFx6f`` to ``BUFx24``
+     - At most 10 gate-level cells each, at their centroid. Every region has at least one, because a tap that drove 51 gate cells directly came 45 ps after one that drove four.
+   * - Gate
+     - 574
+     - ``ICGx1`` to ``ICGx5``
+     - A copy of the register's clock gate in its region, at the centroid of its leaves, with at most six leaves. The 21 ungated registers (reset synchronizers and wake flops) get a buffer here instead.
+   * - Leaf
+     - 1,426
+     - ``BUFx4f`` to ``BUFx24``
+     - Above at most 16 registers within 20 um of half perimeter, or above one macro clock pin.
+
+Synthesis nests each unit's inferred gates below the unit's gate, so 11,314 registers sit below two gates. Before the tree is built, each inner gate is moved onto the clock below the tap and its enable becomes the AND of both enables, which gives the registers the same pulses in every cycle. The inner gate's enable must then settle before the outer gate's clock edge as well, which both enables already do, because each comes from registered state and ``req_valid`` meets the entry gates one leaf above the flops. A gate's copies share its enable and test enable nets, so every copy opens in the same cycles, scan shift forces each one open through ``scan_en``, and a reset forces each one on.
+
+Each SRAM clock pin has its own gate and leaf buffer at the macro, like a register group of one. The macros are clocked at the registers' mean within the same window, so the tag read path gets the full cycle from the tag stage's launch.
+
+After the tree is placed, each tap, branch, gate and leaf is sized, level by level from the taps down, so that the mean arrival of its registers is nearest the mean arrival of all at both SS and FF. Every size of a level is timed and each cell keeps its best. The same step runs again on global-route parasitics before the repair at global route, because leaf and gate nets are routed on other layers than the estimate assumes.
+
+The tree is built by the project's scripts from the floorplan and the registers found in the netlist. The tree builder builds only the ``hclk`` tree, whose 204 registers lie together near the south edge.
+
+Clock nets are routed on M5 to M7, the H-tree's horizontal segments mostly on M6 and its vertical ones on M5 and M7, outside the M7 band reserved for the compute unit. No clock net carries a non-default rule. The trunk nets are short enough at default width that a wider rule gives nothing that sign-off measures, and the rules on 559 clock nets in earlier runs cost pin access in detailed routing.
+
+Skew budget
+^^^^^^^^^^^
+
+Port budgets count from the mean arrival, and every register on a port path must lie within 30 ps of it at SS and FF on extracted parasitics (sign-off's bar is 47 ps). Setup allows 28 ps of uncertainty and hold 10 ps, and the 5% OCV applies to the part of the tree that a launch and a capture register do not share. For two registers below one tap that part is the branch, gate and leaf levels, about 145 ps at SS, and for registers in opposite halves of the die it is everything below the feed, about 340 ps at SS, which costs 7 to 17 ps of OCV on each side of a path.
+
+Two kinds of path get less than that from the tree and are budgeted on their own:
+
+- A port path is timed against the clock of the reference register, with which the port register shares no part of the tree in the timing model. The OCV then covers the whole latency, about 21 ps at SS and 12 ps at FF on each side. The fill inputs need hold delay of about 40 ps at FF for it, which the repair at global route and on the routed database puts in front of their registers.
+- The tag macros lie west of the H-tree's first split and the tag stage's registers east of it, so the tag read path shares only the feed, and about 33 ps of OCV at SS comes off the tag stage's budget of 650 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Level
+     - SS
+     - FF
+     - Allowed spread of level input arrival
+   * - Feed and H-tree to tap inputs
+     - 272 to 274 ps
+     - 158 to 160 ps
+     - 5 ps
+   * - Branch inputs
+     - 301 to 308 ps
+     - 174 to 180 ps
+     - 10 ps
+   * - Gate inputs
+     - 331 to 353 ps
+     - 190 to 201 ps
+     - 25 ps
+   * - Leaf inputs
+     - 362 to 392 ps
+     - 207 to 222 ps
+     - 35 ps
+   * - Registers
+     - 416 ps mean, -14 to +15 ps
+     - 234 ps mean, -7 to +8 ps
+     - 20 ps from the mean at the tree, 30 ps on extracted parasitics
+
+The arrivals in the table are placement estimates after sizing on the placement of route-13 (trial c1). The lower levels are allowed more spread than the upper ones because the sizing of each level takes up what the levels above leave.
+
+The ``hclk`` tree is built by the tree builder with clusters of at most 20 registers within 30 um and a buffer every 30 um. Its registers lie within 6 ps of the mean, against a bar of 125 ps.
+
 Resets
 ------
 

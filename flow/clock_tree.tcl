@@ -1,24 +1,20 @@
 # Tunduru-L1D clock tree balancing and timing repair
 
-source [file join [file dirname [info script]] clock_balance.tcl]
 source /opt/signoff/sdc.tcl
 
-# Bound every register's distance from its leaf buffer
-source [file join [file dirname [info script]] clock_leaves.tcl]
-
-# Bound every trunk net's fanout and span
-source [file join [file dirname [info script]] clock_trunks.tcl]
-::clock_trunks::run
-
-# Balance the gated branches against the mean arrival
-# Port budgets count from the mean arrival at the registers, and sign-off wants every register on
-# a port path within 30 ps of it at both corners, so each branch is measured the same way.
+# Report the structure on placement estimates
+source [file join [file dirname [info script]] clock_plan.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach clock {clk hclk} {
-  ::clock_balance::run $clock $::env(CLOCK_BALANCE_PASSES) [expr { $::env(SRAM_CLOCK_OFFSET) * 1e-12 }]
-}
+::clock_report::run tree
+
+# Size the clock cells toward the mean arrival
+::clock_plan::balance tree $::env(CLOCK_BALANCE_ROUNDS) -placement
+detailed_placement
+estimate_parasitics -placement
+::clock_report::run balanced
 
 # Stitch the chains again along the leaves
 # The chains were stitched by location before the tree. In route-6, 7,187 of the 11,087 hold
@@ -54,6 +50,4 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 40 
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-foreach clock {clk hclk} {
-  ::clock_balance::report $clock repaired 30e-12
-}
+::clock_report::run repaired

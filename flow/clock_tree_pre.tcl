@@ -13,3 +13,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock gates sized to $gate_cell: $resized"
+
+# Build the core clock's structure down to the leaf buffers
+source [file join [file dirname [info script]] clock_plan.tcl]
+::clock_plan::run
+
+# Leave the tree builder only the fabric clock
+# Given a list of nets, the tree builder leaves every other clock net as it is.
+set fabric_nets [list hclk]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq [[[ord::get_db_block] findBTerm hclk] getNet] } {
+    lappend fabric_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 -distance_between_buffers 30 -clk_nets $fabric_nets]
+puts "Clock plan: tree builder nets $fabric_nets"

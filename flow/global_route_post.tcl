@@ -14,6 +14,14 @@ unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_R */SDFHx3_ASAP7_75t_R */SDFHx
 # Repair setup, then hold, and route the changed nets again
 # The setup pass is bounded because each move here costs an incremental route.
 global_route -start_incremental
+
+# Size the clock cells again on global-route parasitics
+# Leaf and gate nets take other layers in global route than the estimate assumes.
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_plan.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+::clock_report::run "global route before balancing"
+::clock_plan::balance "global route" $::env(CLOCK_BALANCE_ROUNDS) -global_routing
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns [expr { [info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100 }] \
   -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
@@ -30,8 +38,4 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-source [file join [file dirname [info script]] clock_balance.tcl]
-source /opt/signoff/sdc.tcl
-foreach clock {clk hclk} {
-  ::clock_balance::report $clock "global route" 30e-12
-}
+::clock_report::run "global route"

@@ -14,36 +14,26 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_pre.tcl
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_R
 
-# Leaf clusters of at most 20 registers within 30 um, and tree buffers every 30 um
-# Global route puts leaf clock nets on the signal layers. With the tool's clusters of up to 50 um,
-# leaf nets took 4.7 kOhm on M2 and M3, and 89 clock pins saw up to 149 ps of slew. Smaller
-# clusters alone left long unbuffered wires above the leaves: the fill buffer's branch came out
-# 86 ps late at FF, where wire delay does not shrink with the cells, and its input hold could not
-# be repaired. Buffers every 30 um keep each level's wire short.
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 30
-export CTS_BUF_DISTANCE = 30
+# Core clock structure
+# An H-tree of CLOCK_TAP_COLUMNS by CLOCK_TAP_ROWS taps, one gate level with a copy of each gate in
+# every tap region of its registers, and one leaf buffer above at most CLOCK_LEAF_SINKS registers.
+# The reasons for each figure are in the specification's clocking section.
+export CLOCK_TAP_COLUMNS = 8
+export CLOCK_TAP_ROWS = 4
+export CLOCK_FEED_SPAN = 45
+export CLOCK_TREE_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_TAP_CELL = BUFx24_ASAP7_75t_R
+export CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_BRANCH_LOADS = 10
+export CLOCK_UNGATED_CELL = BUFx4f_ASAP7_75t_R
+export CLOCK_FOLD_CELL = AND2x2_ASAP7_75t_R
+export CLOCK_GATE_LEAVES = 6
+export CLOCK_LEAF_SINKS = 16
+export CLOCK_LEAF_SPAN = 20
+export CLOCK_LEAF_CELL = BUFx6f_ASAP7_75t_R
+export CLOCK_MACRO_LEAF_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_BALANCE_ROUNDS = 2
 
-# Registers within 15 um of their leaf buffer
-# Leaf clock nets are routed on M2 and M3 but estimated on M5. In route-6 every clock pin above 60 ps
-# of slew at TT was 10 um or more from its leaf buffer or hung on a trunk net, while pins within
-# 10 um stayed under 45 ps. The tree builder leaves about 1,400 registers beyond 15 um.
-export CLOCK_LEAF_REACH = 15
-
-# Trunk bounds and leaf balancing, off
-# Trial t6 split every trunk net to at most 8 tree cells within 60 um (CLOCK_TRUNK_FANOUT = 8,
-# CLOCK_TRUNK_SPAN = 60) and balanced each leaf buffer on its own registers (CLOCK_LEAF_PASSES = 2).
-# On placement estimates the port registers came within -19 to +36 ps of the mean at the slow
-# corner (route-9's tree: -67 to +41 ps), but on global-route parasitics the clock spread to
-# 300 ps (route-9: 219 ps) and setup ended at -128.6 ps (route-9: -53.8 ps), so both stay off
-# (record "Run route-9", trial t6).
-export CLOCK_TRUNK_FANOUT = 0
-export CLOCK_TRUNK_SPAN = 60
-export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
-export CLOCK_LEAF_PASSES = 0
-
-export CLOCK_BALANCE_PASSES = 6
-export SRAM_CLOCK_OFFSET = 0
 export CTS_SETUP_ITERATIONS = 1000
 export CTS_HOLD_MARGIN = 8
 
