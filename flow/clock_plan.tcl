@@ -524,43 +524,56 @@ proc ::clock_plan::balance { label rounds parasitics } {
       set target {}
       set cells {}
       set worst 0.0
+      set tried [dict create]
       estimate_parasitics $parasitics
       dict for {name offset} [offsets] {
         set inst [$block findInst $name]
         if { [level_of $inst] eq $level } {
           lappend cells $inst
-          dict set best $name [list [error_of $offset] [[$inst getMaster] getName]]
+          dict set tried $name [list [list [error_of $offset] [[$inst getMaster] getName]]]
           set worst [expr { max($worst, [error_of $offset]) }]
         }
       }
 
       # Try each size on every cell of the level
       for { set index [dict get $smallest $level] } { $index < 9 } { incr index } {
-        set tried 0
+        set count 0
         foreach inst $cells {
           set family [dict get $sizes [expr { [is_gate $inst] ? "ICG" : "BUF" }]]
           if { $index < [llength $family] } {
             replace_cell [sta::find_instance [$inst getName]] [lindex $family $index]
-            incr tried
+            incr count
           }
         }
-        if { $tried == 0 } {
+        if { $count == 0 } {
           break
         }
         estimate_parasitics $parasitics
         dict for {name offset} [offsets] {
-          if { [dict exists $best $name] && [error_of $offset] < [lindex [dict get $best $name] 0] } {
-            dict set best $name [list [error_of $offset] [[[$block findInst $name] getMaster] getName]]
+          if { [dict exists $tried $name] } {
+            dict lappend tried $name [list [error_of $offset] [[[$block findInst $name] getMaster] getName]]
           }
         }
       }
 
-      # Keep the best size of each cell
+      # Keep the smallest size within 2 ps of the best
+      # The branch buffers are the largest share of the clock power that never stops, so a
+      # stronger cell must earn its place.
       set after 0.0
       foreach inst $cells {
-        lassign [dict get $best [$inst getName]] offset master
-        replace_cell [sta::find_instance [$inst getName]] $master
-        set after [expr { max($after, $offset) }]
+        set family [dict get $sizes [expr { [is_gate $inst] ? "ICG" : "BUF" }]]
+        set results [dict get $tried [$inst getName]]
+        set best [tcl::mathfunc::min {*}[lmap result $results { lindex $result 0 }]]
+        set chosen ""
+        foreach result [lsort -integer -index 2 [lmap result $results { concat $result [lsearch $family [lindex $result 1]] }]] {
+          lassign $result error master
+          if { $error <= $best + 2e-12 } {
+            set chosen $master
+            set after [expr { max($after, $error) }]
+            break
+          }
+        }
+        replace_cell [sta::find_instance [$inst getName]] $chosen
       }
       estimate_parasitics $parasitics
       puts [format "Clock balance %s round %d %s: %d cells, worst offset %.1f ps before, %.1f ps expected" \
