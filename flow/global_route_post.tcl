@@ -11,21 +11,19 @@ report_worst_slack -min -digits 1
 # of route-6's worst paths. The stronger sizes cost 4 to 24% more area and keep the same pins.
 unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_R */SDFHx3_ASAP7_75t_R */SDFHx4_ASAP7_75t_R}]
 
-# Size the clock cells again on global-route parasitics
-# Leaf and gate nets take other layers in global route than the estimate assumes. Parasitics
-# can't be estimated again inside an incremental route (EST-0104 in the repair after it), so the
-# sizing runs before it, and the resized cells' nets are marked for the incremental route.
+# Report the clock structure on global-route parasitics
+# Sizing the clock cells again here was tried in trial c1. Estimating parasitics inside the
+# incremental route, or resizing a cell there with replace_cell, stops the repair after it with
+# EST-0104 (inconsistent parasitics state), and sizing before the incremental route left the
+# spread at SS 53.5 ps against 46.7 ps without it, so the tree keeps its sizes from the tree step.
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clock_plan.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-::clock_report::run "global route before balancing"
-set clock_changes [::clock_plan::balance "global route" $::env(CLOCK_BALANCE_ROUNDS) -global_routing]
-::clock_report::run "global route balanced"
+::clock_report::run "global route before repair"
 
 # Repair setup, then hold, and route the changed nets again
 # The setup pass is bounded because each move here costs an incremental route.
 global_route -start_incremental
-puts "Clock cells resized on global routes: [::clock_plan::touch $clock_changes]"
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns [expr { [info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100 }] \
   -max_iterations $::env(GRT_SETUP_ITERATIONS) -verbose
