@@ -519,12 +519,6 @@ proc ::clock_plan::balance { label rounds parasitics } {
   variable target
   set block [ord::get_db_block]
   set smallest {tap 3 branch 3 gate 0 leaf 2}
-  set original [dict create]
-  foreach inst [$block getInsts] {
-    if { [level_of $inst] ne "other" } {
-      dict set original [$inst getName] [[$inst getMaster] getName]
-    }
-  }
   for { set round 1 } { $round <= $rounds } { incr round } {
     foreach level {tap branch gate leaf} {
       set target {}
@@ -587,24 +581,4 @@ proc ::clock_plan::balance { label rounds parasitics } {
     }
   }
   set target {}
-  set changed [dict create]
-  dict for {name master} $original {
-    if { [[[$block findInst $name] getMaster] getName] ne $master } {
-      dict set changed $name $master
-    }
-  }
-  return $changed
-}
-
-# Resize the cells that balancing changed once more, through their old size
-# Inside an incremental global route this marks their nets, whose pins moved with the new
-# size, to be routed again.
-proc ::clock_plan::touch { changed } {
-  dict for {name master} $changed {
-    set inst [sta::find_instance $name]
-    set size [get_full_name [get_lib_cells -of_objects $inst]]
-    replace_cell $inst $master
-    replace_cell $inst [lindex [split $size /] end]
-  }
-  return [dict size $changed]
 }
