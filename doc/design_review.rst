@@ -131,7 +131,7 @@ A second review worked six more cases through the plan. Every one of them fails 
 Later changes
 -------------
 
-Four changes to the architecture were made after the plan. Hazard rule 11 came while the RTL was written, and the two output slots of the L2 request queue came from the first clock tree. These two were reviewed in the same way as the plan. The head pointer copies came from the first routed design, and replays from the data macros were made to meet full load at any store share.
+Five changes to the architecture were made after the plan. Hazard rule 11 came while the RTL was written, and the two output slots of the L2 request queue came from the first clock tree. These two were reviewed in the same way as the plan. The head pointer copies came from the first routed design, and replays from the data macros were made to meet full load at any store share. The core clock was built by design after route-13, and it was reviewed in the same way as the plan.
 
 Hazard rule 11 of the document "Tunduru-L1D specification" (Hazard rules) rejects a load that would miss or merge on a line whose probe has been looked up and not yet acknowledged, and it retries the load when an acknowledgement transfers. The cases below were worked through against the requirements, the plan and the RTL.
 
@@ -300,6 +300,63 @@ No bench run reached rule 12: with the rule removed, all 12 runs passed. The ``r
      - medium
      - Replays read the written data macros, the fill registers are freed at the write, the entry installs once its rows are read, and acknowledgements go ahead of replays that have not waited 16 cycles. ``workload`` takes 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (seed 1), with every probe.
      - ``workload`` (25% stores) and the same run with ``+store_percent=0``, ``10`` and ``50`` at seeds 1 to 5, ``stream`` (now also probes every resident line twice), ``fills``, ``races`` (now also fills the rows of every entry at once, and reaches rule 12 in ``race_replay_row_reused``), ``random``, and the pipeline model with rule 12, which does not reach the case that needs the rule (document "Protocol models", Mutants)
+
+Core clock built by design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route-13's misses all came from the core clock tree, so the clocking of the plan was replaced by the structure of the document "Tunduru-L1D specification" (Clock distribution). Its layout-level changes keep the function: each nested gate is folded into one gate whose enable is the AND of both, and each gate is copied into every region of its registers with the same enable and test enable. The machine's equivalence check and RTL match were run on route-13's final database with one gate copied and one folded, and both passed (12,769 registers' next states and 12,751 clocks proved equal). A copy given another gate's enable failed equivalence on exactly its 177 registers, and a fold that kept only the outer enable failed on the 512 registers of the return unit. A fold that kept only the inner enable passed, because that enable already implies the outer one, so the fold keeps the AND for gates where it does not.
+
+The new plan was then reviewed against the requirements by a reviewer who had no part in it, on the plan's structure built on route-13's placement before sizing and repair. Cases 3 and 4 work as written. The others are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - LC-15
+     - A gate whose registers span the die (the return register's gate, 16 copies from x = 8 to 204 um, and the L2 queue's sub gates of 627 flops, 16 to 18 copies). Enable timing to each copy, and idle and quarter-load power.
+     - medium, for power
+     - The enables come from registered state and keep about 400 ps at SS once their nets are buffered. The clock that never stops gains about 380 gate inputs and 83 branch buffers. The sizing keeps the smallest cell within 2 ps of the best, and the power check measures both ratios on the routed design.
+     - ``make power-report`` of route-14: 10.0% at idle and 37.1% at quarter load at TT (12.0% and 38.1% at SS), clock power at full load 5.17 mW against route-13's 10.69 mW
+   * - LC-16
+     - A port register at the far end of a macro row (a return bit near x = 200 um, a fill input at the east edge). Port paths are timed against the reference register, with which they share no part of the tree, so the 5% OCV covers the whole latency on both sides (about 42 ps at SS, 23 ps at FF).
+     - high, the fill inputs missed hold by 35.5 ps at FF before repair
+     - Written into the skew budget. The fill inputs take hold delay from the repair at global route and on the routed database. The return output keeps +139 ps at SS.
+     - route-14 sign-off: hold +0.8 ps at FF and +1.9 ps at SS, port window 40.5 ps at SS. Two ``l2fill_id`` inputs miss setup at SS by 116.2 ps through the delay cells that the repair on the routed database put in for hold, which is open
+   * - LC-17
+     - Scan shift with every gate open, and the hops of a chain between regions and gate copies.
+     - low
+     - Each copy passes the clock while ``scan_en`` is high, folded or not, and a hop between regions needs at most one hold buffer, which the flow's hold repair puts in because it times shift paths.
+     - route-14: sign-off hold in shift +0.8 ps at FF, ``check-scan`` passes
+   * - LC-18
+     - A core reset in mid-traffic, with folded gates whose two enables come from different reset logic.
+     - low
+     - The fold is the same Boolean function as the nesting, and the installed synthesis only infers gates whose enable has priority over the reset, so no inner gate hides a reset that its enable lacks. The path from ``core_reset`` to the gate enables is the longest enable path, and it is timed.
+     - route-14: ``gatesim`` (24 runs on the synthesized and routed netlists, ``core_reset`` and ``random`` among them), equivalence and the RTL match pass
+   * - LC-19
+     - The tag macros' clock pins against the tag read path. The tag macros lie west of the H-tree's first split and the tag stage east of it, so the path shares only the feed, and about 33 ps of OCV falls on the block's most critical path. A macro clocked late costs the read path and one clocked early costs macro-input hold.
+     - high, the tag stage missed setup in route-13
+     - Written into the skew budget. The macros are sized to the registers' mean like any other branch. Moving the tag stage under one half of the H-tree or clocking the read pins early on purpose was not tried.
+     - route-14 sign-off: no tag read path among the misses at SS. The tag stage misses by 53.4 ps on ``cam_line_low`` into ``d_entry``, registers on taps in other quadrants about 51 ps apart, which is open
+   * - LC-20
+     - ``req_valid`` into the request queue's entry gates after folding and copying. The gate's clock leads the reference by about 143 ps at SS, and the copies of the address and identifier gates lie up to 219 um from the west pins.
+     - medium, -118 ps before repair
+     - Setup repair after the tree met every path on placement estimates (+1.2 ps). Keeping the entry's control flops near the pins was not needed for that and was not done.
+     - route-14 sign-off: no ``u_reqq`` gate enable among the 33 misses at SS
+   * - LC-21
+     - The sizing's objective averaged the SS and FF errors, so +19 ps at SS and -11 ps at FF scored zero.
+     - medium
+     - The sizing takes the larger of the two errors.
+     - route-14's tree: -20.0 to +15.3 ps at SS and -7.6 to +7.9 ps at FF after sizing (record "Trial c1")
+   * - LC-22
+     - Tree cells made on top of macros, which legalization moved about 10 um after their sizes were chosen.
+     - low
+     - Each cell is moved to the nearest point outside the macro halos when it is made.
+     - route-14's tree step: no clock cell moved by legalization more than 2 um after sizing
 
 Mutant survivors
 ----------------

@@ -240,7 +240,7 @@ Clock uncertainty is 28 ps for setup and 10 ps for hold. Setup is signed off at 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The core clock reaches every register through the same sequence of cells: seven buffers of a fixed layout from the pin to a tap, then one branch buffer, one clock gate and one leaf buffer. Each level's cells and wires are alike over the whole die, so the levels track each other across corners, and the spread that is left comes from load and wire differences inside a level, which sizing removes.
+The core clock reaches every register through the same sequence of cells: eight buffers of a fixed layout from the pin to a tap, then one branch buffer, one clock gate and one leaf buffer. Each level's cells and wires are alike over the whole die, so the levels track each other across corners, and the spread that is left comes from load and wire differences inside a level, which sizing removes.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ The core clock reaches every register through the same sequence of cells: seven 
      - Cell
      - Structure
    * - Feed
-     - 3
+     - 2
      - ``BUFx16f``
      - From the ``clk`` pin at x = 141.6 um on the south edge to the core centre (122.7, 81.8 um), about 101 um, with a repeater every 45 um or less.
    * - H-tree
@@ -277,9 +277,9 @@ The core clock reaches every register through the same sequence of cells: seven 
 
 Synthesis nests each unit's inferred gates below the unit's gate, so 11,314 registers sit below two gates. Before the tree is built, each inner gate is moved onto the clock below the tap and its enable becomes the AND of both enables, which gives the registers the same pulses in every cycle. The inner gate's enable must then settle before the outer gate's clock edge as well, which both enables already do, because each comes from registered state and ``req_valid`` meets the entry gates one leaf above the flops. A gate's copies share its enable and test enable nets, so every copy opens in the same cycles, scan shift forces each one open through ``scan_en``, and a reset forces each one on.
 
-Each SRAM clock pin has its own gate and leaf buffer at the macro, like a register group of one. The macros are clocked at the registers' mean within the same window, so the tag read path gets the full cycle from the tag stage's launch.
+Each SRAM clock pin has its own gate and leaf buffer at the macro, like a register group of one, and is sized to the registers' mean like a register group. In route-14 the macro clock pins lie from -4.6 to +8.2 ps of the mean at SS after the tree, and from -3.0 to +20.4 ps at global route.
 
-After the tree is placed, each tap, branch, gate and leaf is sized, level by level from the taps down, so that the mean arrival of its registers is nearest the mean arrival of all at both SS and FF. Every size of a level is timed and each cell keeps its best. The same step runs again on global-route parasitics before the repair at global route, because leaf and gate nets are routed on other layers than the estimate assumes.
+After the tree is placed, each tap, branch, gate and leaf is sized, level by level from the taps down and twice over, so that the mean arrival of its registers is nearest the mean arrival of all at both SS and FF. Every size of a level is timed on all its cells at once, and each cell keeps the smallest size within 2 ps of its best, taking the larger of its SS and FF errors. The step does not run again at global route, because OpenROAD's repair there stops after a resize inside the incremental route (record "Trial c1"). Global route moves the spread from 35.3 to 53.4 ps at SS in route-14, within the budget below.
 
 The tree is built by the project's scripts from the floorplan and the registers found in the netlist. The tree builder builds only the ``hclk`` tree, whose 204 registers lie together near the south edge.
 
@@ -304,27 +304,27 @@ Two kinds of path get less than that from the tree and are budgeted on their own
      - FF
      - Allowed spread of level input arrival
    * - Feed and H-tree to tap inputs
-     - 272 to 274 ps
-     - 158 to 160 ps
+     - 274 to 278 ps
+     - 159 to 163 ps
      - 5 ps
    * - Branch inputs
-     - 301 to 308 ps
-     - 174 to 180 ps
-     - 10 ps
+     - 307 to 319 ps
+     - 177 to 185 ps
+     - 15 ps
    * - Gate inputs
-     - 331 to 353 ps
-     - 190 to 201 ps
-     - 25 ps
+     - 341 to 370 ps
+     - 197 to 213 ps
+     - 30 ps
    * - Leaf inputs
-     - 362 to 392 ps
-     - 207 to 222 ps
-     - 35 ps
+     - 373 to 420 ps
+     - 211 to 236 ps
+     - 50 ps
    * - Registers
-     - 416 ps mean, -14 to +15 ps
-     - 234 ps mean, -7 to +8 ps
-     - 20 ps from the mean at the tree, 30 ps on extracted parasitics
+     - 439 ps mean, -20 to +15 ps
+     - 244 ps mean, -8 to +8 ps
+     - 20 ps from the mean at the tree, 30 ps at global route and on extracted parasitics
 
-The arrivals in the table are placement estimates after sizing on the placement of route-13 (trial c1). The lower levels are allowed more spread than the upper ones because the sizing of each level takes up what the levels above leave.
+The arrivals in the table are route-14's placement estimates after sizing. The lower levels are allowed more spread than the upper ones because the sizing of each level takes up what the levels above leave.
 
 The ``hclk`` tree is built by the tree builder with clusters of at most 20 registers within 30 um and a buffer every 30 um. Its registers lie within 6 ps of the mean, against a bar of 125 ps.
 

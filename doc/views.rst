@@ -77,31 +77,31 @@ Constraints
 
 Each mode is read on the routed database with the clock tree built, so every port delay is a number. It counts from the clock arrival at a named register (``-reference_pin``), the register nearest the mean arrival at both the slow and the fast corner. The header of each file gives the mean arrival of ``clk`` and ``hclk`` at both corners. The driving cells stay in these files. You use them to time the block's netlist with its parasitics, alone or inside a flat run of the chip, where each name takes the block's instance path.
 
-Figures of route-10
+Figures of route-14
 -------------------
 
-Release run route-10 (commit a3be89a, with the RTL of 3c8f529, which holds the changes LC-7 to LC-14 of the document "Tunduru-L1D design review") wrote every view from its final database in 809 s. The figures in this section are read from route-10's abstract, timing models and constraints files and from the logs of the sessions that wrote them. Every timing figure below rests on the typical-only macro views and is an estimate.
+Run route-14 (record "Run route-14"; layout of commit 278b6d9, with the core clock built by design) wrote every view from its final database in 440 s. The figures in this section are read from route-14's abstract, timing models and constraints files and from the logs of the sessions that wrote them. Every timing figure below rests on the typical-only macro views and is an estimate. The views of release 1.0 are those of route-10, whose tree paths were 367.8 to 616.6 ps at SS.
 
 The abstract is 245.43 by 163.62 um with 2,469 signal pin bits. M7 has 45 reserved bands, each 1.6 um wide except the outermost two (1.79 um at the west end and 2.43 um at the east end), and together they leave 73.02 um of the width open between 46 obstruction strips. The netlists leave out 30 physical-only masters.
 
 =======================================  ==================  ==================  ==================
 Figure                                   SS                  TT                  FF
 =======================================  ==================  ==================  ==================
-Worst setup slack in the model session   -58.5 ps            +98.9 ps            +143.2 ps
-Worst hold slack in the model session    -41.3 ps            -16.9 ps            -21.0 ps
-Slowest clock-to-output, lightest load   945.1 ps            715.4 ps            585.8 ps
-``clk`` tree path, rise, min and max     367.8 and 616.6 ps  279.7 and 501.7 ps  229.2 and 434.8 ps
-``hclk`` tree path, rise, min and max    129.2 and 157.2 ps  97.3 and 120.3 ps   79.5 and 99.7 ps
+Worst setup slack in the model session   -91.3 ps            +66.5 ps            +149.7 ps
+Worst hold slack in the model session    -25.7 ps            -12.7 ps            -8.8 ps
+Slowest clock-to-output, lightest load   906.5 ps            666.1 ps            530.0 ps
+``clk`` tree path, rise, min and max     387.2 and 476.0 ps  281.8 and 342.8 ps  221.8 and 267.4 ps
+``hclk`` tree path, rise, min and max    128.2 and 157.5 ps  96.2 and 120.8 ps   78.4 and 100.4 ps
 =======================================  ==================  ==================  ==================
 
-The slack figures are OpenROAD's own in the session that wrote each model, not sign-off's, and they show that the models come from a layout that does not meet timing. Each model has 1,209 setup, 1,207 hold and 1,168 clock-to-output arcs from ``clk``, and 24, 23 and 33 from ``hclk``.
+The slack figures are OpenROAD's own in the session that wrote each model, not sign-off's, and they show that the models come from a layout that does not meet timing at SS. Each model has 1,209 setup, 1,207 hold and 1,168 clock-to-output arcs from ``clk``, and 24, 23 and 33 from ``hclk``.
 
 ==========  ===============================  ===============================
 Mode        Mean ``clk`` arrival, SS / FF    Mean ``hclk`` arrival, SS / FF
 ==========  ===============================  ===============================
-``func``    514.0 / 309.9 ps                 174.6 / 96.4 ps
-``mbist``   514.0 / 309.9 ps                 174.6 / 96.4 ps
-``shift``   548.4 / 320.5 ps                 179.2 / 104.1 ps
+``func``    436.2 / 235.8 ps                 170.0 / 93.7 ps
+``mbist``   436.1 / 235.8 ps                 170.0 / 93.7 ps
+``shift``   444.1 / 242.9 ps                 173.8 / 100.5 ps
 ==========  ===============================  ===============================
 
 Checking the views
@@ -145,20 +145,20 @@ The SS and FF cell views are the typical list with the corner name changed. The 
 
 The report fails when an input or one of a corner's Liberty files is missing, when an activity file names less than 95% of the netlist's pins, when more than 1% of the nets with loads lack parasitics, or when a window's log gives no rates. ``make power-report-bad`` passes only when the report fails on a missing activity file, on a kit without SS views, on activity of the clock and reset ports alone, and on a full-load log without its rates.
 
-Run route-10 gives the following power in mW. Its quarter-load window took 0.2343 requests per cycle with 23.3% stores, and its full-load window 0.9330 of 0.9373 offered with 25.0% stores, each with 0.0627 probes per cycle.
+Run route-14 gives the following power in mW. Its quarter-load window took 0.2343 requests per cycle with 23.3% stores, and its full-load window 0.9330 of 0.9373 offered with 25.0% stores, each with 0.0627 probes per cycle.
 
 ======  ========  ======  =========  ======  ======  ==================
 Corner  Load      Clock   Registers  Logic   Cells   Macros (estimate)
 ======  ========  ======  =========  ======  ======  ==================
-TT      idle      1.650   0.078      0.053   1.782   1.676
-TT      quarter   5.142   2.110      3.908   11.161  7.934
-TT      full      10.687  7.336      12.743  30.766  24.077
-SS      idle      1.659   0.112      0.446   2.217   1.676, typical view
-SS      quarter   4.526   1.716      3.436   9.678   7.934, typical view
-SS      full      9.070   5.844      10.558  25.471  24.077, typical view
-FF      idle      2.248   0.097      0.033   2.378   1.676, typical view
-FF      quarter   7.102   2.714      5.120   14.936  7.934, typical view
-FF      full      14.894  9.440      16.715  41.049  24.077, typical view
+TT      idle      2.337   0.078      0.052   2.467   1.676
+TT      quarter   3.226   2.107      3.789   9.123   7.934
+TT      full      5.165   7.325      12.125  24.615  24.077
+SS      idle      1.850   0.111      0.437   2.399   1.676, typical view
+SS      quarter   2.545   1.713      3.343   7.601   7.934, typical view
+SS      full      4.057   5.833      10.073  19.964  24.077, typical view
+FF      idle      3.052   0.096      0.033   3.181   1.676, typical view
+FF      quarter   4.215   2.715      4.966   11.896  7.934, typical view
+FF      full      6.732   9.442      15.913  32.087  24.077, typical view
 ======  ========  ======  =========  ======  ======  ==================
 
 Views before routing

@@ -446,3 +446,25 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - first route 22,500 after its first pass, 0 router violations; repair route 201 after its first pass, 0 after its fourth; DRC and LVS pass
      - 58.0%
      - route-13.rst
+   * - c1
+     - 479a4cb to 278b6d9 (clock built by design) on route-13's placed database; ``make do-cts`` and ``make do-grt`` in a clone, 8 threads
+     - global route (stopped at its repair by EST-0104 twice)
+     - 42,798
+     - tree: +1.2 after its repair (OpenROAD, SS)
+     -
+     - tree: +5.0 ps SS, +4.9 ps FF after its repair (OpenROAD)
+     - not read
+     - not run
+     - not read
+     - clock-plan.rst
+   * - route-14
+     - 479a4cb fresh clone, empty build folder and empty HOME, ``make signoff``, resumed at global route on 278b6d9 with the stages to the tree kept
+     - sign-off, SIGNOFF OPEN after the pending rows of clocks and electrical were removed (slack)
+     - 42,798
+     - -116.2 sign-off SS (33 endpoints); +51.2 TT, +139.2 FF
+     - -0.9 (sign-off SS, func)
+     - +1.9 ps SS, +3.2 ps TT, +0.8 ps FF (sign-off)
+     - 0
+     - first route 18,961 after its first pass, 0 after its seventh; repair route 374 after its first pass, 0 at the end; DRC and LVS pass
+     - 55.9%
+     - route-14.rst
