@@ -240,7 +240,7 @@ Clock uncertainty is 28 ps for setup and 10 ps for hold. Setup is signed off at 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The core clock reaches every register through the same sequence of cells: eight buffers of a fixed layout from the pin to a tap, then one branch buffer, one clock gate and one leaf buffer. Each level's cells and wires are alike over the whole die, so the levels track each other across corners, and the spread that is left comes from load and wire differences inside a level, which sizing removes.
+The core clock reaches every register through the same sequence of cells: eight buffers of a fixed layout from the pin to a tap, then one branch buffer, one clock gate and one leaf buffer. Each level's cells and wires are alike over the whole die, so the levels track each other across corners, and the spread that is left comes from load and wire differences inside a level, which sizing reduces.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ After the tree is placed, each tap, branch, gate and leaf is sized, level by lev
 
 The tree is built by the project's scripts from the floorplan and the registers found in the netlist. The tree builder builds only the ``hclk`` tree, whose 204 registers lie together near the south edge.
 
-Clock nets are routed on M5 to M7, the H-tree's horizontal segments mostly on M6 and its vertical ones on M5 and M7, outside the M7 band reserved for the compute unit. No clock net carries a non-default rule. The trunk nets are short enough at default width that a wider rule gives nothing that sign-off measures, and the rules on 559 clock nets in earlier runs cost pin access in detailed routing.
+Global route keeps clock nets on M5 to M7, and the M7 band reserved for the compute unit is blocked to them as to every net. Which layers each level takes has not been read out level by level. No net of ``clk`` carries a non-default rule, and only the root nets of the tree builder's ``hclk`` tree keep theirs. The rules on 559 clock nets of the earlier tree cost pin access in detailed routing, which now takes 26 minutes instead of 88 (record "Run route-14").
 
 Skew budget
 ^^^^^^^^^^^
@@ -324,9 +324,9 @@ Two kinds of path get less than that from the tree and are budgeted on their own
      - 244 ps mean, -8 to +8 ps
      - 20 ps from the mean at the tree, 30 ps at global route and on extracted parasitics
 
-The arrivals in the table are route-14's placement estimates after sizing. The lower levels are allowed more spread than the upper ones because the sizing of each level takes up what the levels above leave.
+The arrivals in the table are route-14's placement estimates after sizing. The lower levels are allowed more spread than the upper ones because the sizing of each level takes up what the levels above leave. On extracted parasitics route-14 keeps the port registers within 22.6 ps of the mean at FF but not within 30 ps at SS, where they reach 40.5 ps (sign-off's bar of 47 ps is met), because the spread grows from the tree to global route and again to extraction.
 
-The ``hclk`` tree is built by the tree builder with clusters of at most 20 registers within 30 um and a buffer every 30 um. Its registers lie within 6 ps of the mean, against a bar of 125 ps.
+The ``hclk`` tree is built by the tree builder with clusters of at most 20 registers within 30 um and a buffer every 30 um. Its port registers lie within 4.3 ps of the mean in route-14, against a bar of 125 ps.
 
 Resets
 ------

@@ -108,7 +108,7 @@ Sizing at global route
    Sizing again on global-route parasitics, which the structure was meant to allow, was tried twice in trial c1 and is not in the flow. Estimating parasitics inside the incremental global route stopped the repair after it with EST-0104 (inconsistent parasitics state). Sizing before the incremental route and resizing the changed cells inside it to mark their nets stopped the same way, and the sizing itself left the spread at SS at 53.5 ps against 46.7 ps without it (trial c1 at global route, on a tree sized without the preference for the smaller cell). Route-14 keeps the tree step's sizes: 53.4 ps of spread and a 29.5 ps port window at SS at global route, within the 30 ps of the budget.
 
 Global route
-   The H-tree's arms, equal at the tree (2.6 to 4.0 ps of spread at the taps), spread over 11.1 ps at SS at global route, and the macro clock pins moved from +8.2 to +20.4 ps of the mean. Global route gives the arms of one level different detours on M5 to M7. Routing the H-tree on fixed tracks before global route was not tried.
+   The H-tree's arms, equal at the tree (2.6 to 4.0 ps of spread at the taps), spread over 11.1 ps at SS at global route, and the macro clock pins moved from +8.2 to +20.4 ps of the mean. The routes of the arms were not read out, so whether detours or layer changes cause this is not known. Routing the H-tree on fixed tracks before global route was not tried.
 
 Power
    The power check (``make check-power``) on trial c1's tree database, with placement parasitics and the first sizing rule, gave 11.1% at idle and 37.8% at quarter load at TT (limits 15% and 40%). Route-13's routed figures were 5.8% and 36.3%. The copies of the gates add about 380 clock gate inputs of 2.2 fF each on nets that never stop, and the branch buffers are the largest share of the added power.
