@@ -73,7 +73,7 @@ Limits of the own checks: the scan and reset simulations run without delays, the
 
 ## Using the repository
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement in a build variant of its own (`ci`), and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs, four at a time. The `ci` variant places without the timing- and routability-driven passes of global placement and writes no stage reports, because no CI check reads them, so `make report-place` gives no congestion figure there. The release flow keeps both. On a clean checkout of e685152 with an empty HOME and the old CI steps, synthesis took 199 s, the floorplan 231 s, placement 1,303 s (752 s of it global placement, of which the two driven passes took about 625 s) and the checks on the placed database 663 s one after another, 2,396 s in all, and the CI service took 2,450 s and 2,658 s on the last two landings. With the `ci` variant and the checks side by side, a clean-checkout dry run of `.ci/run` at 24e0c7e, with an empty HOME and no other job on the machine, passed in 1,169 s (synthesis 204 s, floorplan 143 s, placement 414 s and the checks on the placed database 408 s), within the 20 minutes that CI aims at. One at 52937e9 took 1,407 s with a detailed route on 10 threads beside it (record "CI time"). On the new machine of runs route-11 and route-12, clean-checkout dry runs with an empty HOME passed in 508 s at dccba96 and 471 s at cb910d8, each with other runs beside it, and in 528 s at 278b6d9 beside route-14's global route.
+The test command is `.ci/run`, which runs `make ci`: the sign-off groups that need only the sources, beside them the flow through placement in a build variant of its own (`ci`), and then beside each other its reports and checks, the early sign-off of the placed database and the own checks that run on it with their bad inputs, four at a time. The `ci` variant places without the timing- and routability-driven passes of global placement and writes no stage reports, because no CI check reads them, so `make report-place` gives no congestion figure there. The release flow keeps both. On a clean checkout of e685152 with an empty HOME and the old CI steps, synthesis took 199 s, the floorplan 231 s, placement 1,303 s (752 s of it global placement, of which the two driven passes took about 625 s) and the checks on the placed database 663 s one after another, 2,396 s in all, and the CI service took 2,450 s and 2,658 s on the last two landings. With the `ci` variant and the checks side by side, a clean-checkout dry run of `.ci/run` at 24e0c7e, with an empty HOME and no other job on the machine, passed in 1,169 s (synthesis 204 s, floorplan 143 s, placement 414 s and the checks on the placed database 408 s), within the 20 minutes that CI aims at. One at 52937e9 took 1,407 s with a detailed route on 10 threads beside it (record "CI time"). On the new machine of runs route-11 and route-12, clean-checkout dry runs with an empty HOME passed in 508 s at dccba96 and 471 s at cb910d8, each with other runs beside it, and in 528 s at 278b6d9 beside route-14's global route and 549 s at 5e96efd.
 
 `make signoff` builds the layout to GDS on 14 threads, with the repair on the routed database (`ROUTE_ECO=0` leaves it out), the views, runs the own checks and the whole `signoff` command beside them, and writes each step's result and time to `build/signoff/steps-base.log`. With `LAYOUT=keep` it takes the layout already built. Route-10, the release run from a clean checkout of a3be89a into an empty build folder, took 25,102 s (7 h 0 min) on the earlier machine: 22,311 s for the layout, 4 h 24 min of it in detailed route, and 2,791 s for the views, own checks and sign-off beside each other (runs/reports/route-10-steps.txt). On the new machine, route-11's layout steps took 9,540 s in all (1 h 31 min in detailed route, 19 min in the repair; 16 min in route-12) and the views, own checks and sign-off 1,383 to 1,501 s beside each other (runs/reports/route-11-steps.txt and route-12-steps.txt), and route-13, a whole `make signoff` from a fresh clone with an empty build folder, took 10,780 s (3 h 0 min): 9,359 s for the layout (1 h 28 min in detailed route, 16 min in the repair) and 1,421 s for the views, own checks and sign-off (runs/reports/route-13-steps.txt). Route-14, with the core clock built by design, took 2,226 s from synthesis to the tree (17 minutes of it sizing the clock cells), 3,893 s from global route to GDS (25 min 44 s in detailed route, 18 min in the repair) and 1,861 s for the views, own checks and sign-off (runs/reports/route-14-steps.txt). Start a release run at the beginning of a working day.
 
