@@ -1,6 +1,6 @@
 # Tunduru-L1D repair on the routed database
-# flow/stamps.sh clears only the stages from the filler cells on when this file, flow/route_eco.tcl
-# or flow/route_eco_clock.tcl changes, so that the detailed route stands.
+# flow/stamps.sh clears only the stages from the filler cells on when this file or one of
+# flow/route_eco*.tcl changes, so that the detailed route stands.
 
 # Repair ahead of the filler cells
 # Hold and slew are repaired once more on extracted wires, because the routed database still misses

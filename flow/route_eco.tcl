@@ -1,63 +1,10 @@
 # Tunduru-L1D repair on the routed database
 
-# Time each step
-# ORFS sources this file inside a procedure, so the step clock is a global.
+# Shared procedures: step times, the failed-database copy, extraction and the timing report
 set block [ord::get_db_block]
 set ::route_eco_script [info script]
 set stage_start [clock seconds]
-set ::route_eco_step_start $stage_start
-
-proc step_done { name } {
-  set now [clock seconds]
-  puts "route_eco: $name took [expr { $now - $::route_eco_step_start }] s"
-  set ::route_eco_step_start $now
-}
-
-# Stop with a copy of the database, so that the failed step can be looked at
-proc fail_stage { message } {
-  set copy $::env(RESULTS_DIR)/5_3_route_eco_failed.odb
-  write_db $copy
-  error "route_eco: $message (database kept in $copy)"
-}
-
-# Extract a written database in a session of its own and read the wires at each corner
-# Extraction rewrites the wires of every net it runs on. Run on this session's database, it made
-# the router see route-6's untouched wires with more than 80,000 violations (670 without it), and
-# stopped the repair's route. One read for both corners left fast-corner hold off, so each corner
-# reads the file on its own.
-proc extract_wires { odb } {
-  set spef $::env(RESULTS_DIR)/5_3_route_eco.spef
-  set script $::env(RESULTS_DIR)/5_3_route_eco_extract.tcl
-  set stream [open $script w]
-  puts $stream "read_db $odb"
-  puts $stream "define_process_corner -ext_model_index 0 X"
-  puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $stream "write_spef $spef"
-  close $stream
-  exec $::env(OPENROAD_EXE) -exit -no_init -threads 1 $script >@ stdout 2>@ stderr
-  file delete $::env(DESIGN_NAME).totCap
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Report slack, slew and capacitance at each corner
-# Between repair and route, the changed nets are timed on the resizer's estimates.
-proc report_eco_timing { label } {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    set setup [expr { [sta::worst_slack_scene $scene max] * 1e12 }]
-    set hold [expr { [sta::worst_slack_scene $scene min] * 1e12 }]
-    set tns [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e12 }]
-    set report $::env(REPORTS_DIR)/5_3_route_eco_${label}_$corner.rpt
-    report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 1 > $report
-    set stream [open $report]
-    set misses [regexp -all -line {^\S+\s.*\(VIOLATED\)$} [read $stream]]
-    close $stream
-    puts [format "route_eco: %-8s %-5s setup %7.1f ps  tns %9.1f ps  hold %6.1f ps  slew and cap misses %d" \
-      $label $corner $setup $tns $hold $misses]
-  }
-}
+source [file join [file dirname $::route_eco_script] route_eco_procs.tcl]
 
 # Time the routed wires
 extract_wires $::env(RESULTS_DIR)/5_2_route.odb
@@ -433,84 +380,63 @@ foreach net [$block getNets] {
 }
 puts "route_eco: non-default rule taken off $ruled clock nets"
 
-# Route the changed nets in detail
-# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched,
-# whose old wires block the new access point. That net's wires are removed and the route is run
-# again, at most four times.
-set drc_report $::env(REPORTS_DIR)/5_3_route_eco_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# Route the changed nets in detail, each attempt in a session of its own
+# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched, whose
+# old wires block the new access point; that net's wires are removed and the route is run again, at
+# most four times. The router keeps its design between two calls in one session and only updates it:
+# in route-17 the call after DRT-1231 started from the 737 violations that the stopped call had
+# found, and its 64 iterations ended on the same 737 (record "Run route-17"). So every attempt reads
+# the database in a new session (flow/route_eco_route.tcl), and one stopped by DRT-1231 removes the
+# named nets' wires and writes the database back for the next. The router's session held up to
+# 32 GB at full size, so this session only waits for it.
+set unrouted $::env(RESULTS_DIR)/5_3_route_eco_unrouted.odb
+set routed $::env(RESULTS_DIR)/5_3_route_eco_routed.odb
+file delete $routed
+write_db $unrouted
+set ::env(ROUTE_ECO_IN) $unrouted
+set ::env(ROUTE_ECO_OUT) $routed
+
+# Run a script of the stage in a new session and return its exit status
+proc run_session { script } {
+  set path [file join [file dirname $::route_eco_script] $script]
+  if { [catch { exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $path \
+      >@ stdout 2>@ stderr } message options] } {
+    set code [dict get $options -errorcode]
+    if { [lindex $code 0] eq "CHILDSTATUS" } {
+      return [lindex $code 2]
+    }
+    error "route_eco: $script did not run: $message"
+  }
+  return 0
 }
+
 for { set attempt 1 } { 1 } { incr attempt } {
-  file delete $drc_report
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$route_args } message]
-  set route_log [utl::teeStringEnd]
-  if { !$failed } {
+  set status [run_session route_eco_route.tcl]
+  if { $status == 0 } {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if { $message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 4 } {
-    fail_stage "detailed route failed on attempt $attempt: $message"
+  if { $status != 3 } {
+    error "route_eco: detailed route attempt $attempt failed with status $status, see the log"
   }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-    if { $inst eq "NULL" } {
-      fail_stage "DRT-1231 names pin $pin, which is not in the database"
-    }
-    set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
-    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-      fail_stage "DRT-1231 names pin $pin, which has no net"
-    }
-    set net [$iterm getNet]
-    puts "route_eco: DRT-1231 on $pin, removing the wires of [$net getName]"
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+  if { $attempt == 4 } {
+    error "route_eco: detailed route still stopped on DRT-1231 after 4 attempts"
   }
 }
+if { ![file exists $routed] } {
+  error "route_eco: the detailed route wrote no database"
+}
+file delete $unrouted
 step_done "detailed route"
 
-# Check the route: no violation, every net routed, no antenna
-if { ![file exists $drc_report] } {
-  fail_stage "the router wrote no violation report"
+# Check, time and fill the routed database in a session of its own
+# OpenROAD reads one database a session, so this one cannot take the routed wires back. The checks,
+# the timing of the repaired wires, the filler cells and the filler stage's result
+# 5_3_fillcell.odb come from flow/route_eco_finish.tcl, which does what the filler stage does after
+# this file, and this session then ends, before the filler stage's own commands, which would write
+# the unrouted database.
+set status [run_session route_eco_finish.tcl]
+if { $status != 0 } {
+  error "route_eco: checks, timing or filler cells on the routed database failed with status $status"
 }
-set stream [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-set drvs [drt::detailed_route_num_drvs]
-puts "route_eco: $violations violations in the report, $drvs from the router"
-if { $violations > 0 || $drvs > 0 } {
-  fail_stage "the router left $drvs violations, see $drc_report"
-}
-if { ![design_is_routed] } {
-  fail_stage "the repaired design has unrouted nets"
-}
-
-# Check that no net lacks a global route
-set unguided {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
-    lappend unguided [$net getName]
-  }
-}
-if { [llength $unguided] > 0 } {
-  fail_stage "[llength $unguided] nets have no global route after the repair, among them [lrange $unguided 0 4]"
-}
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_eco_antennas.log]
-if { $antennas > 0 } {
-  fail_stage "$antennas antenna violations after the route"
-}
-
-# Time the repaired wires
-set copy $::env(RESULTS_DIR)/5_3_route_eco.odb
-write_db $copy
-extract_wires $copy
-file delete $copy
-report_eco_timing after
-step_done "second extraction"
-
 puts "route_eco: stage took [expr { [clock seconds] - $stage_start }] s"
+exit 0
