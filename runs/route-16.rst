@@ -125,4 +125,43 @@ the same after threshold-voltage repair, unrouted     -11.4 ps        +10.3 ps
 the same after the repair's own route                 -85.3 ps        not reached
 ====================================================  ==============  ==============
 
-The victim-choice paths no longer lead, and setup at SS came within reach of route-15's figures. The repair's own detailed route then stopped on DRT-1231 at ``u_l2q.mask_q[3][53]/SE``. The stage removed that net's wires and routed again, as it does for that message, which took 1,641 s, and the router left 737 violations (345 shorts, 237 end-of-line keep-outs, 61 metal spacing, 52 cut spacing): 333 on M2, 156 on M3, 109 on M6 and 67 on M4. The densest tiles are at the north core edge between x = 75 and 200 um, along the top of the data macro row, and 132 of them are on one net, ``net19351``. The stage stops on any router violation and keeps the database as ``5_3_route_eco_failed.odb``, so ``make signoff`` ended after 7,169 s with "the layout did not build" and no sign-off ran. The cause was not traced in this session. In route-16 the same stage routed with no violation and no DRT-1231.
+The victim-choice paths no longer lead, and setup at SS came within reach of route-15's figures. The repair's own detailed route then stopped on DRT-1231 at ``u_l2q.mask_q[3][53]/SE``. The stage removed that net's wires and routed again, as it does for that message, which took 1,641 s, and the router left 737 violations (345 shorts, 237 end-of-line keep-outs, 61 metal spacing, 52 cut spacing): 333 on M2, 156 on M3, 109 on M6 and 67 on M4. The densest tiles are at the north core edge between x = 75 and 200 um, along the top of the data macro row, and 132 of them are on one net, ``net19351``. The stage stops on any router violation and keeps the database as ``5_3_route_eco_failed.odb``, so ``make signoff`` ended after 7,169 s with "the layout did not build" and no sign-off ran. In route-16 the same stage routed with no violation and no DRT-1231.
+
+The cause is the router's second call in one session. The router keeps its design between calls and only updates it, and DRT-1231 came from one worker at about 85% of the first call's iteration 0, when that call had found 737 violations. The second call, after pin access, started its iteration 0 at "10% with 737 violations" and its 64 iterations ended on the same 737, most of them in 0 s, so it never worked on them again. Route-17b below repeats the stage with every attempt in a session of its own.
+
+Route-17b: route-17's build with the repair stage of 1d4505f
+--------------------------------------------------------------
+
+Commit 1d4505f runs each attempt of the repair's detailed route in an OpenROAD session of its own (``flow/route_eco_route.tcl``): one stopped by DRT-1231 removes the wires of the nets it names and writes the database back, and the next session reads it afresh. OpenROAD reads one database a session, so the checks, the timing of the repaired wires and the filler cells after the route moved to ``flow/route_eco_finish.tcl``, which writes the filler stage's result. Route-17b is route-17's build folder with its checkout moved to 1d4505f: the stamps kept every stage up to the detailed route and cleared the repair and the stages after it. ``make do-route-eco NUM_CORES=14`` and then ``make signoff NUM_CORES=8`` (its layout step on 14 threads, the sign-off command on 8) ran on it, with an empty HOME.
+
+The repair repeated route-17's figures up to its route (setup at SS -25.0 ps before, +10.3 ps after the threshold-voltage pass, 84 cells added, 30 changed in threshold voltage only, 129 nets to route again). The first session stopped on DRT-1231 at ``u_l2q.mask_q[3][53]/SE`` as in route-17 and removed the wires of ``net15215``, the 58-pin scan-enable branch on that pin. Why that pin had no access point in the first session was not traced. The second started its iteration 0 from 0 violations and went 1,022, 77, 69, 1, 1, 0, and the stage's checks passed: 1,778 s for both sessions, 2,451 s for the stage. The flow's own timing after the route was +5.3 ps of setup at SS, hold +7.1 ps at SS and +5.9 ps at FF, and no slew or capacitance miss.
+
+Its sign-off (signoff 1.6d) ended SIGNOFF FAIL with 25 groups passing, and slack and electrical failing only because the pending rows for route-16's misses had nothing left to fail ("nothing fails under the pending row ...: remove the row"); every other item of both groups passed. Commit 07e03f3 emptied ``signoff/pending``. The sign-off was not run again on this build; route-18 is the run of record.
+
+Route-18: fresh clone of 1d4505f, SIGNOFF PASS, release 1.2
+------------------------------------------------------------
+
+Route-18 is ``make signoff`` in a fresh clone of 1d4505f with an empty build folder and an empty HOME, the layout on 14 threads. Before its sign-off began, the clone was moved to 07e03f3, whose only change outside documents is the emptied ``signoff/pending``; no layout stage reads it. The run took 12,576 s (runs/reports/route-18-steps.txt). Its layout took 11,141 s: route-17b's sign-off ran beside its detailed route, the two together would have needed more than the machine's 47 GB, so the detailed route was held stopped (SIGSTOP) for about 45 minutes, and global route and the tree also ran slower beside other work. The views, own checks and sign-off took 1,435 s.
+
+Every stage up to the detailed route repeated route-17: the same counts of violations in each iteration of the detailed route, and the repair stage the same figures as route-17b, with the same DRT-1231 in its first route session and a clean route in its second (2,132 s for the stage). The final DEF, header left out, has the same MD5 sum as route-17b's, so the layout of route-17b and route-18 is one layout.
+
+Its sign-off (signoff 1.6d) ended **SIGNOFF PASS** with 27 groups passing (runs/reports/route-18-signoff.txt), and wrote its figures to ``runs/signoff.csv`` with ``--record``. Every figure with a macro path or macro power rests on the typical-only SRAM views and is an estimate.
+
+=====================================  ===========================  ==========================
+Figure (``signoff`` command)           Route-18                     Route-16
+=====================================  ===========================  ==========================
+Setup at SS                            +5.3 ps                      -85.3 ps (202 endpoints)
+Setup at TT, FF                        +123.0 ps, +181.5 ps         +125.6 ps, +172.2 ps
+Hold at SS, TT, FF                     +6.8, +8.2, +5.9 ps          +12.8, +12.0, +7.9 ps
+Port registers from the mean, SS       29.6 ps                      26.8 ps
+Clock pin slew at TT                   36.3 ps                      34.8 ps
+Slew misses at SS, TT, FF              0                            35, 40, 58 pins
+Static drop VSS, VDD                   2.05%, 1.96% at SS           2.05%, 1.96% at SS
+Power (workload, SS)                   123.3 mW                     123.7 mW
+Wire length                            630,182 um                   648,715 um
+Synthesized cells                      42,603                       43,391
+=====================================  ===========================  ==========================
+
+The worst setup path at SS runs from ``u_l2q.ack_age_q[3][4]`` to a clock-gate enable, and the worst hold path at FF from ``probe_valid`` to ``u_probe.hit_q[0]``, a pin within the repair's 8 ps hold margin that it left without a delay cell, because its setup slack (72.6 ps) was under the 100 ps that the repair keeps. Both margins are thin. The flow's own figures after the repair (+5.3 ps setup at SS, +5.9 ps hold at FF) match sign-off's.
+
+Power at TT (``make power-report``): standard cells 2.421 mW idle, 8.997 mW at quarter load and 24.466 mW at full load, so idle is 9.9% and quarter load 36.8% of full load (SS 12.1% and 37.9%, FF 9.8% and 36.8%); runs/reports/route-18-power.txt.

@@ -545,3 +545,25 @@ One row for each run that decided something. Placement runs are ``make ci-flow``
      - 737 router violations in the repair's route
      - not read
      - route-16.rst
+   * - route-17b
+     - route-17's build moved to 1d4505f, ``make do-route-eco`` and ``make signoff``
+     - sign-off, SIGNOFF FAIL only on the two pending rows of route-16's misses, which had nothing left to fail; emptied in 07e03f3
+     - 42,603
+     - +5.3 sign-off SS; +123.0 TT, +181.5 FF
+     - 0
+     - +6.8 ps SS, +8.2 ps TT, +5.9 ps FF (sign-off)
+     - 0
+     - routing, DRC and LVS pass
+     - not read
+     - route-16.rst
+   * - route-18
+     - 1d4505f fresh clone (moved to 07e03f3 before its sign-off), empty build folder and empty HOME, ``make signoff``
+     - sign-off, SIGNOFF PASS (27 groups); release 1.2
+     - 42,603
+     - +5.3 sign-off SS; +123.0 TT, +181.5 FF
+     - 0
+     - +6.8 ps SS, +8.2 ps TT, +5.9 ps FF (sign-off)
+     - 0
+     - routing, DRC and LVS pass
+     - 52.9% placed
+     - route-16.rst
