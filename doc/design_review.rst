@@ -431,7 +431,7 @@ Three faults of the RTL and two of the layout were found after release 1.1 by ca
    * - LC-31
      - A, B and C fill three ways of a set and D misses into the fourth. A store marks D no-install and a load of D is rejected. When D's entry is freed the retried miss evicts A, although D's way is invalid.
      - medium
-     - Stage I drops the way of the entry freed at the same edge, which is the install's row (9bb1af3). The first form, in the pending-miss table's reserved-way search (3ac1821), missed setup at SS by 85.3 ps in route-16.
+     - Stage I drops the way of the entry freed at the same edge, which is the install's row (9bb1af3). The first form, in the pending-miss table's reserved-way search (3ac1821), missed setup at SS by 85.3 ps in route-16; with the form of 9bb1af3, route-18 meets setup at SS with +5.3 ps.
      - ``fills`` (``fill_retry_after_free``), with 0 to 47 entries held
    * - LC-32
      - ``rst_n`` and then ``hresetn`` asserted while a probe acknowledgement is held and two beats are owed: the acknowledgement is withdrawn for ever, and a new miss takes the owed index.

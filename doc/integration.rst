@@ -1,9 +1,9 @@
 Tunduru-L1D integration notes
 =============================
 
-Tunduru-L1D is delivered as one flat hard block, ``tunduru_l1d``, the 32 KB vector L1 data cache of a compute unit. Its outline is a 3:2 rectangle of 246.24 x 164.16 um (40,423 um2) in route-16, which the flow sizes for 52% utilization of the synthesized cells with scan flops and the 13 macros, within the 246.24 x 164.16 um fixed at RTL freeze as its bound, with the request and return ports on the west edge, the L2 and probe links on the east edge, and AHB-Lite, clocks, resets and test on the south edge. The ports and registers are specified in the document "Tunduru-L1D interface", and the design in "Tunduru-L1D specification".
+Tunduru-L1D is delivered as one flat hard block, ``tunduru_l1d``, the 32 KB vector L1 data cache of a compute unit. Its outline is a 3:2 rectangle of 246.24 x 164.16 um (40,423 um2) in route-18, which the flow sizes for 52% utilization of the synthesized cells with scan flops and the 13 macros, within the 246.24 x 164.16 um fixed at RTL freeze as its bound, with the request and return ports on the west edge, the L2 and probe links on the east edge, and AHB-Lite, clocks, resets and test on the south edge. The ports and registers are specified in the document "Tunduru-L1D interface", and the design in "Tunduru-L1D specification".
 
-Release 1.1, commit 4223c70, is signed off: its run route-15 ended SIGNOFF PASS, with ``signoff run --release`` passing on its build (see the project's README). The port ``por_n``, the 50 um bump array and the reserved third of all M7 tracks described here came after it, and their first run, route-16, ended SIGNOFF FAIL on setup at SS, so the head of the repository is not signed off. Release 1.0, commit a3be89a with run route-10, ended SIGNOFF OPEN. The reset and latency figures below come from the testbench on the RTL. The figures of each layout run are kept with its run record, and those of the views are in the document "Hand-off views" with the run that made them.
+Release 1.2, commit 07e03f3, is signed off: its run route-18 ended SIGNOFF PASS, with ``signoff run --release`` passing on its build (see the project's README). It is the first release with the port ``por_n``, the 50 um bump array and the reserved third of all M7 tracks described here. Release 1.1, commit 4223c70 with run route-15, was signed off without them. Release 1.0, commit a3be89a with run route-10, ended SIGNOFF OPEN. The reset and latency figures below come from the testbench on the RTL. The figures of each layout run are kept with its run record, and those of the views are in the document "Hand-off views" with the run that made them.
 
 Clocks
 ------
@@ -102,7 +102,7 @@ SS       full                                    19.96         24.08         100
 FF       full                                    32.09         24.08         100%
 =======  ======================================  ============  ============  ============
 
-Of the full-load standard-cell power at TT, 5.17 mW is the clock tree with its gates, 7.33 mW the registers and 12.13 mW the logic. The report ``runs/reports/route-14-power.txt`` gives every corner and load. With the 50 um bump array, the static IR drop at full-load power at SS (0.63 V, 123.7 mW) is 2.05% (12.9 mV) on VSS and 1.96% (12.3 mV) on VDD in route-16, within the block's share of 2.4%.
+Of the full-load standard-cell power at TT, 5.17 mW is the clock tree with its gates, 7.33 mW the registers and 12.13 mW the logic. The report ``runs/reports/route-14-power.txt`` gives every corner and load. With the 50 um bump array, the static IR drop at full-load power at SS (0.63 V, 123.3 mW) is 2.05% (12.9 mV) on VSS and 1.96% (12.3 mV) on VDD in route-18, within the block's share of 2.4%.
 
 Scan test
 ---------

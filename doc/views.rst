@@ -80,7 +80,7 @@ Each mode is read on the routed database with the clock tree built, so every por
 Figures of route-14
 -------------------
 
-Run route-16 (commit f65c45b) built the views again from its final database in 412 s, and ``make check-views`` passed on them. Its abstract and models carry the input ``por_n``, and its M7 obstructions are the 89 bands of the reserved third of all M7 tracks. Run route-15 (release 1.1, commit 4223c70) built the views in 364 s, and ``make check-views`` passed on them. The figures below were read from route-14's views and were not read again from route-15's. Route-15's mean ``clk`` arrival is 428.7 ps at SS and 241.7 ps at FF, against route-14's 436.2 and 244.4 ps.
+Run route-18 (release 1.2, commit 07e03f3) built the views again from its final database in 537 s, and ``make check-views`` passed on them; run route-16 (commit f65c45b) had built them in 412 s. In both runs the abstract and models carry the input ``por_n``, and M7 is open in the 89 bands of the reserved third of all M7 tracks, between 90 obstruction strips (counted in route-18's abstract). Run route-15 (release 1.1, commit 4223c70) built the views in 364 s, and ``make check-views`` passed on them. The figures below were read from route-14's views and were not read again from route-15's. Route-15's mean ``clk`` arrival is 428.7 ps at SS and 241.7 ps at FF, against route-14's 436.2 and 244.4 ps.
 
 Run route-14 (record "Run route-14"; layout of commit 278b6d9, with the core clock built by design) wrote every view from its final database in 440 s. The figures in this section are read from route-14's abstract, timing models and constraints files and from the logs of the sessions that wrote them. Every timing figure below rests on the typical-only macro views and is an estimate. The views of release 1.0 are those of route-10, whose tree paths were 367.8 to 616.6 ps at SS.
 

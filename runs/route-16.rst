@@ -165,3 +165,5 @@ Synthesized cells                      42,603                       43,391
 The worst setup path at SS runs from ``u_l2q.ack_age_q[3][4]`` to a clock-gate enable, and the worst hold path at FF from ``probe_valid`` to ``u_probe.hit_q[0]``, a pin within the repair's 8 ps hold margin that it left without a delay cell, because its setup slack (72.6 ps) was under the 100 ps that the repair keeps. Both margins are thin. The flow's own figures after the repair (+5.3 ps setup at SS, +5.9 ps hold at FF) match sign-off's.
 
 Power at TT (``make power-report``): standard cells 2.421 mW idle, 8.997 mW at quarter load and 24.466 mW at full load, so idle is 9.9% and quarter load 36.8% of full load (SS 12.1% and 37.9%, FF 9.8% and 36.8%); runs/reports/route-18-power.txt.
+
+``signoff run --release`` on route-18's build, run after it with its own output folder and on 12 threads, gave SIGNOFF PASS with 28 groups passing in 1,334 s (runs/reports/route-18-release.txt). Its record group compared the figures that route-18's sign-off had written to ``runs/signoff.csv`` in the clone, the file committed here. Route-18 at commit 07e03f3 is release 1.2.
