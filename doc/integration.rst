@@ -74,7 +74,7 @@ Pins                                         Place                            La
 ``req_*``                                    west edge, southern 74 um        M4, M6  629
 ``l2fill_*``                                 east edge, northern 84 um        M4, M6  521
 ``l2req_*``, ``probe_*``                     east edge, southern 74 um        M4, M6  673
-AHB-Lite, clocks, resets, test, chain 15     south edge, near the middle      M5      94
+AHB-Lite, clocks, resets, test, chain 15     south edge, near the middle      M5      95
 Scan chains 0 to 14                          south edge, west and east of     M5      30
                                              the middle
 ===========================================  ===============================  ======  =======

@@ -147,7 +147,7 @@ The table below gives each event of the RTL as built when nothing contends. Rows
 
 A stream of hits with no probes returns 64 bytes every cycle (67.8 GB/s at 0.943 ns, 67.9 GB/s at the testbench's period). Each probe takes one issue slot from requests. Under full load the testbench saw a probe acknowledged 7 cycles after acceptance while issue was stopped for waiting beats and replays. A port that wakes from idle adds one cycle through its wake flop.
 
-Full load is a probe every 16th cycle and a request in every other cycle, one load in eight missing, which offers 0.937 requests and 0.0627 probes per cycle. The testbench's ``workload`` run measures it over 3,000 cycles, with misses to lines that are neither valid nor pending, the other loads to lines loaded beforehand, and L2 presenting the first beat of a miss 10 to 16 cycles after it takes the miss and the second up to 2 cycles later. The run passes when at least 98% of the offered request rate and every offered probe are accepted. Its store share is 25%, and ``+store_percent=N`` sets another. The table gives the requests per cycle accepted at seed 1 (``+test=workload +seed=1 +store_percent=N``, RTL of this revision). Every run also accepted all of the offered probes.
+Full load is a probe every 16th cycle and a request in every other cycle, one load in eight missing, which offers 0.937 requests and 0.0627 probes per cycle. The testbench's ``workload`` run measures it over 3,000 cycles, with misses to lines that are neither valid nor pending, the other loads to lines loaded beforehand, and L2 presenting the first beat of a miss 10 to 16 cycles after it takes the miss and the second up to 2 cycles later. The run passes when at least 98% of the offered request rate and every offered probe are accepted. Its store share is 25%, and ``+store_percent=N`` sets another. The table gives the requests per cycle accepted at seed 1 (``+test=workload +seed=1 +store_percent=N``, RTL of 9bb1af3, as in release 1.2). Every run also accepted all of the offered probes.
 
 =========== ======================== ===================
 Store share Requests per cycle       Share of offered

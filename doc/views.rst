@@ -46,20 +46,20 @@ Views
 Abstract
 --------
 
-The pins sit on the die edge as 0.2 um stubs. The request and return pins are on the west edge and the L2 and probe links on the east edge, on M4 and M6 alternating. AHB-Lite, the clocks, the resets, ``test_mode``, ``scan_en`` and chain 15 are on M5 in the middle of the south edge. The other scan chains are spread along the south edge on M5, chains 0 to 7 west of the middle and 8 to 14 east of it. The spans below are read from route-10's abstract.
+The pins sit on the die edge as 0.2 um stubs. The request and return pins are on the west edge and the L2 and probe links on the east edge, on M4 and M6 alternating. AHB-Lite, the clocks, the resets, ``test_mode``, ``scan_en`` and chain 15 are on M5 in the middle of the south edge. The other scan chains are spread along the south edge on M5, chains 0 to 7 west of the middle and 8 to 14 east of it. The spans below are read from the abstract of release 1.2 (run route-18).
 
 ==========================================  ======  =================================  ========  ======
 Pins                                        Edge    Span from the south-west corner    Layers    Bits
 ==========================================  ======  =================================  ========  ======
-``rsp_*``                                   west    y 78 to 161 um                     M4, M6    522
-``req_*``                                   west    y 10 to 75 um                      M4, M6    629
-``l2fill_*``                                east    y 78 to 161 um                     M4, M6    521
-``l2req_*``, ``probe_*``                    east    y 10 to 75 um                      M4, M6    673
-AHB-Lite, clocks, resets, test, chain 15    south   x 100 to 145 um                    M5        94
-Scan chains 0 to 14                         south   x 10 to 235 um                     M5        30
+``rsp_*``                                   west    y 78.0 to 162.0 um                 M4, M6    522
+``req_*``                                   west    y 10.2 to 76.0 um                  M4, M6    629
+``l2fill_*``                                east    y 78.0 to 161.9 um                 M4, M6    521
+``l2req_*``, ``probe_*``                    east    y 10.2 to 76.0 um                  M4, M6    673
+AHB-Lite, clocks, resets, test, chain 15    south   x 100.6 to 145.7 um                M5        95
+Scan chains 0 to 14                         south   x 10.0 to 235.8 um                 M5        30
 ==========================================  ======  =================================  ========  ======
 
-The abstract blocks M1 to M6, M8 and M9 over the whole die. VDD and VSS are pins on the 1.5 um M9 straps, which run north and south and alternate every 2.5 um. Your bumps must connect to these pins from above, at the positions that the block's IR analysis assumed (document "Tunduru-L1D integration notes", Pins and layers). You cannot route over the block on M8 or M9, and your own power grid must not cross it on those layers.
+The abstract blocks M1 to M6, M8 and M9 over the whole die. VDD and VSS are pins on the 1.8 um M9 straps, which run north and south and alternate every 2.8 um. Your bumps must connect to these pins from above, at the positions that the block's IR analysis assumed (document "Tunduru-L1D integration notes", Pins and layers). You cannot route over the block on M8 or M9, and your own power grid must not cross it on those layers.
 
 On M7 the abstract blocks everything except the bands that the block reserves for the compute unit's buses, so you can route north-south buses over the block in those bands and on no other layer. The bands are read from the M7 routing blockages in the database, which the power grid step places midway between the M7 straps. The abstract therefore follows the power grid when its pitch changes.
 

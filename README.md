@@ -21,7 +21,7 @@ The figures below come from run route-18 (record "Run route-16", section Route-1
 | Constraints, exceptions | as specified, each with a reason | sdc, constrained and exceptions pass in func, shift and mbist | met |
 | Equivalence, RTL match, gate-level runs | pass | pass | met |
 | Hit return bandwidth | 67.8 GB/s | 67.9 GB/s | met |
-| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (`workload` run on the RTL of release 1.1, seed 1, with misses to lines that are neither valid nor pending, the other loads to lines loaded beforehand and L2 answering in 10 to 16 cycles); 0.933 at 25% on route-18's routed netlist | met |
+| Full load sustained | a request every cycle but probes | 0.935, 0.928, 0.933 and 0.933 of 0.937 requests per cycle at 0, 10, 25 and 50% stores (`workload` run on the RTL of 9bb1af3, as in release 1.2, seed 1, with misses to lines that are neither valid nor pending, the other loads to lines loaded beforehand and L2 answering in 10 to 16 cycles); 0.933 at 25% on route-18's routed netlist | met |
 | Cells | about 50,000 (limit 100,000) | 42,603 synthesized | met |
 | Outline at 52% | 3:2, at most 40,423 um2 | die 246.24 x 164.16 um (40,423 um2), core 239.76 x 159.84 um; 52.9% placed | met |
 | Pin sides, macro orientation, M7 reservation | a third of M7 for the compute unit | `make check-floorplan` passes; 1,283 of the die's 3,847 M7 tracks reserved (33.4%), none on a strap | met |
